@@ -1,0 +1,472 @@
+Carnarvon-ACE interface
+=======================
+
+Carnarvon-ACE is seen from outside through five clocks, three resets, the
+front-end capture pins, the register port, the result port with its time
+tag, the tracking feedthrough and the scan pins. Every port is a scalar or a
+packed vector, and every signal is active high unless its name ends in
+``_n``. This page gives what a user of the block or a testbench needs, and
+the plan gives how it is built.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge of the die
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - own
+     - north, centre
+     - 102.3 MHz main clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north, centre
+     - reset of the core logic
+   * - ``fe_clk``
+     - in
+     - 1
+     - own
+     - south, centre
+     - 40.92 MHz forwarded by the front end
+   * - ``fe_data``
+     - in
+     - 4
+     - ``fe_clk``, both edges
+     - south, centre
+     - I on the rising edge, Q on the falling edge
+   * - ``fe_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the capture logic
+   * - ``tag_time``
+     - in
+     - 48
+     - ``core_clk``
+     - west
+     - receiver time base
+   * - ``res_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - result word valid
+   * - ``res_data``
+     - out
+     - 64
+     - ``core_clk``
+     - west
+     - result word
+   * - ``res_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - consumer takes the word
+   * - ``reg_clk``
+     - in
+     - 1
+     - own
+     - east
+     - 50 MHz host clock
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - reset of the register port
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - east
+     - request of the four-phase handshake
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - east
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``reg_clk``
+     - east
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - east
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - east
+     - acknowledge of the handshake
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - east
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``trk_clk``
+     - in
+     - 1
+     - own
+     - west
+     - 81.84 MHz tracking-engine clock
+   * - ``trk_in``
+     - in
+     - 144
+     - ``trk_clk``
+     - west
+     - feedthrough input
+   * - ``trk_out``
+     - out
+     - 144
+     - ``trk_clk``
+     - east
+     - ``trk_in`` delayed by exactly two ``trk_clk`` cycles
+   * - ``scan_clk``
+     - in
+     - 1
+     - own
+     - north, centre
+     - 25 MHz scan shift clock
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north, centre
+     - 0 in use, 1 for scan
+   * - ``scan_en``
+     - in
+     - 1
+     - static in a mode
+     - north, centre
+     - 1 while shifting
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - north, centre
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - north, centre
+     - chain outputs
+
+Port timing, each against its own clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``fe_data``
+     - valid from 2.5 ns before to 2.5 ns after every ``fe_clk`` edge, at the pins
+   * - ``res_*``, ``tag_time``
+     - 4.4 ns input and output delay
+   * - ``reg_*``
+     - 9 ns input and output delay
+   * - ``trk_in``, ``trk_out``
+     - 6.1 ns input and output delay
+   * - ``scan_in``, ``scan_out``
+     - 16 ns input and output delay (40% of the ``scan_clk`` period)
+
+Front-end capture
+-----------------
+
+Each ``fe_clk`` cycle carries one complex sample. The rising edge carries
+I[3:0] and the following falling edge carries Q[3:0], both two's
+complement. The pair becomes one 8-bit sample word {I, Q} that enters the
+sample FIFO. Samples are taken while ``fe_rst_n`` and ``core_rst_n`` are both
+high. The core reads every sample as it arrives, so the FIFO never fills
+while ``core_clk`` runs, and a sample that finds it full is dropped.
+
+Time tag
+--------
+
+``tag_time`` is a free-running count that the receiver keeps on
+``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range
+   * - 47:18
+     - milliseconds of Galileo system time
+     - any
+   * - 17:5
+     - chip within the 5,115-chip code period
+     - 0 to 5,114
+   * - 4:0
+     - ``core_clk`` tick within the chip
+     - 0 to 19
+
+The engine reads ``tag_time`` on the ``core_clk`` edge at which it writes
+the first decimated sample of a block into the ping-pong. That value is the
+block's tag, readable in TAG_LO and TAG_HI, and every lag is counted from
+that sample.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk`` with word addresses.
+
+1. The host sets ``reg_we``, ``reg_addr`` and (for a write) ``reg_wdata``,
+   and raises ``reg_req``. It holds all of them until step 3.
+2. The engine performs the transfer on ``core_clk`` and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid from the first ``reg_clk`` edge with
+   ``reg_ack`` high and is held while ``reg_ack`` stays high.
+3. The host drops ``reg_req``.
+4. The engine drops ``reg_ack``. The host may raise ``reg_req`` again on
+   the first edge after it sees ``reg_ack`` low.
+
+A transfer takes about 5 ``reg_clk`` and 6 ``core_clk`` cycles. Reads of an
+unused address return 0, and writes to an unused or read-only address are
+acknowledged and have no effect.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - R
+     - 0xACE6_01LL
+     - 31:8 0xACE601, 7:0 ``LANES``
+   * - 0x001
+     - CTRL
+     - RW
+     - 0x0000_0600
+     - 0 run, 11:8 requantization shift (``qshift``)
+   * - 0x002
+     - STATUS
+     - R, W1C
+     - 0
+     - 0 ``fe_lost`` (sticky), 1 ``key_error`` (sticky), 8 capturing, 9 searching, 12 half being searched, 13 half being captured
+   * - 0x003
+     - SAT_ENABLE
+     - RW
+     - 0
+     - 15:0 one bit a satellite
+   * - 0x004
+     - CARRIER_STEP
+     - RW
+     - 0
+     - 31:0 NCO phase step a sample
+   * - 0x005
+     - DOPPLER
+     - RW
+     - 0x0000_0000
+     - 5:0 first bin (two's complement), 12:8 number of bins less one
+   * - 0x006
+     - THRESHOLD
+     - RW
+     - 0x0000_4040
+     - 7:0 pilot threshold, 15:8 data threshold, in sixteenths of the mean magnitude
+   * - 0x007
+     - KEY_COMMIT
+     - W
+     -
+     - 3:0 satellite; commits the staged key
+   * - 0x008 to 0x00B
+     - KEY_STAGE0 to 3
+     - W
+     -
+     - staged key words, KEY_STAGE0 holding key bits 127:96
+   * - 0x00C
+     - SNAPSHOT
+     - R
+     - 0
+     - 15:0 number of snapshots whose search has ended
+   * - 0x00D
+     - HYP_CYCLES
+     - R
+     - 0
+     - 15:0 longest hypothesis in cycles since reset, 31:16 hypotheses run (wraps)
+   * - 0x00E
+     - TAG_LO
+     - R
+     - 0
+     - 31:0 of the tag of the block being searched
+   * - 0x00F
+     - TAG_HI
+     - R
+     - 0
+     - 15:0 as bits 47:32 of that tag
+   * - 0x010 to 0x01F
+     - KEY_STATUS0 to 15
+     - R
+     - 0
+     - 31 key committed, 30 committed key used, 15:0 first snapshot whose chunk used the last commit
+   * - 0x020 to 0x02F
+     - DELAY0 to 15
+     - RW
+     - 0
+     - 22:16 predicted delay in whole milliseconds (0 to 127), 12:0 chips (0 to 5,114)
+
+A field written with a value outside its range (a DELAY chip count over
+5,114, say) is taken as written, and the results for that satellite are
+then undefined.
+
+Key staging and commit
+~~~~~~~~~~~~~~~~~~~~~~
+
+A satellite's 128-bit AES key is written as four staged words and committed
+by a fifth write. Each staged word has a valid bit, set when the word is
+written. A write to KEY_COMMIT with all four valid bits set copies the
+staged key into the satellite's key register, sets KEY_STATUS.committed,
+clears KEY_STATUS.used and clears the four valid bits. A commit with any
+valid bit clear leaves the key unchanged, sets STATUS.key_error and clears
+the valid bits. A core reset clears the valid bits and every key register.
+
+The cipher latches a satellite's key once, when it starts that satellite
+for a chunk, so both codes of a chunk use one key. The first chunk that
+latches a committed key sets KEY_STATUS.used and writes its snapshot number
+into KEY_STATUS. A commit that lands while the cipher works on that
+satellite takes effect from the next chunk.
+
+Requests that meet:
+
+* A write to a DELAY, SAT_ENABLE, DOPPLER or THRESHOLD register is read by
+  the sequencer or cipher when it starts a snapshot, so a change applies from
+  the next snapshot whose chunk has not yet started.
+* A write to STATUS clears exactly the bits written as 1. A sticky event in
+  the same cycle as the clear sets the bit again.
+* CARRIER_STEP and CTRL.qshift take effect on the next input sample.
+
+Result port
+-----------
+
+``res_valid`` and ``res_ready`` form a valid/ready handshake on
+``core_clk``. A word moves on each edge at which both are high.
+``res_data`` holds still while ``res_valid`` is high and ``res_ready`` is
+low. The engine keeps a 4-entry queue behind the port, and when the queue is
+full the sequencer holds the lane result that would make a hit until space
+opens, so no hit is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - snapshot number, modulo 16
+   * - 59:56
+     - satellite
+   * - 55:50
+     - Doppler bin, two's complement
+   * - 49:41
+     - pilot lag in half chips (0 to 511)
+   * - 40:32
+     - data lag in half chips (0 to 511)
+   * - 31:16
+     - pilot magnitude: 15:11 block exponent, 10:0 bits 15:5 of the peak magnitude
+   * - 15:0
+     - data magnitude, in the same form
+
+Hits leave in the order in which their data hypotheses finish. Each word
+names its satellite, bin and snapshot, so the order between lanes is free.
+
+Lag and code phase
+~~~~~~~~~~~~~~~~~~
+
+A lag L means that the first chip of the satellite's code segment arrives
+at decimated sample L of the block. The segment of satellite s starts at
+the first 128-chip boundary at or after the transmit time of the block's
+first sample, taken as tag minus DELAYs and rounded up to a whole chip
+(the plan gives the arithmetic). The host converts a lag back to a code
+phase with that segment start.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released on its own clock
+through a two-flop synchronizer. Each reset must be held low for at least
+200 ns with every clock running, which covers 8 cycles of the slowest clock
+and every synchronizer, pipeline and handshake that the reset clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves alone
+   * - ``core_rst_n``
+     - every core register and key, the sample FIFO on both sides, the block being captured, the search, the result queue and ``res_valid``, the core side of the register handshake, ``reg_ack`` and the acknowledge synchronizers
+     - ``reg_rdata``, ``res_data``, ``trk_out``, the host's ``reg_req`` flop
+   * - ``fe_rst_n``
+     - capture flops' sample register, the sample FIFO on both sides, the block being captured (capture restarts with a new tag)
+     - the search of a captured block, every register
+   * - ``reg_rst_n``
+     - the ``reg_req`` flop, the acknowledge synchronizers and ``reg_ack``, the core side of the handshake
+     - every register and key, the search, ``reg_rdata``
+
+While its own logic is in reset, a port accepts nothing: ``reg_ack`` and
+``res_valid`` stay low and no sample is written. ``res_valid`` is cleared on
+a ``core_clk`` edge by a reset that is synchronized first, and ``res_data``
+has no reset, so a consumer never takes a half-cleared word.
+
+A register transfer that a core reset interrupts is performed after the
+reset ends and is acknowledged only then. A transfer that a register-port
+reset interrupts is dropped, and the host starts it again. The host may
+start a transfer in the first ``reg_clk`` cycle after ``reg_rst_n`` rises.
+Note that a write interrupted by a core reset is performed once after the
+reset, so a KEY_COMMIT then finds its staged words cleared and sets
+STATUS.key_error.
+
+Errors
+------
+
+* No sample for 32 ``core_clk`` cycles while a block is being captured
+  discards the block, sets STATUS.fe_lost and restarts capture with a new
+  tag once samples return.
+* A commit with a missing staged word sets STATUS.key_error.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``fe_clk``, ``trk_clk``, ``reg_clk``, asynchronous to each other
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at every root
+
+In ``test_mode`` every domain's reset comes from its pin, past the
+synchronizer, and every SRAM chip select is held inactive.

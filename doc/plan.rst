@@ -1,0 +1,439 @@
+Carnarvon-ACE plan
+==================
+
+Carnarvon-ACE is the E6 authenticated-code acquisition engine of a Galileo
+commercial-service timing receiver. It captures a snapshot of 4-bit I/Q
+baseband, builds the encrypted E6-C pilot and E6-B data codes of up to 16
+satellites from an AES-128 counter-mode keystream, and searches code phase
+and Doppler by FFT correlation. Hits leave on a 64-bit valid/ready port. The
+engine is one flat level, ``ace``, in sky130 (``sky130_fd_sc_hd`` and the
+kit's SRAM macros) at a 102.3 MHz core clock. The ports and registers are
+specified in the interface document. This page gives the units, their
+arithmetic and schedules, the memories, clocks and resets, and the floorplan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``fe_capture``
+     - ``fe_clk``
+     - capture flops beside the pins, sample register, FIFO write side
+   * - ``sample_fifo``
+     - both
+     - 16 x 8-bit register FIFO with Gray pointers
+   * - ``carrier``
+     - ``core_clk``
+     - carrier NCO, complex mix, sum of 4, requantization to 4-bit I/Q
+   * - ``snapshot``
+     - ``core_clk``
+     - ping-pong control, block tag, sample-arrival watchdog
+   * - ``regs``
+     - ``reg_clk``, ``core_clk``
+     - handshake and crossing, register file, key store
+   * - ``cipher``
+     - ``core_clk``
+     - iterative AES-128 in counter mode
+   * - ``code_builder``
+     - ``core_clk``
+     - segment starts, cipher jobs, keystream to code chunks
+   * - ``sequencer``
+     - ``core_clk``
+     - snapshot schedule, hypothesis queue, pilot search, data confirmation, hits
+   * - ``result_port``
+     - ``core_clk``
+     - 4-entry result queue, registered valid/ready output
+   * - ``lane`` (x ``LANES``)
+     - ``core_clk``
+     - radix-2 FFT correlator with its own two working banks
+   * - ``trk_feedthrough``
+     - ``trk_clk``
+     - two register stages, 144 bits
+
+A snapshot runs as follows. Capture fills one half of the ping-pong with
+1,024 decimated samples (100.1 us) and records ``tag_time`` at its first
+sample. From that tag the code builder computes each enabled satellite's
+segment start, the cipher produces the keystream, and the builder writes one
+code chunk of 16 satellites x 2 codes x 256 chips. When the block is
+complete, and the other half's search has ended, the halves swap. Lane 0
+transforms the new block into its 1,024-point spectrum, and the sequencer
+then hands out hypotheses (satellite, code, Doppler bin) to free lanes. A
+pilot peak at or above its threshold queues a data hypothesis at the same
+bin, and a data peak within one lag of the pilot lag makes a hit. Meanwhile
+the other half captures the next block and the builder makes its chunk.
+
+Capture and carrier removal
+---------------------------
+
+The rising edge of ``fe_clk`` captures I[3:0] and the falling edge Q[3:0].
+At the next rising edge the pair is written into the sample register as
+{I, Q} and then into the FIFO. The carrier unit reads one sample whenever
+the FIFO is not empty, so it takes 40.92 MSa/s, one sample every 2.5
+``core_clk`` cycles on average.
+
+Arithmetic, per input sample n of a block (n counts from 0 at the first
+sample read after capture of the block is armed):
+
+* Phase: phi(n) = n x CARRIER_STEP modulo 2^32, so the NCO restarts at 0 for
+  each block. The table index is k = phi[31:27].
+* Table: c(k) = round(31 cos(2 pi k / 32)) and s(k) = round(31 sin(2 pi k
+  / 32)), 6-bit signed.
+* Mix: mI = I c + Q s and mQ = Q c - I s, which is (I + jQ) e^(-j phi).
+* Sum of 4: samples 4m to 4m+3 give AI(m) and AQ(m).
+* Requantization: each of AI and AQ is divided by 2^qshift, rounded half to
+  even, and saturated to -7..7. With qshift = 0 it is only saturated.
+
+Decimated sample m is the byte {I[3:0], Q[3:0]} written at address m of the
+half being captured (10.23 MSa/s, two samples a chip).
+
+Snapshot and ping-pong
+----------------------
+
+Each half is free, capturing, full or searching. With CTRL.run set, capture
+takes a free half, arms the carrier, and latches ``tag_time`` on the edge at
+which it writes decimated sample 0. The block is complete at sample 1,023
+and then takes the next snapshot number (blocks count from 0 after reset).
+A full half starts its search as soon as no search is running and its chunk
+is built. When a search ends its half becomes free.
+
+Watchdog: while a half is capturing, 32 ``core_clk`` cycles without a FIFO
+sample discard the block, set STATUS.fe_lost and re-arm capture of the same
+half, which takes a new tag at its next sample 0. A ``fe_rst_n`` does the
+same without setting the flag. Clearing CTRL.run stops capture at once and
+discards a partial block, and a search that runs goes on to its end.
+
+Code segments
+-------------
+
+The E6 codes of this engine are keystream: chip j of counter block b of code
+k (0 pilot, 1 data) of satellite s in millisecond m is bit 127-j of
+AES-128 under the satellite's key of the 128-bit counter block
+
+  {8'(s), 8'(k), 2'b00, m[29:0], 16'(b), 64'd0}
+
+(byte 0 of the AES input is bits 127:120). A chip bit of 0 is +1 and 1 is
+-1. A code period has 5,115 chips, so blocks 0 to 38 give 128 chips and
+block 39 gives chips 4,992 to 5,114, only its first 123 bits.
+
+Segment start of satellite s, from the tag (ms M, chip C, tick t) and
+DELAYs (ms Dm, chips Dc):
+
+1. c = C - Dc and m = M - Dm (modulo 2^30). If c < 0, then c = c + 5,115
+   and m = m - 1.
+2. If t is not 0, c = c + 1, and if c = 5,115, then c = 0 and m = m + 1.
+3. b = ceil(c / 128). If b = 40, then b = 0 and m = m + 1.
+
+The segment is the 256 chips that start at chip 128 b of millisecond m.
+Chip i of the segment is chip q = 128 b + i of millisecond m if q < 5,115,
+else chip q - 5,115 of millisecond m + 1. A segment from block 38 or 39
+therefore needs five chips of a third counter block, so the cipher always
+makes three blocks a code: (m, b), (m, b+1), (m, b+2), where an index of
+40 or 41 stands for block 0 or 1 of millisecond m + 1.
+
+Keystream and chunk layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The satellites are taken in two groups of eight (group g = s[3]). Group g's
+keystream sits in keystream macro g, so the cipher fills one while the
+builder reads the other. A block's ciphertext takes 4 words, word w holding
+bits 127-32w down to 96-32w, and block j (0 to 2) of code k of satellite s
+starts at word 4 (6 (s mod 8) + 3 k + j). A group takes 192 words.
+
+A code chunk is one 256 x 32 macro. Word {s[3:0], k, w[2:0]} holds chips
+32w to 32w+31 of the segment, chip 32w + i at bit i. Chunk macro h belongs
+to ping-pong half h. A disabled satellite gets no cipher job and its chunk
+words are not written.
+
+Cipher
+~~~~~~
+
+The cipher is iterative AES-128 (FIPS-197) at two cycles a round, with the
+round keys made on the fly from the latched cipher key. A job is one
+satellite: the cipher latches the key once and makes the six blocks (pilot
+then data, three each) back to back, about 6 x 22 cycles. Sixteen
+satellites take about 2,200 cycles and the builder about 8,400 (one chip a
+cycle), so a chunk is ready about 9,500 cycles after the tag, before the
+block's 10,240-cycle capture ends.
+
+Correlation lane
+----------------
+
+A lane holds 1,024 complex words of 16-bit I and Q in two 512 x 32 banks.
+Word index i (0 to 1,023) sits in bank parity(i) at address i[9:1], so the
+two operands of every radix-2 butterfly, which differ in one index bit, lie
+in different banks. Each bank reads on port 1 and writes on port 0, so a
+lane reads two words and writes two words every cycle.
+
+Notation used below:
+
+* sat16(x) clamps x to -32,768..32,767.
+* rhe(x, k) is x / 2^k rounded half to even, an integer.
+* cmul(a, w) = (sat16(rhe(ar wr - ai wi, 15)), sat16(rhe(ar wi + ai wr, 15)))
+  with full-precision products.
+* cmulc(a, w) = a times the conjugate of w, the same way:
+  (sat16(rhe(ar wr + ai wi, 15)), sat16(rhe(ai wr - ar wi, 15))).
+* W[e] = (round(32,767 cos(2 pi e / 1024)), round(-32,767 sin(2 pi e /
+  1024))) for e = 0..511, rounded half to even. A twiddle of index 0 is
+  exactly 1 and is never multiplied.
+* rev(p) reverses the 10 bits of p.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+Each stage records m, the largest of max(\|re\|, \|im\|) over every word that
+it writes. The next stage halves (halve = 1) only if m >= 16,384. The first
+stage of every transform never halves. Halving divides each component of
+the butterfly's sums by 2 with rhe( , 1), and every sum is then saturated
+with sat16. The exponent of a transform is the number of its halving
+stages.
+
+Forward transform (decimation in frequency)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage s = 1..10 has span h = 2^(10-s). For each pair (i, i+h) with
+i mod 2h < h, and e = (i mod h) 2^(s-1):
+
+* u = a + b and v = a - b, halved if the stage halves, then sat16.
+* a' = u and b' = (e = 0) ? v : cmul(v, W[e]).
+
+Results are written back in place, so the output lies in bit-reversed
+order: X[k] at index rev(k).
+
+Spectrum transform (lane 0, once a snapshot): the input is x[i] = (1,024 I_i,
+1,024 Q_i) for decimated sample i. Stage 1 reads samples j and j+512 through
+the two ports of the half. Stages 1 to 9 write to lane 0's banks and stage 10
+writes S[k] to the spectrum macros in natural order: S[k] for k < 512 at
+address k of spectrum macro 0, and S[k+512] at address k of spectrum macro
+1. Stage 10's pair at indices (p, p+1) holds (rev(p), rev(p) + 512), one
+word for each macro at one address. The spectrum's exponent eS goes with it.
+
+Code transform (every hypothesis): x[i] = (+8,192, 0) for chip bit 0 and
+(-8,192, 0) for chip bit 1 of segment chip i >> 1, for i < 512, and 0 for i
+>= 512. Stage 1 therefore reads no bank: a' = x[i] and b' = cmul(x[i],
+W[i]), for i = 0..511. Stages 2 to 10 follow the rule above.
+
+Doppler product. At stage 10 the pair (p, p+1) holds C[k] and C[k+512]
+with k = rev(p). For Doppler bin d (-32..31) both are replaced by
+
+  P[k] = cmulc(S[(k + d) mod 1024], C[k])
+
+and likewise P[k+512], so S[(k+d) mod 1024] and S[(k+512+d) mod 1024] come
+from the two spectrum macros at one address, (k + d) mod 512. The maximum
+that decides stage 11's halving is taken over the products.
+
+Inverse transform (decimation in time)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The products lie in bit-reversed order, which is the order that this
+transform wants. Stage t = 1..10 (stage 10 + t of the hypothesis) has span
+h = 2^(t-1). For each pair (i, i+h) with i mod 2h < h, and e = (i mod h)
+2^(10-t):
+
+* c = (e = 0) ? b : cmulc(b, W[e]).
+* u = a + c and v = a - c, halved if the stage halves, then sat16.
+* a' = u and b' = v.
+
+The output is r[n] in natural order without the 1/N factor. Of the last
+stage only u = r[j] for j = 0..511 is used, and it is not written back: it
+goes straight to the peak list.
+
+Peak list
+~~~~~~~~~
+
+mag(r) = max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >> 1), a 16-bit unsigned
+value. For j = 0..511 in order the lane adds mag(r[j]) into a 25-bit sum and
+inserts (mag, j) into a list of the four strongest lags. A new lag enters
+only if its magnitude is strictly greater than the fourth entry's and is
+placed after every entry of equal magnitude, so an earlier lag wins a tie.
+The list starts as four entries of magnitude 0 and lag 0.
+
+The hypothesis exponent is eH = eS plus the halving stages 2 to 20, a 5-bit
+value.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+A lane reads the eight chunk words of its code (round robin between lanes,
+on the chunk macro's port 0), then runs 20 stages of 512 butterflies, one a
+cycle. Between stages the pipeline drains, because a stage reads what the
+one before wrote. The spectrum is read during stage 10 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - chunk words
+     - about 12
+   * - 20 stages x 512 butterflies
+     - 10,240
+   * - 19 drains of about 12 cycles
+     - about 230
+   * - start and finish, peak list
+     - about 40
+   * - total, limit 12,000
+     - about 10,520
+
+At ``LANES`` = 3, lanes 1 and 2 share spectrum port 1 stage by stage. A
+lane that finds the port taken waits for at most one stage 10 (about 525
+cycles), so its worst hypothesis stays near 11,050 cycles. A hypothesis is
+counted from the cycle at which the lane takes it to the cycle at which its
+result is offered to the sequencer, and HYP_CYCLES keeps the longest. The
+spectrum transform takes about 5,300 cycles after each swap.
+
+Search
+------
+
+For a snapshot the sequencer issues pilot hypotheses in order of satellite
+(enabled ones, ascending), then bin (DOPPLER.first plus 0 to count-1, in
+6-bit two's complement). A free lane takes the next hypothesis, and when
+several are free the lowest-numbered takes it first. Data hypotheses wait
+in a 4-entry queue and go before any further pilot. A pilot is issued only
+while queued data hypotheses plus pilots in flight number fewer than four,
+so the queue never overflows.
+
+Decisions, with sum the 25-bit magnitude sum of the hypothesis:
+
+* Pilot detection: peak 0 magnitude x 8,192 >= THRESHOLD.pilot x sum, so the
+  threshold is in sixteenths of the mean of the 512 magnitudes.
+* Hit: the first entry of the data hypothesis's list (in list order) whose
+  magnitude x 8,192 >= THRESHOLD.data x sum and whose lag lies within one of
+  the pilot lag.
+
+A hit becomes a result word (interface document). While the result queue is
+full the sequencer holds the finishing lane, which waits with its result.
+The search ends when every pilot has been issued, no data hypothesis waits
+and every lane is idle.
+
+Rounding and the threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fixed halving in all 20 stages would leave correlation noise near 0.2 LSB
+while a round-half-up bias builds to 2.5 LSB at lag 0, so every hypothesis
+would peak there. Block floating point keeps the noise at several LSB, and
+round half to even has no bias. Because the decision compares the peak with
+the mean magnitude of the same hypothesis, it does not depend on the
+exponent. The default thresholds (4.0 times the mean, 0x40) come from the
+model's noise-only blocks.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Port 0 (rw)
+     - Port 1 (r)
+   * - ping-pong
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 2
+     - capture writes, lane 0 reads samples j
+     - lane 0 reads samples j+512
+   * - keystream
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 2
+     - cipher writes, builder reads
+     - unused
+   * - code chunks
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 2
+     - builder writes, lanes read (round robin)
+     - unused
+   * - spectrum
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 2
+     - lane 0 writes and reads
+     - lane 1 reads (lanes 1 and 2 at ``LANES`` = 3)
+   * - lane banks
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 2 a lane
+     - butterfly writes
+     - butterfly reads
+
+Every macro sits behind a wrapper. An address presented in cycle t is
+latched by the macro at the end of that cycle, its data arrive after the
+falling edge and are registered beside the macro, so read data are valid in
+cycle t+2. In ``test_mode`` every chip select is held inactive, and unused
+port-1 inputs are tied off beside their pins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Tree
+   * - ``core_clk``
+     - 9.775 ns
+     - 0.294 ns
+     - north pin, trunk down the central column, SRAM clock pins on the same tree
+   * - ``fe_clk``
+     - 24.438 ns
+     - 0.37 ns a half period
+     - local to the capture flops and the FIFO write side
+   * - ``trk_clk``
+     - 12.219 ns
+     - 0.367 ns
+     - west pin along the north band to both stages
+   * - ``reg_clk``
+     - 20.000 ns
+     - 0.600 ns
+     - local to the east edge
+   * - ``scan_clk``
+     - 40.000 ns
+     - 1.200 ns
+     - to the clock mux at each functional root
+
+Hold uncertainty is 0.05 ns on every clock. In ``func`` the four functional
+clocks are asynchronous to each other. In ``shift``, ``test_mode`` selects
+``scan_clk`` at every root through a clock mux, and ``scan_en`` opens every
+clock gate.
+
+Crossings
+~~~~~~~~~
+
+* Sample FIFO: Gray pointers through two-flop synchronizers each way.
+* Register handshake: ``reg_req`` into ``core_clk`` and the acknowledge
+  back into ``reg_clk``, each through two flops. Address, write data and
+  read data are held stable by the protocol and sampled after the
+  synchronized edge.
+* Resets: each released through two flops on the clock of the logic that it
+  clears.
+
+Resets
+~~~~~~
+
+Each domain's reset is asserted asynchronously and released by a two-flop
+synchronizer on its own clock. In ``test_mode`` the reset comes straight
+from its pin through a mux after the synchronizer, so shifting a 0 through
+a synchronizer never resets logic. The result port and ``res_valid`` take
+``core_rst_n`` through two more ``core_clk`` flops as a synchronous reset,
+so the queue's read pointer and ``res_valid`` change only on a clock edge.
+The cross-domain clears are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Cleared by
+   * - sample FIFO write side (``fe_clk``)
+     - ``fe_rst_n`` or ``core_rst_n``, synchronized to ``fe_clk``
+   * - sample FIFO read side (``core_clk``)
+     - ``core_rst_n`` or ``fe_rst_n``, synchronized to ``core_clk``
+   * - handshake, ``reg_clk`` side
+     - ``reg_rst_n`` or ``core_rst_n``, synchronized to ``reg_clk``
+   * - handshake, ``core_clk`` side
+     - ``core_rst_n`` or ``reg_rst_n``, synchronized to ``core_clk``
+
+The 200 ns minimum of every reset covers 8 ``fe_clk`` cycles, the longest
+chain of two synchronizers and two clear flops.
