@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and got only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second reading of
+the plan and the requirements added DR12 to DR16. Each row gives the
+failing case, its severity, the fix now in the plan and the interface, and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR1
+     - serious
+     - With a fixed halving in all 20 stages, a noise-only block ends with
+       correlation noise near 0.2 LSB while the bias of round half up grows
+       to 2.5 LSB at lag 0, so every hypothesis peaks at lag 0.
+     - Block floating point a stage, exponent carried to the peak list,
+       round half to even, saturating products, and a threshold relative to
+       the mean magnitude, derived from noise-only blocks in the model.
+     - Model test ``model/test_threshold.py``; bench run ``weak``.
+   * - DR2
+     - serious
+     - Read through one port, the spectrum's first stage takes 1,024 cycles,
+       and at ``LANES`` = 3 the first hypothesis after a swap would wait
+       about 12,100 cycles.
+     - Stage 1 reads samples j and j+512 through both ports. No hypothesis
+       starts before its chunk and spectrum are complete. A lane waits for
+       at most one stage 10 on a shared port.
+     - Bench run ``workload`` (``FIGURE hypothesis_cycles`` over every
+       hypothesis, the first after a swap included).
+   * - DR3
+     - serious
+     - A key rewritten as four words while the cipher works on that
+       satellite gives a chunk with a mixed key, and nothing tells the host.
+     - Four staged words committed whole by a fifth write. The cipher
+       latches a satellite's key once a chunk. KEY_STATUS names the first
+       snapshot that used the commit.
+     - Bench run ``key_commit``.
+   * - DR4
+     - serious
+     - With the macro rows flush to the west core edge, the outer 512 x 32
+       macros' clock, select and address pins face the boundary and cannot
+       be routed, and rows N and M measured 2,826 um against 2,820.
+     - Rows set in 25 um from the west and east core edges, unused port-1
+       inputs tied off beside their pins.
+     - Floorplan check in CI (insets, orientations, pin sides) and the
+       first global route.
+   * - DR5
+     - serious
+     - A core reset after the core acknowledged lets the stale acknowledge
+       reach the host, and the write that the reset cleared is lost. A
+       request raised during ``reg_rst_n`` was still performed. An
+       asynchronous clear of ``res_valid`` and ``res_data`` gave skewed
+       values in the consumer's window.
+     - ``reg_req`` through a flop cleared by ``reg_rst_n``. A core reset
+       clears the acknowledge synchronizers and ``reg_ack``, and the core
+       side of the handshake. Result port on a synchronized reset,
+       ``res_data`` without reset. Minimum reset lengths specified.
+     - Bench runs ``core_reset``, ``reg_reset`` and ``resets_min``.
+   * - DR6
+     - serious
+     - ``fe_clk`` stops for 10 us in mid-block and restarts: the block
+       completes under its first tag with samples displaced, so hits are
+       off by up to 102 lags with no flag, and a permanent stop hangs the
+       search.
+     - Watchdog of 32 ``core_clk`` cycles without a sample discards the
+       block, sets STATUS.fe_lost and restarts capture with a new tag.
+     - Bench run ``fe_stop``.
+   * - DR7
+     - serious
+     - With the reset synchronizers in the scan chains, a 0 shifted into a
+       synchronizer's last stage resets the whole domain, chain included.
+     - In ``test_mode`` each reset comes from its pin through a mux after
+       the synchronizer, and no chain ends on a synchronizer's first stage.
+     - Scan shift simulation through every chain with patterns of 0s and
+       1s; sign-off crossings in both modes.
+   * - DR8
+     - serious
+     - Band A east was given the cipher, builder, register port and key
+       store, about 149% of its area.
+     - Register port and key store in band B east, cipher and builder in
+       band A east and the north band east, the capture group in the row S
+       central column.
+     - Density and congestion maps of the first placement, in the run
+       records.
+   * - DR9
+     - serious
+     - Code chunks facing the north band put their only used port beside the
+       feedthrough, about 214 horizontal wires against 220 met3 tracks.
+     - Code chunks R0 and keystream FS, both with port 0 facing band A.
+     - Floorplan check in CI (orientation) and global-route congestion in
+       the north band.
+   * - DR10
+     - minor
+     - The 512 x 32 macro's addr1[8:7] pins sit on its south edge, so every
+       read port routes two address bits around its macro.
+     - Counted in the channel budgets.
+     - Global route with no overflow.
+   * - DR11
+     - minor
+     - A segment that starts anywhere spans three 128-chip blocks and may
+       cross the end of the 5,115-chip period.
+     - Segments start on 128-chip boundaries. The plan fixes the period-end
+       case and how the lag counts.
+     - Model test of the segment arithmetic; bench run ``period_end``.
+   * - DR12
+     - serious
+     - Codes built for the tag's own epoch never match a real signal, which
+       left each satellite 70 ms or more earlier, by a different amount for
+       each satellite.
+     - A predicted delay for each satellite (DELAY registers, milliseconds
+       and chips) is subtracted from the tag before the segment is chosen,
+       and lags count from that segment.
+     - Bench run ``workload`` (satellites at delays near 80 ms).
+   * - DR13
+     - serious
+     - A segment from block 38 or 39 needs five chips of a third counter
+       block (5,115 = 39 x 128 + 123), which two blocks a code cannot give,
+       and three blocks for 16 satellites need 384 keystream words against
+       256.
+     - The cipher makes three blocks a code, and the keystream holds one
+       group of eight satellites (192 words) a macro.
+     - Bench run ``period_end``; model test of the segment arithmetic.
+   * - DR14
+     - serious
+     - A core reset during a key load clears the staged words, the
+       interrupted commit is then performed and copies a half-zero key, and
+       the host sees a normal acknowledge.
+     - A valid bit a staged word. A commit without all four leaves the key
+       unchanged and sets STATUS.key_error.
+     - Bench runs ``regs`` (incomplete commit) and ``core_reset`` (core
+       reset between staged words).
+   * - DR15
+     - serious
+     - An asynchronous clear of ``reg_ack`` and ``reg_rdata`` near the
+       host's sampling edge lets the host take a partly cleared word with
+       ``reg_ack`` still high.
+     - ``reg_rdata`` has no reset, is loaded only before ``reg_ack`` rises
+       and is held while ``reg_ack`` is high.
+     - Bench assertion that ``reg_rdata`` is stable while ``reg_ack`` is
+       high, in run ``core_reset``.
+   * - DR16
+     - serious
+     - An asynchronous core reset moves the result queue's read pointer
+       while ``res_data`` is being loaded, so a mixture of two words can be
+       taken as valid.
+     - The result port takes ``core_rst_n`` through two ``core_clk`` flops
+       and applies it synchronously, so the queue and ``res_valid`` change
+       only on a clock edge.
+     - Bench assertion that ``res_data`` is stable while ``res_valid`` is
+       high and ``res_ready`` low, in run ``core_reset``.
+
+The readers also worked through these and found them sound: decimation to
+10.23 MSa/s and two samples a chip, Doppler as a spectrum index shift with
+words k and k+512 in different macros, two reads and two writes a cycle in
+the lane banks, 8,192 chips filling one 256 x 32 macro, the 10,520-cycle
+hypothesis at ``LANES`` = 2, the ``fe_clk`` capture window, the half-cycle
+SRAM read, the feedthrough split of 5.75, 11.85 and 5.75 ns, static IR drop
+near 10 mV against 54 mV with met5 fed from both edges, and the cell and
+macro counts at 1, 2 and 3 lanes.
