@@ -288,7 +288,7 @@ Register map
    * - 0x006
      - THRESHOLD
      - RW
-     - 0x0000_4040
+     - 0x0000_4044
      - 7:0 pilot threshold, 15:8 data threshold, in sixteenths of the mean magnitude
    * - 0x007
      - KEY_COMMIT
@@ -390,6 +390,12 @@ opens, so no hit is lost.
      - pilot magnitude: 15:11 block exponent, 10:0 bits 15:5 of the peak magnitude
    * - 15:0
      - data magnitude, in the same form
+
+The pilot fields are those of the pilot's strongest entry. The data lag and
+data magnitude are those of the data entry that made the hit, which need
+not be the strongest. Each magnitude field carries the exponent eH of its
+own hypothesis. A satellite can hit in several bins of one snapshot, and
+each such hit is a word of its own.
 
 Hits leave in the order in which their data hypotheses finish. Each word
 names its satellite, bin and snapshot, so the order between lanes is free.

@@ -185,8 +185,10 @@ Block floating point
 ~~~~~~~~~~~~~~~~~~~~
 
 Each stage records m, the largest of max(\|re\|, \|im\|) over every word that
-it writes. The next stage halves (halve = 1) only if m >= 16,384. The first
-stage of every transform never halves. Halving divides each component of
+it writes. The next stage halves (halve = 1) only if m >= 16,384. Stage 1
+of the spectrum transform and stage 1 of a hypothesis never halve. Stage
+11, the first stage of the inverse transform, halves on the maximum of the
+Doppler products like any other stage. Halving divides each component of
 the butterfly's sums by 2 with rhe( , 1), and every sum is then saturated
 with sat16. The exponent of a transform is the number of its halving
 stages.
@@ -304,6 +306,11 @@ Decisions, with sum the 25-bit magnitude sum of the hypothesis:
   magnitude x 8,192 >= THRESHOLD.data x sum and whose lag lies within one of
   the pilot lag.
 
+The pilot lag is the lag of the pilot's entry 0. "Within one" means that the
+two lags differ by at most 1 as plain numbers, so lags 0 and 511 are not
+neighbours. Each bin decides on its own, and a strong satellite can
+therefore hit in two or three adjacent bins of one snapshot.
+
 A hit becomes a result word (interface document). While the result queue is
 full the sequencer holds the finishing lane, which waits with its result.
 The search ends when every pilot has been issued, no data hypothesis waits
@@ -317,8 +324,84 @@ while a round-half-up bias builds to 2.5 LSB at lag 0, so every hypothesis
 would peak there. Block floating point keeps the noise at several LSB, and
 round half to even has no bias. Because the decision compares the peak with
 the mean magnitude of the same hypothesis, it does not depend on the
-exponent. The default thresholds (4.0 times the mean, 0x40) come from the
-model's noise-only blocks.
+exponent.
+
+The default thresholds come from the bit-exact model. The study script
+(``model/threshold_study.py``, default seed 7) passes front-end noise of
+2.0 LSB rms per component through the carrier unit (qshift 6, a random
+CARRIER_STEP) and correlates 200 blocks with 20 random codes at random bins
+each. The statistic is peak x 8,192 / sum, the unit of THRESHOLD, so 16 is
+the mean. Its 4,000 noise-only hypotheses gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantile
+     - 0.5
+     - 0.9
+     - 0.99
+     - 0.999
+     - largest
+   * - statistic
+     - 46.2
+     - 52.6
+     - 59.0
+     - 65.9
+     - 66.8
+
+Nine of the 4,000 reached 0x40 and none reached 0x44. Lower rates are
+extrapolated. Over the 1,024,000 lag magnitudes of a further 2,000
+hypotheses, the share of single lags at or above t follows exp(a - b t^2)
+(measured 8.7e-4, 7.7e-5 and 3.9e-6 at 0x30, 0x38 and 0x40, fitted 8.9e-4,
+7.3e-5 and 4.1e-6). A hypothesis behaves like about 400 independent lags,
+the count that reproduces the measured 0.99 quantile. A false hit needs a
+false pilot and then one of the three data lags next to the pilot lag at or
+above the data threshold, from an independent code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pilot
+     - Data
+     - False pilots a pilot hypothesis
+     - False hits a pilot hypothesis
+   * - 0x40
+     - 0x40
+     - 1.6e-3 (2.3e-3 measured)
+     - 1.9e-8
+   * - 0x44
+     - 0x38
+     - 3.3e-4
+     - 7.2e-8
+   * - 0x44
+     - 0x40
+     - 3.3e-4
+     - 4.0e-9
+   * - 0x48
+     - 0x40
+     - 6.1e-5
+     - 7.4e-10
+
+We require at most 1e-3 false pilots, since each costs a data hypothesis,
+and at most 1e-8 false hits a pilot hypothesis. At ``LANES`` = 2 the engine
+runs about 19,000 hypotheses a second, so 1e-8 is one false hit in about 1.4
+hours of continuous search. The reset value of THRESHOLD is therefore
+0x4044: pilot 0x44 (4.25 times the mean) and data 0x40 (4.0 times the
+mean). Against 0x40 the pilot threshold costs about 0.5 dB of sensitivity
+(the ratio 4.25 / 4.0).
+The statistic hardly depends on the input level. At 1.0 and 3.5 LSB rms
+(``--blocks 50 --lag-blocks 30 --sigma``) the 0.99 quantile was 59.4 and
+58.8. At 1.0 LSB the measured single-lag share at 0x40 was 1.3e-5, three
+times the fit, which puts the false-hit rate near 1.5e-8 there.
+
+The same run checks the rounding on weak signals. With one weak code per
+block (0.25 and 0.35 LSB at the pins, random lag and bin, 200 blocks each)
+the matched hypothesis peaked within one lag of the code in 97% and 100% of
+the blocks and never at lag 0 (median statistic 71.1 and 94.9). Of the
+noise-only hypotheses 6 in 4,000 peaked at lag 0, against 7.8 for a uniform
+lag, and of 200 hypotheses of absent codes in weak-signal blocks none did.
+The rejected arithmetic, every stage halved with round half up, put 68% of
+the absent codes' peaks and 49% and 20% of the matched peaks at lag 0.
 
 Memories
 --------
