@@ -354,9 +354,10 @@ satellite takes effect from the next chunk.
 
 Requests that meet:
 
-* A write to a DELAY, SAT_ENABLE, DOPPLER or THRESHOLD register is read by
-  the sequencer or cipher when it starts a snapshot, so a change applies from
-  the next snapshot whose chunk has not yet started.
+* DELAY and SAT_ENABLE are read by the code builder when a block's capture
+  starts, so a change applies from the next block whose capture has not yet
+  started. DOPPLER and THRESHOLD are read by the sequencer as it works, so a
+  change during a search can apply to that search's later hypotheses.
 * A write to STATUS clears exactly the bits written as 1. A sticky event in
   the same cycle as the clear sets the bit again.
 * CARRIER_STEP and CTRL.qshift take effect on the next input sample.
