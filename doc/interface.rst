@@ -188,6 +188,8 @@ Port timing, each against its own clock:
      - 6.1 ns input and output delay
    * - ``scan_in``, ``scan_out``
      - 16 ns input and output delay (40% of the ``scan_clk`` period)
+   * - every other data port, in ``shift``
+     - 16 ns input and output delay against ``scan_clk``
 
 Front-end capture
 -----------------
@@ -241,8 +243,9 @@ The port is a four-phase handshake on ``reg_clk`` with word addresses.
    the first edge after it sees ``reg_ack`` low.
 
 A transfer takes about 5 ``reg_clk`` and 6 ``core_clk`` cycles. Reads of an
-unused address return 0, and writes to an unused or read-only address are
-acknowledged and have no effect.
+unused or write-only address (KEY_COMMIT, KEY_STAGE0 to 3) return 0, and
+writes to an unused or read-only address are acknowledged and have no
+effect.
 
 Register map
 ~~~~~~~~~~~~
@@ -426,8 +429,8 @@ and every synchronizer, pipeline and handshake that the reset clears.
      - Clears
      - Leaves alone
    * - ``core_rst_n``
-     - every core register and key, the sample FIFO on both sides, the block being captured, the search, the result queue and ``res_valid``, the core side of the register handshake, ``reg_ack`` and the acknowledge synchronizers
-     - ``reg_rdata``, ``res_data``, ``trk_out``, the host's ``reg_req`` flop
+     - every core register and key, the sample FIFO on both sides, the block being captured, the search, the result queue and ``res_valid``, the register handshake on both sides (the ``reg_req`` flop, ``reg_ack`` and the acknowledge synchronizers included)
+     - ``reg_rdata``, ``res_data``, ``trk_out``
    * - ``fe_rst_n``
      - capture flops' sample register, the sample FIFO on both sides, the block being captured (capture restarts with a new tag)
      - the search of a captured block, every register
@@ -476,4 +479,5 @@ Modes
      - ``scan_clk`` at every root
 
 In ``test_mode`` every domain's reset comes from its pin, past the
-synchronizer, and every SRAM chip select is held inactive.
+synchronizer, and every SRAM chip select is held inactive. The three resets
+are held high while shifting.
