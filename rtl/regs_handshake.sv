@@ -1,0 +1,130 @@
+// Register port handshake between reg_clk and core_clk.
+// The request is registered on reg_clk and synchronized into core_clk, where the command
+// is captured once per request and performed in the following cycle. The acknowledge level
+// is synchronized back and registered as reg_ack, and read data are copied into reg_rdata
+// in the reg_clk cycle before reg_ack rises.
+module regs_handshake (
+  input  logic        reg_clk,
+  input  logic        reg_side_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [9:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        clk,
+  input  logic        core_side_rst_n,
+  input  logic        scan_en,
+  output logic        access,
+  output logic        cmd_we,
+  output logic [9:0]  cmd_addr,
+  output logic [31:0] cmd_wdata,
+  input  logic [31:0] read_value
+);
+
+  logic        req_held;
+  logic        req_core;
+  logic        ack_core;
+  logic        ack_reg;
+  logic        capture;
+  logic        capture_clk;
+  logic        hold_en;
+  logic        hold_clk;
+  logic [31:0] read_hold;
+  logic        rdata_en;
+  logic        rdata_clk;
+
+  // reg_clk request flop
+  always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
+    if (!reg_side_rst_n) begin
+      req_held <= 1'b0;
+    end else begin
+      req_held <= reg_req;
+    end
+  end
+
+  sync_bit u_req_sync (
+    .clk   (clk),
+    .rst_n (core_side_rst_n),
+    .d     (req_held),
+    .q     (req_core)
+  );
+
+  // command capture, once per request
+  assign capture = req_core & ~ack_core & ~access;
+
+  clock_gate u_gate_command (
+    .clk     (clk),
+    .en      (capture),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  // The host holds these still from before reg_req rises until it sees reg_ack, so they
+  // are stable when the synchronized request captures them.
+  always_ff @(posedge capture_clk) begin
+    cmd_we    <= reg_we;
+    cmd_addr  <= reg_addr;
+    cmd_wdata <= reg_wdata;
+  end
+
+  always_ff @(posedge clk or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      access   <= 1'b0;
+      ack_core <= 1'b0;
+    end else begin
+      access <= capture;
+      if (access) begin
+        ack_core <= 1'b1;
+      end else if (!req_core) begin
+        ack_core <= 1'b0;
+      end
+    end
+  end
+
+  // read data held until the next read
+  assign hold_en = access & ~cmd_we;
+
+  clock_gate u_gate_hold (
+    .clk     (clk),
+    .en      (hold_en),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    read_hold <= read_value;
+  end
+
+  // acknowledge back to reg_clk
+  sync_bit u_ack_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_side_rst_n),
+    .d     (ack_core),
+    .q     (ack_reg)
+  );
+
+  always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
+    if (!reg_side_rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= ack_reg;
+    end
+  end
+
+  // read_hold has been still for two reg_clk edges when it is copied here. It changes only
+  // on reads, so the copy made at the end of a write leaves reg_rdata as it was.
+  assign rdata_en = ack_reg & ~reg_ack;
+
+  clock_gate u_gate_rdata (
+    .clk     (reg_clk),
+    .en      (rdata_en),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    reg_rdata <= read_hold;
+  end
+
+endmodule
