@@ -209,7 +209,7 @@ module regs #(
 
   always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
-      thr_pilot <= 8'h40;
+      thr_pilot <= 8'h44;
       thr_data  <= 8'h40;
     end else begin
       thr_pilot <= cmd_wdata[7:0];
