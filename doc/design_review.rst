@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it
 and got only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second reading of
-the plan and the requirements added DR12 to DR16. Each row gives the
+the plan and the requirements added DR12 to DR16. The change to three lanes
+and its floorplan (plan, "Size" and "Floorplan") was reviewed the same way
+and added DR17 to DR31. Each row gives the
 failing case, its severity, the fix now in the plan and the interface, and
 the test or run that covers it.
 
@@ -157,6 +159,81 @@ the test or run that covers it.
        only on a clock edge.
      - Bench assertion that ``res_data`` is stable while ``res_valid`` is
        high and ``res_ready`` low, in run ``core_reset``.
+   * - DR17
+     - serious
+     - A block of zeros (an idle front end with fe_clk running, or qshift 12 on small input) gives sum 0, the list stays at magnitude 0, and 0 x 8,192 >= threshold x 0 makes every pilot detect and every data hypothesis hit: 512 false hits a snapshot.
+     - Detection and hit also need a sum that is not 0.
+     - Sequencer unit test and model test with an all-zero block.
+   * - DR18
+     - serious
+     - The 55% starting utilization cannot be met: 14 macros hold 3.45 mm2 against 0.67 mm2 of cells, and a 3:2 core at 55% (4.66 mm2) leaves 97 um of height for five bands under four macro rows.
+     - None in the design: the outline follows the macro rows and the least bands, and the miss stands as an open item with its measured figure.
+     - Floorplan check in CI (utilization), run records.
+   * - DR19
+     - minor
+     - Stage 10 needs two Doppler products a cycle, so a lane with one complex multiplier would take 1,036 cycles there and miss 12,000 cycles at three lanes.
+     - The plan states two complex multipliers a lane; the RTL has them.
+     - Lane unit test (10,474 cycles); bench FIGURE hypothesis_cycles.
+   * - DR20
+     - minor
+     - Lanes 1 and 2 could take hypotheses at the swap and reach stage 10 while lane 0 still writes the spectrum.
+     - No hypothesis is issued before the spectrum is complete (plan, "Lane schedule").
+     - Bench run workload (first hypothesis after each swap).
+   * - DR21
+     - minor
+     - SAT_ENABLE changed during a search makes the sequencer search satellites whose chunk words were never built for that block.
+     - The top keeps each half's SAT_ENABLE as the builder took it, and the search uses that copy.
+     - Bench run regs (SAT_ENABLE written during a search).
+   * - DR22
+     - minor
+     - Hits of a snapshot can leave after the halves swap, when TAG_LO and TAG_HI already show the next block, and reading the two words across a swap tears the tag.
+     - TAG_HI carries the snapshot number, and the interface gives the read rule.
+     - Bench run workload reads TAG_HI, TAG_LO, TAG_HI.
+   * - DR23
+     - minor
+     - The tag is taken about 14 ticks after the first sample's pin time, which the interface did not state.
+     - Latency and spread stated in the interface.
+     - Bench lag check (3 half chips allowed).
+   * - DR24
+     - minor
+     - A segment that crosses the end of a code period can straddle a data-symbol edge, and the data correlation then drops to about 4% for about 1.25% of detections.
+     - None now: the pilot still detects, and the next snapshot's segment starts about 512 chips later and does not cross, so the hit comes one snapshot later. A segment start that avoids the period end would change the cipher and builder.
+     - Listed as open in the README.
+   * - DR25
+     - minor
+     - At 1.0 LSB rms front-end noise the false-hit rate is near 1.5e-8 against the plan's 1e-8.
+     - The plan states the 2 LSB rms input level that the default assumes and the 0x48 setting below it.
+     - Model threshold study.
+   * - DR26
+     - minor
+     - res_valid can stay high for three core_clk edges after core_rst_n falls.
+     - The three-edge window is stated in the interface. Words that move in it are whole.
+     - Bench run core_reset (res_data stable while res_valid is high).
+   * - DR27
+     - minor
+     - KEY_COMMIT's outcome was undefined when a register-port reset interrupts it after it was performed, and when a commit and the cipher's key latch fall in one cycle.
+     - The interface states both: check KEY_STATUS.committed before repeating, and the commit counts first.
+     - Register port unit test (commit and key use in one cycle).
+   * - DR28
+     - minor
+     - reg_addr and reg_wdata are captured by core_clk flops, so the 9 ns port budget is not timed against reg_clk.
+     - Kept: the inputs are held by the protocol for the whole transfer, and the crossing is bounded at one reg_clk period with a written reason in the constraints.
+     - Early sign-off (constrained, exceptions).
+   * - DR29
+     - minor
+     - Lane 1's banks face band A with their write ports, which the floorplan gave to lane 2 alone, and about 130 nets pass around row 2.
+     - Lane 1's write side is placed in band A, and the pair gap and central column are sized for the crossing.
+     - Global-route congestion at placement.
+   * - DR30
+     - minor
+     - Met4 stripes over the bands alone leave the central column and the east row 3 slot unfed, and IR from SRAM power alone understates the load.
+     - Stripes over every standard-cell region; IR with the workload's logic power plus 8 mW a macro.
+     - Sign-off ir and grid checks.
+   * - DR31
+     - minor
+     - Stale figures: the size table, hypotheses a second and the length of a register transfer.
+     - Figures corrected in the plan and interface.
+     - Run record r01.
 
 The readers also worked through these and found them sound: decimation to
 10.23 MSa/s and two samples a chip, Doppler as a spectrum index shift with

@@ -225,8 +225,17 @@ Time tag
 
 The engine reads ``tag_time`` on the ``core_clk`` edge at which it writes
 the first decimated sample of a block into the ping-pong. That value is the
-block's tag, readable in TAG_LO and TAG_HI, and every lag is counted from
-that sample.
+block's tag, and every lag is counted from that sample. The tag is taken
+about 14 ticks after the pin time of the block's first input sample (four
+input samples, the sample register, the FIFO's synchronizers and the
+carrier pipeline), with a spread of one tick from the FIFO crossing, so a
+lag reads about 1.4 half chips late. The bench allows 3 half chips.
+
+TAG_LO and TAG_HI show the tag of the block being searched, from the start
+of its search to its end, with the block's snapshot number in TAG_HI. Since
+the halves swap as soon as a search ends, a host keeps each snapshot's tag
+by its number, reads TAG_HI, TAG_LO and TAG_HI again, and takes the pair
+only if both TAG_HI reads agree.
 
 Register port
 -------------
@@ -242,7 +251,7 @@ The port is a four-phase handshake on ``reg_clk`` with word addresses.
 4. The engine drops ``reg_ack``. The host may raise ``reg_req`` again on
    the first edge after it sees ``reg_ack`` low.
 
-A transfer takes about 5 ``reg_clk`` and 6 ``core_clk`` cycles. Reads of an
+A transfer takes about 10 ``reg_clk`` cycles. Reads of an
 unused or write-only address (KEY_COMMIT, KEY_STAGE0 to 3) return 0, and
 writes to an unused or read-only address are acknowledged and have no
 effect.
@@ -322,7 +331,7 @@ Register map
      - TAG_HI
      - R
      - 0
-     - 15:0 as bits 47:32 of that tag
+     - 31:16 snapshot number of that block, 15:0 bits 47:32 of its tag
    * - 0x010 to 0x01F
      - KEY_STATUS0 to 15
      - R
@@ -359,8 +368,9 @@ Requests that meet:
 
 * DELAY and SAT_ENABLE are read by the code builder when a block's capture
   starts, so a change applies from the next block whose capture has not yet
-  started. DOPPLER and THRESHOLD are read by the sequencer as it works, so a
-  change during a search can apply to that search's later hypotheses.
+  started. The search of a block takes the SAT_ENABLE that its chunk
+  was built with, so it never asks for chunk words that were not built. DOPPLER and THRESHOLD are latched by the sequencer when a search
+  starts, so a change applies from the next search.
 * A write to STATUS clears exactly the bits written as 1. A sticky event in
   the same cycle as the clear sets the bit again.
 * CARRIER_STEP and CTRL.qshift take effect on the next input sample.
@@ -441,7 +451,9 @@ and every synchronizer, pipeline and handshake that the reset clears.
 While its own logic is in reset, a port accepts nothing: ``reg_ack`` and
 ``res_valid`` stay low and no sample is written. ``res_valid`` is cleared on
 a ``core_clk`` edge by a reset that is synchronized first, and ``res_data``
-has no reset, so a consumer never takes a half-cleared word.
+has no reset, so a consumer never takes a half-cleared word. The
+synchronization takes three ``core_clk`` edges after ``core_rst_n`` falls,
+and words may still move on those edges, each of them whole.
 
 A register transfer that a core reset interrupts is performed after the
 reset ends and is acknowledged only then. A transfer that a register-port
@@ -449,7 +461,11 @@ reset interrupts is dropped, and the host starts it again. The host may
 start a transfer in the first ``reg_clk`` cycle after ``reg_rst_n`` rises.
 Note that a write interrupted by a core reset is performed once after the
 reset, so a KEY_COMMIT then finds its staged words cleared and sets
-STATUS.key_error.
+STATUS.key_error. A transfer that a register-port reset interrupts may
+already have been performed, so after such a reset the host checks
+KEY_STATUS.committed before it repeats a commit. A commit and the cipher's
+latch of the same satellite's key in one cycle count as the commit first:
+the latch took the old key, so KEY_STATUS.used stays clear.
 
 Errors
 ------

@@ -262,7 +262,12 @@ Lane schedule
 A lane reads the eight chunk words of its code (round robin between lanes,
 on the chunk macro's port 0), then runs 20 stages of 512 butterflies, one a
 cycle. Between stages the pipeline drains, because a stage reads what the
-one before wrote. The spectrum is read during stage 10 only.
+one before wrote. The spectrum is read during stage 10 only. A lane holds
+two complex multipliers (four 16 x 16 multipliers each): in stages with
+twiddles only the first works, and in stage 10, whose twiddles are all 1,
+the two form P[k] and P[k+512] in the same cycle. No hypothesis of a
+snapshot is issued before lane 0 has written the whole spectrum, so a
+stage 10 never reads a spectrum that is still being written.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +305,13 @@ so the queue never overflows.
 
 Decisions, with sum the 25-bit magnitude sum of the hypothesis:
 
-* Pilot detection: peak 0 magnitude x 8,192 >= THRESHOLD.pilot x sum, so the
-  threshold is in sixteenths of the mean of the 512 magnitudes.
-* Hit: the first entry of the data hypothesis's list (in list order) whose
-  magnitude x 8,192 >= THRESHOLD.data x sum and whose lag lies within one of
-  the pilot lag.
+* Pilot detection: sum is not 0 and peak 0 magnitude x 8,192 >=
+  THRESHOLD.pilot x sum, so the threshold is in sixteenths of the mean of
+  the 512 magnitudes. A block of zeros (an idle front end, or a qshift too
+  large for the input) gives sum 0 and never detects.
+* Hit: the data hypothesis's sum is not 0, and the first entry of its list
+  (in list order) whose magnitude x 8,192 >= THRESHOLD.data x sum and whose
+  lag lies within one of the pilot lag.
 
 The pilot lag is the lag of the pilot's entry 0. "Within one" means that the
 two lags differ by at most 1 as plain numbers, so lags 0 and 511 are not
@@ -383,16 +390,19 @@ above the data threshold, from an independent code.
      - 7.4e-10
 
 We require at most 1e-3 false pilots, since each costs a data hypothesis,
-and at most 1e-8 false hits a pilot hypothesis. At ``LANES`` = 2 the engine
-runs about 19,000 hypotheses a second, so 1e-8 is one false hit in about 1.4
-hours of continuous search. The reset value of THRESHOLD is therefore
+and at most 1e-8 false hits a pilot hypothesis. At ``LANES`` = 3 the engine
+runs about 29,000 hypotheses a second, so 1e-8 is one false hit in about an
+hour of continuous search. The reset value of THRESHOLD is therefore
 0x4044: pilot 0x44 (4.25 times the mean) and data 0x40 (4.0 times the
 mean). Against 0x40 the pilot threshold costs about 0.5 dB of sensitivity
 (the ratio 4.25 / 4.0).
 The statistic hardly depends on the input level. At 1.0 and 3.5 LSB rms
 (``--blocks 50 --lag-blocks 30 --sigma``) the 0.99 quantile was 59.4 and
 58.8. At 1.0 LSB the measured single-lag share at 0x40 was 1.3e-5, three
-times the fit, which puts the false-hit rate near 1.5e-8 there.
+times the fit, which puts the false-hit rate near 1.5e-8 there. The
+rates above therefore hold for front-end noise of 2 LSB rms or more, the
+level that qshift 6 assumes. A host that runs the front end at a lower
+level raises the pilot threshold to 0x48 (7.4e-10 on the fit).
 
 The same run checks the rounding on weak signals. With one weak code per
 block (0.25 and 0.35 LSB at the pins, random lag and bin, 200 blocks each)
@@ -520,3 +530,108 @@ The cross-domain clears are:
 
 The 200 ns minimum of every reset covers 8 ``fe_clk`` cycles, the longest
 chain of two synchronizers and two clear flops.
+
+Size
+----
+
+The first synthesis counted 36,182 cells at ``LANES`` = 1, 49,949 at 2 and
+63,304 at 3 (run record r01). Three lanes come nearest the 82,000 cells
+that the specification plans, so ``LANES`` is 3. The count is still 23%
+under that estimate, because a lane takes 11,600 cells against the 27,000
+estimated (radix-4 Booth multipliers and a twiddle table that reduces well),
+so the planned size is corrected to about 63,000 cells and 14 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells (r01)
+   * - lane, each of 3
+     - 11,590
+   * - cipher
+     - 10,629
+   * - regs (key store included)
+     - 5,269
+   * - sequencer, code_builder, carrier, result_port, snapshot, sample_fifo
+     - 6,955
+   * - trk_feedthrough, fe_capture
+     - 307
+   * - port multiplexers and clocking at the top
+     - about 4,700
+
+Floorplan
+---------
+
+Three lanes bring two more 512 x 32 banks, so the west field holds four
+macro rows and the east field three. Each lane's banks face their read
+port (port 1) toward the band that holds the lane's datapath, and the
+spectrum sits between lanes 1 and 0, with port 1 up toward lane 1 and lane
+2 and port 0 down toward lane 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From north
+     - West field
+     - Central column
+     - East field
+   * - north band
+     - feedthrough stage 1 near the west pins, lane 2 write side
+     - ``core_clk``, reset and scan pins
+     - feedthrough stage 2 near the east pins
+   * - row 1
+     - lane 2 banks (FS, port 1 down)
+     - lane 2
+     - code chunks (R0, port 0 down)
+   * - band A
+     - lane 2 datapath, lane 1 write side
+     - lane 2, cipher
+     - cipher, code builder
+   * - row 2
+     - lane 1 banks (FS, port 1 down)
+     - lane 1
+     - keystream (FS, port 0 up)
+   * - band B
+     - lane 1 datapath, spectrum port 1
+     - sequencer, result port
+     - register port, key store (the east row 3 slot is logic)
+   * - row 3
+     - spectrum (R0)
+     - lane 0
+     - register port, key store
+   * - band C
+     - lane 0 datapath, spectrum port 0
+     - lane 0, carrier, snapshot
+     - ping-pong port side
+   * - row 4
+     - lane 0 banks (R0, port 1 up)
+     - sample FIFO, carrier
+     - ping-pong (R0)
+   * - south band
+     - lane 0 write side
+     - ``fe_clk`` pins and capture flops
+     -
+
+Row 2 is FS, so the write ports of lane 1's banks and two of their read
+address bits face band A, and lane 1's write registers sit there. Together
+with the 64 spectrum bits that lane 2 reads from port 1 in band B, about
+130 nets pass around row 2 through its pair gap and the central column,
+which sets the least width of both.
+
+Rows are set in 25 um from the west and east core edges, since the outer
+macros have clock, select and address pins on those faces, and pairs are
+60 um apart. The channels between macros and the insets are kept for
+routing by soft blockages. The core keeps the 3:2 ratio, and its size
+follows from the four west rows and the least band heights. That leaves the
+cells far below 55% of the core less the macros, because the macros hold
+about 3.45 mm2 against about 0.67 mm2 of synthesized cells.
+
+Power grid
+----------
+
+The grid uses met1 rails, met4 stripes over every standard-cell region
+(the bands, the central column and the east row 3 slot), met5 straps across
+the die and a macro grid that joins met5 to each SRAM's met4 rings. The
+supplies enter as met5 pins where the straps meet the west and east edges,
+and static IR drop is judged from those points with the workload's logic
+power plus 8 mW on every SRAM, within 3% of the supply on each rail.

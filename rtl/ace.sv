@@ -246,7 +246,8 @@ module ace #(
     .snapshot_count   (snapshot_count),
     .hyp_cycles_max   (hyp_cycles_max),
     .hyp_count        (hyp_count),
-    .search_tag       (search_tag)
+    .search_tag       (search_tag),
+    .search_snap      (search_snap)
   );
 
   carrier u_carrier (
@@ -435,6 +436,23 @@ module ace #(
   logic                push_ready;
   logic [63:0]         push_data;
 
+
+  // Satellites of each half, as the builder took them at the block's start,
+  // so that a search never asks for chunk words that were not built
+  logic [15:0] half_sat_enable [2];
+  logic [15:0] search_sat_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_sat_enable[0] <= 16'd0;
+      half_sat_enable[1] <= 16'd0;
+    end else if (chunk_start) begin
+      half_sat_enable[chunk_half] <= sat_enable;
+    end
+  end
+
+  assign search_sat_enable = half_sat_enable[search_half];
+
   sequencer #(
     .LANES (LANES)
   ) u_sequencer (
@@ -446,7 +464,7 @@ module ace #(
     .search_snap      (search_snap),
     .search_ack       (search_ack),
     .search_end       (search_end),
-    .sat_enable       (sat_enable),
+    .sat_enable       (search_sat_enable),
     .doppler_first    (doppler_first),
     .doppler_count_m1 (doppler_count_m1),
     .thr_pilot        (thr_pilot),

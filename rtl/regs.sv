@@ -41,7 +41,8 @@ module regs #(
   input  logic [15:0]  snapshot_count,
   input  logic [15:0]  hyp_cycles_max,
   input  logic [15:0]  hyp_count,
-  input  logic [47:0]  search_tag
+  input  logic [47:0]  search_tag,
+  input  logic [15:0]  search_snap
 );
 
   localparam logic [9:0] ADDR_ID           = 10'h000;
@@ -298,7 +299,7 @@ module regs #(
         ADDR_SNAPSHOT:     read_value = {16'd0, snapshot_count};
         ADDR_HYP_CYCLES:   read_value = {hyp_count, hyp_cycles_max};
         ADDR_TAG_LO:       read_value = search_tag[31:0];
-        ADDR_TAG_HI:       read_value = {16'd0, search_tag[47:32]};
+        ADDR_TAG_HI:       read_value = {search_snap, search_tag[47:32]};
         default:           read_value = 32'd0;
       endcase
     end
