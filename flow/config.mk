@@ -1,0 +1,49 @@
+# ace on sky130hd: flow settings by stage.
+# The make include of the tools sets the programs, and the Makefile passes ACE_ROOT, ACE_NETLIST,
+# ACE_SDC, ACE_VIEWS and ACE_CORE.
+
+export DESIGN_NAME = ace
+export DESIGN_NICKNAME = ace
+export PLATFORM = sky130hd
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(ACE_NETLIST)
+export VERILOG_FILES = $(ACE_NETLIST)
+export SDC_FILE = $(ACE_SDC)
+
+# SRAM views. The Liberty and LEF are run-time copies: the Liberty without the 0.04 ns slew limit on
+# address and mask pins, the LEF with a gate area on every input for antenna repair.
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(ACE_VIEWS)/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(ACE_VIEWS)/$(sram)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+
+# Corners: setup at ss 1.60 V 100 C, hold also at ff 1.95 V -40 C
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# Floorplan: core and die sized from the synthesized netlist, 10 um between them
+include $(ACE_CORE)
+export FOOTPRINT_TCL = $(ACE_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(ACE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ACE_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(ACE_ROOT)/flow/blockages.tcl
+export TAPCELL_TCL = $(ACE_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(ACE_ROOT)/flow/pdn.tcl
+
+# Signals on met1 to met4, met5 for the grid alone
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
+
+# Clock tree and routing
+export PRE_CTS_TCL = $(ACE_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ACE_ROOT)/flow/padding.tcl
+export HOLD_SLACK_MARGIN = 0.15
