@@ -3,7 +3,7 @@
 // and the units that capture a snapshot, build its codes and search it with LANES lanes.
 // LANES may be 1, 2 or 3.
 module ace #(
-  parameter int LANES = 2
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
