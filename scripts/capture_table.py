@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Checks the fe_data capture against its budget at each corner and writes the capture table."""
+
+import argparse
+import sys
+
+LANES = 4
+EDGES = ("rise", "fall")
+COLUMNS = ["lane", "edge", "flop", "data_late_ns", "data_early_ns", "insertion_late_ns",
+           "insertion_early_ns", "setup_slack_ns", "hold_slack_ns"]
+INSERTION_NS = 2.0
+LANE_SPREAD_NS = 0.4
+
+
+class Failure(Exception):
+    pass
+
+
+def read_corner(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    if len(lines) < 2 or not lines[0].startswith("# corner ") or lines[1].split("\t") != COLUMNS:
+        raise Failure(f"{path}: no corner line and header")
+    source = lines[0][2:]
+    rows = {}
+    for number, line in enumerate(lines[2:], start=3):
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            raise Failure(f"{path}:{number}: unparsed line: {line}")
+        row = dict(zip(COLUMNS, fields))
+        try:
+            key = (int(row["lane"]), row["edge"])
+            for column in COLUMNS[3:]:
+                row[column] = float(row[column])
+        except ValueError:
+            raise Failure(f"{path}:{number}: unparsed line: {line}")
+        if key in rows or key[1] not in EDGES:
+            raise Failure(f"{path}:{number}: lane {key[0]} {key[1]} appears twice or has no known edge")
+        row["offset_ns"] = row["data_late_ns"] - row["insertion_late_ns"]
+        rows[key] = row
+    wanted = {(lane, edge) for lane in range(LANES) for edge in EDGES}
+    if set(rows) != wanted:
+        missing = sorted(wanted - set(rows))
+        raise Failure(f"{path}: rows missing for {missing}, or extra rows")
+    return source, rows
+
+
+def judge(corner, rows):
+    """Budget misses of one corner: insertion at each flop, and the spread of the lanes' offsets."""
+    misses = []
+    for (lane, edge), row in sorted(rows.items()):
+        if row["insertion_late_ns"] > INSERTION_NS:
+            misses.append(f"{corner} lane {lane} {edge}: fe_clk insertion {row['insertion_late_ns']:.3f} ns "
+                          f"over {INSERTION_NS} ns at ``{row['flop']}``")
+    spreads = {}
+    for edge in EDGES:
+        offsets = [rows[(lane, edge)]["offset_ns"] for lane in range(LANES)]
+        spreads[edge] = max(offsets) - min(offsets)
+        if spreads[edge] > LANE_SPREAD_NS:
+            misses.append(f"{corner} {edge} edge: lane offsets spread over {spreads[edge]:.3f} ns, "
+                          f"more than {LANE_SPREAD_NS} ns")
+    return misses, spreads
+
+
+def table(corner, rows):
+    header = ["Lane", "Edge", "Data delay (ns)", "Insertion (ns)", "Offset (ns)", "Setup slack (ns)", "Hold slack (ns)"]
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    lines.append(f"   * - {header[0]}")
+    lines += [f"     - {title}" for title in header[1:]]
+    for (lane, edge), row in sorted(rows.items(), key=lambda item: (item[0][0], EDGES.index(item[0][1]))):
+        flop = "I" if edge == "rise" else "Q"
+        cells = [f"``fe_data[{lane}]``", f"{edge} ({flop})", f"{row['data_late_ns']:.3f}",
+                 f"{row['insertion_late_ns']:.3f}", f"{row['offset_ns']:.3f}",
+                 f"{row['setup_slack_ns']:.3f}", f"{row['hold_slack_ns']:.3f}"]
+        lines.append(f"   * - {cells[0]}")
+        lines += [f"     - {cell}" for cell in cells[1:]]
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corner", action="append", nargs=2, metavar=("NAME", "TSV"), required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--run", required=True, help="what was timed, for the table's opening line")
+    args = parser.parse_args()
+
+    names = [name for name, _ in args.corner]
+    if sorted(names) != ["ff_n40C_1v95", "ss_100C_1v60"]:
+        print(f"FAIL capture_table: corners {names}, the table needs ss_100C_1v60 and ff_n40C_1v95")
+        return 2
+
+    corners = {}
+    misses = []
+    spreads = {}
+    notes = []
+    try:
+        for name, path in args.corner:
+            source, rows = read_corner(path)
+            if not source.startswith(f"corner {name},"):
+                raise Failure(f"{path} is of another corner: {source}")
+            corners[name] = (source, rows)
+            found, spreads[name] = judge(name, rows)
+            misses += found
+            for (lane, edge), row in sorted(rows.items()):
+                for check in ("setup", "hold"):
+                    if row[f"{check}_slack_ns"] < 0:
+                        notes.append(f"{name} lane {lane} {edge}: {check} slack {row[f'{check}_slack_ns']:.3f} ns")
+    except Failure as error:
+        print(f"FAIL capture_table: {error}")
+        return 2
+
+    estimated = [name for name, (source, _) in corners.items() if "extracted" not in source]
+    lines = [f".. Generated by scripts/capture_table.py from {args.run}; do not edit.", "",
+             "Front-end capture timing", "========================", "",
+             "Each ``fe_data`` lane is timed from its pin to the flop that captures it, I on the",
+             "rising edge of ``fe_clk`` and Q on the falling edge, in the ``func`` mode with 5% OCV.",
+             "The data delay runs from the pin to D on the late (setup) path, the insertion is",
+             "the late ``fe_clk`` latency at the flop, and the offset is their difference. The",
+             "slack is against the window of 2.5 ns before to 2.5 ns after each edge at the pins.",
+             f"The insertion must stay within {INSERTION_NS} ns, and on each edge the lanes' offsets",
+             f"must lie within {LANE_SPREAD_NS} ns of each other.", ""]
+    if estimated:
+        lines += [f"The parasitics of {' and '.join(estimated)} are not extracted from the routed layout,",
+                  "so these figures are not final.", ""]
+    for name in ("ss_100C_1v60", "ff_n40C_1v95"):
+        source, rows = corners[name]
+        _, parasitics, layout = source.split(", ")
+        lines += [name, "-" * len(name), "", f"Timed on ``{layout}`` with {parasitics}.", ""]
+        lines += table(name, rows)
+        lines += ["", f"The offsets spread over {spreads[name]['rise']:.3f} ns on the rising edge and "
+                      f"{spreads[name]['fall']:.3f} ns on the falling edge.", ""]
+    lines += ["Result", "------", ""]
+    if misses:
+        lines += [f"{len(misses)} budget misses:", ""] + [f"* {miss}" for miss in misses] + [""]
+    else:
+        lines += ["Every lane and edge is within budget at both corners.", ""]
+    with open(args.output, "w") as output:
+        output.write("\n".join(lines))
+    print(f"capture_table: {args.output} written")
+
+    for name in corners:
+        print(f"{name}: offsets spread {spreads[name]['rise']:.3f} ns rising, {spreads[name]['fall']:.3f} ns falling")
+    for note in notes:
+        print(f"note: {note} (slack is judged by sign-off's slack check)")
+    for miss in misses:
+        print(f"FAIL {miss.replace('``', '')}")
+    if estimated:
+        print(f"note: parasitics of {' and '.join(estimated)} are not extracted")
+    if misses:
+        print(f"FAIL capture_table: {len(misses)} misses")
+        return 1
+    print("PASS capture_table: every lane and edge within budget at both corners")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
