@@ -226,10 +226,11 @@ Time tag
 The engine reads ``tag_time`` on the ``core_clk`` edge at which it writes
 the first decimated sample of a block into the ping-pong. That value is the
 block's tag, and every lag is counted from that sample. The tag is taken
-about 14 ticks after the pin time of the block's first input sample (four
+about 22 ticks after the pin time of the block's first input sample (four
 input samples, the sample register, the FIFO's synchronizers and the
 carrier pipeline), with a spread of one tick from the FIFO crossing, so a
-lag reads about 1.4 half chips late. The bench allows 3 half chips.
+lag reads about 2.2 half chips late. The top-level bench measured 1.7 to
+2.9 half chips over its runs and accepts 0 to 3.5.
 
 TAG_LO and TAG_HI show the tag of the block being searched, from the start
 of its search to its end, with the block's snapshot number in TAG_HI. Since
@@ -254,7 +255,7 @@ The port is a four-phase handshake on ``reg_clk`` with word addresses.
 A transfer takes about 10 ``reg_clk`` cycles. Reads of an
 unused or write-only address (KEY_COMMIT, KEY_STAGE0 to 3) return 0, and
 writes to an unused or read-only address are acknowledged and have no
-effect.
+effect. Bits outside a register's fields read as 0.
 
 Register map
 ~~~~~~~~~~~~
