@@ -57,9 +57,9 @@ module lane #(
 );
 
   // Cycles from the issue of a stage's last butterfly to the first issue of
-  // the next stage, less one. The last result reaches the bank write port 12
+  // the next stage, less one. The last result reaches the bank write port 13
   // cycles after its issue, and a read must be latched at a later edge.
-  localparam int DRAIN_CYCLES = 11;
+  localparam int DRAIN_CYCLES = 12;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -346,7 +346,7 @@ module lane #(
 
   // issue pipeline
   logic        issue;
-  logic [11:1] valid_q;
+  logic [12:1] valid_q;
 
   assign issue = (state == RUN);
 
@@ -354,7 +354,7 @@ module lane #(
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[10:1], issue};
+      valid_q <= {valid_q[11:1], issue};
     end
   end
 
@@ -488,8 +488,9 @@ module lane #(
     swap_q4 <= swap_q3;
     swap_q5 <= swap_q4;
     spectrum_a <= swap_q5 ? spec_rd_data1 : spec_rd_data0;
-    spectrum_b <= swap_q5 ? spec_rd_data0 : spec_rd_data1;
   end
+
+  assign spectrum_b = swap_q5 ? spec_rd_data0 : spec_rd_data1;
 
   // twiddles
   logic [8:0]  twiddle_index;
@@ -510,9 +511,21 @@ module lane #(
     end
   end
 
+  // The Doppler stage takes the second spectrum word in place of a twiddle,
+  // and a twiddle of 1 goes to the multiplier as -1 with its unity flag.
+  logic unity_next;
+
+  assign unity_next = (twiddle_index == 9'd0) & ~doppler;
+
   always_ff @(posedge gclk) begin
-    twiddle_q <= twiddle_value;
-    unity_q <= (twiddle_index == 9'd0) & ~doppler;
+    if (doppler) begin
+      twiddle_q <= spectrum_b;
+    end else if (unity_next) begin
+      twiddle_q <= 32'h8000_0000;
+    end else begin
+      twiddle_q <= twiddle_value;
+    end
+    unity_q <= unity_next;
   end
 
   // butterfly
@@ -529,13 +542,12 @@ module lane #(
     .twiddle    (twiddle_q),
     .unity      (unity_q),
     .spectrum_a (spectrum_a),
-    .spectrum_b (spectrum_b),
     .a_out      (a_out),
     .b_out      (b_out)
   );
 
   // largest written component
-  assign large_now = valid_q[11] & (half_scale(a_out[31:16]) | half_scale(a_out[15:0]) | half_scale(b_out[31:16]) | half_scale(b_out[15:0]));
+  assign large_now = valid_q[12] & (half_scale(a_out[31:16]) | half_scale(a_out[15:0]) | half_scale(b_out[31:16]) | half_scale(b_out[15:0]));
 
   // bank writes, one register stage beyond the datapath
   logic [8:0] write_count;
@@ -549,7 +561,7 @@ module lane #(
   assign write_parity = ^write_index;
   assign write_low = write_index[9:1];
   assign write_high = write_index[9:1] | partner_bit;
-  assign write_bank = valid_q[11] & ~to_spectrum & ~to_peak;
+  assign write_bank = valid_q[12] & ~to_spectrum & ~to_peak;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -557,7 +569,7 @@ module lane #(
       bank0_wr_en <= 1'b0;
       bank1_wr_en <= 1'b0;
     end else begin
-      if (valid_q[11]) begin
+      if (valid_q[12]) begin
         write_count <= write_count + 9'd1;
       end
       bank0_wr_en <= write_bank;
@@ -581,7 +593,7 @@ module lane #(
     .clk        (gclk),
     .rst_n      (rst_n),
     .clear      (take),
-    .valid      (valid_q[11] & to_peak),
+    .valid      (valid_q[12] & to_peak),
     .value      (a_out),
     .last       (peak_last),
     .magnitudes (peak_magnitudes),
@@ -615,7 +627,7 @@ module lane #(
           spectrum_q <= spec_go;
         end
         pp_rd_en <= issue & source_samples;
-        spec_wr_en <= valid_q[11] & to_spectrum;
+        spec_wr_en <= valid_q[12] & to_spectrum;
         spec_done <= (state == FINISH) & spectrum_q;
         if (state == FINISH && spectrum_q) begin
           spec_exp <= 4'(halvings);

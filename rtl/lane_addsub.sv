@@ -1,12 +1,15 @@
 // Butterfly sum and difference over two register stages: x + y and x - y,
 // halved with rounding half to even when asked and saturated to 16 bits.
-// With combine clear the inputs pass through unchanged.
+// With combine clear the sum takes bypass and the difference takes y,
+// unchanged. A caller that chooses its pass-through word does so on bypass,
+// away from the adders.
 module lane_addsub (
   input  logic        clk,
   input  logic        combine,
   input  logic        halve,
   input  logic [31:0] x,
   input  logic [31:0] y,
+  input  logic [31:0] bypass,
   output logic [31:0] sum,
   output logic [31:0] difference
 );
@@ -49,8 +52,8 @@ module lane_addsub (
       diff_re_q <= add_rounded(x[31:16], y[31:16], 1'b1, halve);
       diff_im_q <= add_rounded(x[15:0], y[15:0], 1'b1, halve);
     end else begin
-      sum_re_q <= 18'(signed'(x[31:16]));
-      sum_im_q <= 18'(signed'(x[15:0]));
+      sum_re_q <= 18'(signed'(bypass[31:16]));
+      sum_im_q <= 18'(signed'(bypass[15:0]));
       diff_re_q <= 18'(signed'(y[31:16]));
       diff_im_q <= 18'(signed'(y[15:0]));
     end

@@ -1,8 +1,9 @@
-// Radix-2 butterfly pipeline, eight register stages from operands to results.
+// Radix-2 butterfly pipeline, nine register stages from operands to results.
 // A forward stage adds first and then multiplies the difference by the
 // twiddle, an inverse stage multiplies the odd operand by the conjugate
 // twiddle first and then adds. In the Doppler stage both outputs of the sum
-// stage are multiplied by the conjugate against two spectrum words.
+// stage are multiplied by the conjugate against two spectrum words, and the
+// second spectrum word arrives on the twiddle port.
 module lane_butterfly (
   input  logic        clk,
   input  logic        inverse,
@@ -13,7 +14,6 @@ module lane_butterfly (
   input  logic [31:0] twiddle,
   input  logic        unity,
   input  logic [31:0] spectrum_a,
-  input  logic [31:0] spectrum_b,
   output logic [31:0] a_out,
   output logic [31:0] b_out
 );
@@ -37,46 +37,49 @@ module lane_butterfly (
     .halve      (halve & ~inverse),
     .x          (a_q),
     .y          (b_q),
+    .bypass     (a_q),
     .sum        (first_sum),
     .difference (first_diff)
   );
 
   // multipliers
-  logic [31:0] twiddle_x;
-  logic [31:0] twiddle_y;
   logic [31:0] twiddle_product;
   logic [31:0] even_product;
 
-  assign twiddle_x = doppler ? spectrum_b : first_diff;
-  assign twiddle_y = doppler ? first_diff : twiddle;
-
+  // In the Doppler stage S times the conjugate of the difference is formed as
+  // the conjugate of the difference times S, so that the multiplier takes its
+  // operands straight from registers in every stage.
   lane_cmul u_twiddle_mul (
-    .clk   (clk),
-    .x     (twiddle_x),
-    .y     (twiddle_y),
-    .conj  (inverse | doppler),
-    .unity (unity),
-    .z     (twiddle_product)
+    .clk    (clk),
+    .x      (first_diff),
+    .y      (twiddle),
+    .conj_x (doppler),
+    .conj_y (inverse),
+    .unity  (unity),
+    .z      (twiddle_product)
   );
 
   lane_cmul u_doppler_mul (
-    .clk   (clk),
-    .x     (spectrum_a),
-    .y     (first_sum),
-    .conj  (1'b1),
-    .unity (1'b0),
-    .z     (even_product)
+    .clk    (clk),
+    .x      (spectrum_a),
+    .y      (first_sum),
+    .conj_x (1'b0),
+    .conj_y (1'b1),
+    .unity  (1'b0),
+    .z      (even_product)
   );
 
   // even operand alongside the multipliers
   logic [31:0] even_q1;
   logic [31:0] even_q2;
   logic [31:0] even_q3;
+  logic [31:0] even_q4;
 
   always_ff @(posedge clk) begin
     even_q1 <= first_sum;
     even_q2 <= even_q1;
     even_q3 <= even_q2;
+    even_q4 <= even_q3;
   end
 
   // inverse sum and difference
@@ -84,8 +87,9 @@ module lane_butterfly (
     .clk        (clk),
     .combine    (inverse),
     .halve      (halve & inverse),
-    .x          (doppler ? even_product : even_q3),
+    .x          (even_q4),
     .y          (twiddle_product),
+    .bypass     (doppler ? even_product : even_q4),
     .sum        (a_out),
     .difference (b_out)
   );

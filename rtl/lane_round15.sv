@@ -1,24 +1,24 @@
 // Divide by 2^15 rounding half to even, then saturate to 16 bits. The value
-// arrives as its low 16 bits, added, and its upper bits in carry-save form
-// with the carry out of the low half.
+// arrives as its upper 17 bits and the carry out of its low 16 bits, still to
+// be added to them, and as bits 15 and 14 of the low half (low_top) with the
+// OR of bits 13 to 0 (sticky).
 module lane_round15 (
-  input  logic [15:0] low,
-  input  logic [16:0] high_sum,
-  input  logic [16:0] high_carry,
+  input  logic [16:0] high,
   input  logic        carry16,
+  input  logic [1:0]  low_top,
+  input  logic        sticky,
   output logic [15:0] rounded
 );
 
   logic        round_up;
-  logic [16:0] high;
   logic [17:0] quotient;
 
-  // The quotient is {high, low[15]}. Rounding up at an odd low[15] carries
-  // into the high half, so that increment joins the high addition.
-  assign round_up = low[14] & ((|low[13:0]) | low[15]);
-  assign high = high_sum + high_carry + 17'(carry16) + 17'(low[15] & round_up);
-  assign quotient = {high, low[15] ^ round_up};
+  // The quotient before rounding is {high + carry16, low_top[1]}, so the carry
+  // and the rounding increment go in together as one two-bit addend.
+  assign round_up = low_top[0] & (sticky | low_top[1]);
+  assign quotient = {high, low_top[1]} + {16'd0, carry16, round_up};
 
+  // saturation
   always_comb begin
     if (quotient[17:15] == 3'b000 || quotient[17:15] == 3'b111) begin
       rounded = quotient[15:0];
