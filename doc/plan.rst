@@ -278,12 +278,12 @@ stage 10 never reads a spectrum that is still being written.
      - about 12
    * - 20 stages x 512 butterflies
      - 10,240
-   * - 19 drains of about 12 cycles
-     - about 230
+   * - 19 drains of 12 cycles
+     - 228
    * - start and finish, peak list
-     - about 40
+     - about 30
    * - total, limit 12,000
-     - about 10,520
+     - about 10,500 (lane unit test: 10,496 to 10,501)
 
 At ``LANES`` = 3, lanes 1 and 2 share spectrum port 1 stage by stage. A
 lane that finds the port taken waits for at most one stage 10 (about 525
