@@ -77,11 +77,12 @@ $(BUILD)/floorplan.odb: $(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) $(SRAM_LIBS) $(SR
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
 	$(call to_def,$<,$@)
 
-# Placement: global placement, scan stitching, repair and detailed placement
+# Placement: global placement, scan stitching, repair and detailed placement, then the flow's timing repair
 $(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 	rm -f $(RESULTS)/3_* $(FLOW_WORK)/logs/sky130hd/ace/base/3_*
 	$(TIME) $(FLOW) place
-	cp $(RESULTS)/3_place.odb $@
+	$(TIME) $(FLOW) place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 	cp $(RESULTS)/3_place.sdc $(BUILD)/placed.sdc
 
 $(BUILD)/placed.def: $(BUILD)/placed.odb

@@ -43,6 +43,9 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
 
+# Setup repair on the detailed placement, legalized again after it
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
+
 # Clock tree and routing
 export PRE_CTS_TCL = $(ACE_ROOT)/flow/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ACE_ROOT)/flow/padding.tcl

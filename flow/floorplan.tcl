@@ -1,30 +1,35 @@
 # Floorplan geometry of ace, shared by the pin, macro and blockage scripts
 
 namespace eval floorplan {
-    # Rows from north: row, side, instance pattern, master, orientation.
+    # Macro rows from north: row, side, instance pattern, master, orientation.
     # Each pair is placed west to east in the order of the captured index. A pattern takes '.' or '/'
     # between levels and the escapes of a flat name (gen_lane\[1\].u_lane.u_bank0.u_sram).
+    # Row 3 has no east pair: that slot holds logic.
     variable slots {
-        N west {^\\?gen_lane\\?\[1\\?\][./]u_lane[./]u_bank([01])[./]u_sram$} sky130_sram_2kbyte_1rw1r_32x512_8 MX
-        N east {^\\?u_chunk([01])[./]u_sram$}                            sky130_sram_1kbyte_1rw1r_32x256_8 R0
-        M west {^\\?u_spec([01])[./]u_sram$}                             sky130_sram_2kbyte_1rw1r_32x512_8 R0
-        M east {^\\?u_ks([01])[./]u_sram$}                               sky130_sram_1kbyte_1rw1r_32x256_8 MX
-        S west {^\\?gen_lane\\?\[0\\?\][./]u_lane[./]u_bank([01])[./]u_sram$} sky130_sram_2kbyte_1rw1r_32x512_8 R0
-        S east {^\\?u_pp([01])[./]u_sram$}                               sky130_sram_1kbyte_1rw1r_8x1024_8 R0
+        1 west {^\\?gen_lane\\?\[2\\?\][./]u_lane[./]u_bank([01])[./]u_sram$} sky130_sram_2kbyte_1rw1r_32x512_8 MX
+        1 east {^\\?u_chunk([01])[./]u_sram$}                            sky130_sram_1kbyte_1rw1r_32x256_8 R0
+        2 west {^\\?gen_lane\\?\[1\\?\][./]u_lane[./]u_bank([01])[./]u_sram$} sky130_sram_2kbyte_1rw1r_32x512_8 MX
+        2 east {^\\?u_ks([01])[./]u_sram$}                               sky130_sram_1kbyte_1rw1r_32x256_8 MX
+        3 west {^\\?u_spec([01])[./]u_sram$}                             sky130_sram_2kbyte_1rw1r_32x512_8 R0
+        4 west {^\\?gen_lane\\?\[0\\?\][./]u_lane[./]u_bank([01])[./]u_sram$} sky130_sram_2kbyte_1rw1r_32x512_8 R0
+        4 east {^\\?u_pp([01])[./]u_sram$}                               sky130_sram_1kbyte_1rw1r_8x1024_8 R0
     }
+    variable row_order {1 2 3 4}
 
     # Margins in um
     variable inset 25.0
     variable pair_gap 60.0
     variable halo 5.0
 
-    # Logic bands from north: shares of the height that the macro rows leave, and least heights.
-    # Smaller bands and column than these left the placement unroutable or far off the clock
-    # (see the flow's README), so the planned floorplan is the least one.
-    variable band_share {north 120 A 195 B 195 south 90}
-    variable band_min {north 120 A 195 B 195 south 90}
+    # Logic bands from north: north above row 1, A, B and C between the rows, south below row 4.
+    # Shares of the height that the macro rows leave, and least heights. Band B gets more than A and C
+    # because lane 1's banks and the spectrum both face it with their read ports; 120 um bands did not route.
+    variable band_order {north A B C south}
+    variable band_share {north 120 A 150 B 195 C 150 south 90}
+    variable band_min {north 120 A 150 B 195 C 150 south 90}
 
-    # Least width of the column between the macro pairs of rows N and M, which holds the core_clk trunk
+    # Least width of the column between the west and east pairs, which holds the core_clk trunk and the
+    # wires that pass round row 2
     variable column_min 324.0
 
     # Top edges of the SRAMs sit this far above a multiple of the pitch, where their pins routed cleanly
@@ -99,20 +104,26 @@ namespace eval floorplan {
         return $heights
     }
 
-    # Bottom of each macro row and the y span of each band
+    # Bottom of each macro row and the y span of each band, stacked from the south
     proc rows {} {
+        variable row_order
+        variable band_order
         lassign [core] x0 y0 x1 y1
-        set free [expr {($y1 - $y0) - [row_height N] - [row_height M] - [row_height S]}]
+        set free [expr {$y1 - $y0}]
+        foreach row $row_order {
+            set free [expr {$free - [row_height $row]}]
+        }
         set band [bands $free]
-        set south [expr {$y0 + [dict get $band south]}]
-        set middle [expr {$south + [row_height S] + [dict get $band B]}]
-        set north [expr {$middle + [row_height M] + [dict get $band A]}]
-        return [dict create \
-            N $north M $middle S $south \
-            band_north [list [expr {$north + [row_height N]}] $y1] \
-            band_A [list [expr {$middle + [row_height M]}] $north] \
-            band_B [list [expr {$south + [row_height S]}] $middle] \
-            band_south [list $y0 $south]]
+        set spans [dict create]
+        set y $y0
+        foreach row [lreverse $row_order] name [lrange [lreverse $band_order] 0 end-1] {
+            set top [expr {$y + [dict get $band $name]}]
+            dict set spans band_$name [list $y $top]
+            dict set spans $row $top
+            set y [expr {$top + [row_height $row]}]
+        }
+        dict set spans band_[lindex $band_order 0] [list $y $y1]
+        return $spans
     }
 
     # Lower-left corner of a slot's macro, index 0 or 1 from the west
@@ -134,12 +145,14 @@ namespace eval floorplan {
         return [list [snap $x] [snap [expr {$top - $height}]]]
     }
 
-    # Free x span between the west and east pairs of a row
+    # Free x span between the west and east pairs of a row, to the core edge where a side has none
     proc column {row} {
         variable slots
         variable inset
         variable pair_gap
         lassign [core] x0 y0 x1 y1
+        set left $x0
+        set right $x1
         foreach {slot_row side pattern master orient} $slots {
             if {$slot_row ne $row} {
                 continue
@@ -152,6 +165,17 @@ namespace eval floorplan {
             }
         }
         return [list $left $right]
+    }
+
+    # Whether a row has a pair on a side
+    proc has_pair {row side} {
+        variable slots
+        foreach {slot_row slot_side pattern master orient} $slots {
+            if {$slot_row eq $row && $slot_side eq $side} {
+                return 1
+            }
+        }
+        return 0
     }
 
     # Macros of a slot, found by master and instance name, as a dict index -> instance

@@ -1,16 +1,19 @@
-# Macro placement: three rows of four SRAMs
+# Macro placement: four rows of SRAM pairs in the west field, three in the east
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
 # The core must leave the column and the least bands, to within the 0.05 um that sizing rounds off
-foreach row {N M S} {
+foreach row $floorplan::row_order {
+    if {![floorplan::has_pair $row east]} {
+        continue
+    }
     lassign [floorplan::column $row] left right
     if {$right - $left < $floorplan::column_min} {
         error "macros: the column of row $row is [expr {$right - $left}] um wide, under $floorplan::column_min"
     }
 }
 set rows [floorplan::rows]
-foreach band {north A B south} {
+foreach band $floorplan::band_order {
     lassign [dict get $rows band_$band] bottom top
     if {$top - $bottom < [dict get $floorplan::band_min $band] - 0.05} {
         error "macros: band $band is [expr {$top - $bottom}] um high, under its least height"

@@ -73,7 +73,7 @@ proc pins::inside {span} {
     return [list [expr {$bottom + 5.0}] [expr {$top - 5.0}]]
 }
 
-# North edge, centred on the column between the macro pairs of row N.
+# North edge, centred on the column between the macro pairs of row 1.
 # core_clk stands in the middle, where its trunk starts down the column.
 set north [concat \
     [pins::bus scan_in 7 0] \
@@ -81,12 +81,12 @@ set north [concat \
     core_clk \
     core_rst_n scan_clk \
     [pins::bus scan_out 7 0]]
-lassign [floorplan::column N] left right
+lassign [floorplan::column 1] left right
 pins::row_of north $north [expr {($left + $right) / 2.0}] 4
 
-# South edge, centred on the column of row S, fe_clk between the halves of fe_data
+# South edge, centred on the column of row 4, fe_clk between the halves of fe_data
 set south [concat fe_rst_n fe_data\[3\] fe_data\[2\] fe_clk fe_data\[1\] fe_data\[0\]]
-lassign [floorplan::column S] left right
+lassign [floorplan::column 4] left right
 pins::row_of south $south [expr {($left + $right) / 2.0}] 8
 
 # West edge, north band: the feedthrough inputs, trk_clk in the middle
@@ -97,15 +97,19 @@ pins::column_of west $west_north [pins::inside [dict get $rows band_north]]
 set east_north [concat [pins::bus trk_out 143 72] - [pins::bus trk_out 71 0]]
 pins::column_of east $east_north [pins::inside [dict get $rows band_north]]
 
-# West edge, band B: result port and time tag
-set west_b [concat res_valid [pins::bus res_data 63 0] res_ready [pins::bus tag_time 47 0]]
+# West edge, band B: result port, beside the column where the result port stands
+set west_b [concat res_valid [pins::bus res_data 63 0] res_ready]
 pins::column_of west $west_b [pins::inside [dict get $rows band_B]]
 
-# East edge, band B: register port
-set east_b [concat reg_clk reg_rst_n reg_req reg_we \
+# West edge, band C: time tag, beside the column where the snapshot unit stands
+pins::column_of west [pins::bus tag_time 47 0] [pins::inside [dict get $rows band_C]]
+
+# East edge, the logic slot beside row 3 between the keystream and the ping-pong: register port
+set east_slot [list [expr {[dict get $rows 4] + [floorplan::row_height 4]}] [dict get $rows 2]]
+set east_reg [concat reg_clk reg_rst_n reg_req reg_we \
     [pins::bus reg_addr 9 0] [pins::bus reg_wdata 31 0] \
     reg_ack [pins::bus reg_rdata 31 0]]
-pins::column_of east $east_b [pins::inside [dict get $rows band_B]]
+pins::column_of east $east_reg [pins::inside $east_slot]
 
 # Every port has a place
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -73,6 +73,14 @@ puts $summary [format "utilization    %.1f %% of the core less macros" [expr {10
 close $summary
 
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $dir/setup_paths.txt
+
+# Worst paths of each clock, one for each endpoint
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    report_checks -path_group $name -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} > $dir/setup_$name.txt
+}
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.txt
 report_design_area > $dir/area.txt
 check_placement -verbose > $dir/check_placement.txt

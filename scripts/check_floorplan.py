@@ -11,25 +11,28 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Utilization of the core less macros, cells without taps, in the placed design. Under the lower bound the
-# core must be the least floorplan, which the macro rows, the column and the planned bands set.
+# core must be the least floorplan, which the macro rows and the least bands set at 3:2.
 UTILIZATION = (0.50, 0.66)
-LEAST_CORE = (2819.80, 1879.52)
+LEAST_CORE = (3601.80, 2401.76)
 
 # Macro rows from north: instance pattern, master, row, side, DEF orientation and, where the
-# floorplan fixes it, the edge that the port's data pins must face
+# floorplan fixes it, the edge that the port's data pins must face. Row 3 has no east pair.
 MACROS = [
-    (r"gen_lane\\?\[1\\?\][./]u_lane[./]u_bank[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "N", "west", "FS", ("1", "S")),
-    (r"u_chunk[01][./]u_sram", "sky130_sram_1kbyte_1rw1r_32x256_8", "N", "east", "N", ("0", "S")),
-    (r"u_spec[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "M", "west", "N", None),
-    (r"u_ks[01][./]u_sram", "sky130_sram_1kbyte_1rw1r_32x256_8", "M", "east", "FS", ("0", "N")),
-    (r"gen_lane\\?\[0\\?\][./]u_lane[./]u_bank[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "S", "west", "N", ("1", "N")),
-    (r"u_pp[01][./]u_sram", "sky130_sram_1kbyte_1rw1r_8x1024_8", "S", "east", "N", None),
+    (r"gen_lane\\?\[2\\?\][./]u_lane[./]u_bank[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "1", "west", "FS", ("1", "S")),
+    (r"u_chunk[01][./]u_sram", "sky130_sram_1kbyte_1rw1r_32x256_8", "1", "east", "N", ("0", "S")),
+    (r"gen_lane\\?\[1\\?\][./]u_lane[./]u_bank[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "2", "west", "FS", ("1", "S")),
+    (r"u_ks[01][./]u_sram", "sky130_sram_1kbyte_1rw1r_32x256_8", "2", "east", "FS", ("0", "N")),
+    (r"u_spec[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "3", "west", "N", ("1", "N")),
+    (r"gen_lane\\?\[0\\?\][./]u_lane[./]u_bank[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "4", "west", "N", ("1", "N")),
+    (r"u_pp[01][./]u_sram", "sky130_sram_1kbyte_1rw1r_8x1024_8", "4", "east", "N", None),
 ]
+ROWS = "1234"
 INSET = 25.0
 PAIR_GAP = 60.0
 TOLERANCE = 0.5
 KEEPOUT = 2.0
 ROW_PIECE = 14.0
+STRIPE_PITCH = 27.14
 
 CHAINS = 8
 TREE_FANOUT = 50
@@ -92,7 +95,7 @@ def read_def(path):
         text = open(path).read()
     except OSError as error:
         raise Unreadable(f"DEF {path}: {error}")
-    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "nets": {},
+    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "nets": {}, "stripes": [],
               "special_layers": collections.defaultdict(set), "routed_layers": collections.defaultdict(set)}
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
@@ -174,6 +177,15 @@ def read_def(path):
             current = words[1]
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
             design["special_layers"][current].add(layer)
+        # Straight wires of a width, as (net, layer, x0, y0, x1, y1)
+        for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(?:\s+\+\s+SHAPE\s+\S+)?\s+"
+                r"\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s*\(\s*(\S+)\s+(\S+)(?:\s+-?\d+)?\s*\)", statement):
+            if int(width) == 0:
+                continue
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            design["stripes"].append((current, layer, int(x0) / scale, int(y0) / scale, int(x1) / scale, int(y1) / scale))
 
     for statement in sections["NETS"].split(";"):
         body = statement.strip()
@@ -344,20 +356,21 @@ def check_macros(report, design, masters, core, placed, slots):
         low, high = row_span.get(row, (box[1], box[3]))
         row_span[row] = (min(low, box[1]), max(high, box[3]))
     problems = []
-    if all(row in row_span for row in "NMS"):
-        if not (row_span["N"][0] > row_span["M"][1] and row_span["M"][0] > row_span["S"][1]):
-            problems.append("rows N, M and S are not in order from north")
+    if all(row in row_span for row in ROWS):
+        for upper, lower in zip(ROWS, ROWS[1:]):
+            if not row_span[upper][0] > row_span[lower][1]:
+                problems.append(f"rows {upper} and {lower} are not in order from north")
     else:
-        problems.append("a macro row is empty")
+        problems.append(f"a macro row of {', '.join(ROWS)} is empty")
     for name, (row, side, orient, port) in slots.items():
         centre = (placed[name][0] + placed[name][2]) / 2
         if (centre < (core[0] + core[2]) / 2) != (side == "west"):
             problems.append(f"{name} is not on the {side} side")
-    report.item("macro_rows", problems, "three rows from north, pairs west and east")
+    report.item("macro_rows", problems, f"{len(ROWS)} rows from north, pairs west and east")
 
     # Insets and pair gaps
     problems = []
-    for row in "NMS":
+    for row in ROWS:
         for side in ("west", "east"):
             boxes = sorted(placed[name] for name, slot in slots.items() if slot[:2] == (row, side))
             if len(boxes) != 2:
@@ -399,23 +412,26 @@ def check_macros(report, design, masters, core, placed, slots):
                 if row["count"] * row["step"] < ROW_PIECE]
     report.item("row_pieces", problems, f"no row piece under {ROW_PIECE} um")
 
-    # Soft blockages over each channel and inset
+    # Soft blockages over the channel of each pair and its inset
     problems = []
     soft = [blockage["rect"] for blockage in design["blockages"] if blockage["soft"]]
-    for row in "NMS":
-        boxes = sorted(placed[name] for name, slot in slots.items() if slot[0] == row)
-        if not boxes:
-            continue
-        spans = [(core[0], boxes[0][0], boxes[0]), (boxes[-1][2], core[2], boxes[-1])]
-        for west, east in zip(boxes, boxes[1:]):
-            if east[0] - west[2] <= 2 * PAIR_GAP:
-                spans.append((west[2], east[0], west))
-        for left, right, box in spans:
-            gap = (left, box[1], right, box[3])
-            area = (gap[2] - gap[0]) * (gap[3] - gap[1])
-            covered = sum(overlap(gap, rect) for rect in soft)
-            if area > 0 and covered < 0.9 * area:
-                problems.append(f"row {row} gap {left:.1f} to {right:.1f} um is {100 * covered / area:.0f}% under soft blockages")
+    for row in ROWS:
+        for side in ("west", "east"):
+            boxes = sorted(placed[name] for name, slot in slots.items() if slot[:2] == (row, side))
+            if len(boxes) != 2:
+                continue
+            spans = [(boxes[0][2], boxes[1][0], boxes[0])]
+            if side == "west":
+                spans.append((core[0], boxes[0][0], boxes[0]))
+            else:
+                spans.append((boxes[1][2], core[2], boxes[1]))
+            for left, right, box in spans:
+                gap = (left, box[1], right, box[3])
+                area = (gap[2] - gap[0]) * (gap[3] - gap[1])
+                covered = sum(overlap(gap, rect) for rect in soft)
+                if area > 0 and covered < 0.9 * area:
+                    problems.append(f"row {row} {side} gap {left:.1f} to {right:.1f} um is "
+                                    f"{100 * covered / area:.0f}% under soft blockages")
     report.item("soft_blockages", problems, f"{len(soft)} soft blockages over channels and insets")
 
 
@@ -457,6 +473,49 @@ def check_pins(report, design, ports, placed, core):
     report.item("pin_sides", problems, f"{count} port pins on their edges")
     report.item("pin_centre", side_problems, "centre pins between the macro pairs")
     report.item("pin_bands", band_problems, "side pins in the logic bands")
+
+
+# Logic regions: the bands between the macro rows across the core, and beside each row the column
+# between its pairs, which beside a row without an east pair reaches the east core edge
+def logic_regions(core, placed, slots):
+    spans = {}
+    for name, (row, side, orient, port) in slots.items():
+        box = placed[name]
+        low, high = spans.get(row, (box[1], box[3]))
+        spans[row] = (min(low, box[1]), max(high, box[3]))
+    regions = [("north band", (core[0], spans[ROWS[0]][1], core[2], core[3]))]
+    for upper, lower in zip(ROWS, ROWS[1:]):
+        regions.append((f"band between rows {upper} and {lower}", (core[0], spans[lower][1], core[2], spans[upper][0])))
+    regions.append(("south band", (core[0], core[1], core[2], spans[ROWS[-1]][0])))
+    for row in ROWS:
+        west = [placed[name] for name, slot in slots.items() if slot[:2] == (row, "west")]
+        east = [placed[name] for name, slot in slots.items() if slot[:2] == (row, "east")]
+        left = max(box[2] for box in west) if west else core[0]
+        right = min(box[0] for box in east) if east else core[2]
+        bottom = max(box[1] for box in west + east)
+        top = min(box[3] for box in west + east)
+        name = f"column beside row {row}" + ("" if east else " and the east slot")
+        regions.append((name, (left, bottom, right, top)))
+    return regions
+
+
+# Power grid: met4 stripes of each supply over every logic region, never further apart than two pitches
+def check_grid(report, design, core, placed, slots):
+    problems = []
+    regions = logic_regions(core, placed, slots)
+    for name, (left, bottom, right, top) in regions:
+        if right - left <= 0 or top - bottom <= 0:
+            problems.append(f"{name} is empty")
+            continue
+        for net in ("VDD", "VSS"):
+            xs = sorted({x0 for stripe_net, layer, x0, y0, x1, y1 in design["stripes"]
+                         if stripe_net == net and layer == "met4" and x0 == x1 and left <= x0 <= right
+                         and min(top, max(y0, y1)) - max(bottom, min(y0, y1)) >= 0.5 * (top - bottom)})
+            edges = [left] + xs + [right]
+            widest = max(b - a for a, b in zip(edges, edges[1:]))
+            if widest > 2 * STRIPE_PITCH:
+                problems.append(f"{name}: {len(xs)} met4 {net} stripes, a gap of {widest:.1f} um")
+    report.item("grid_stripes", problems, f"met4 stripes of VDD and VSS over {len(regions)} logic regions")
 
 
 def check_layers(report, design, settings):
@@ -568,9 +627,13 @@ class Netlist:
                 found.append((comp, "SCD"))
             elif LOCKUP.search(master) and pin == "D":
                 found.append((comp, "D"))
-            elif PASS_CELL.search(master) and pin == "A":
-                found.extend(self.scan_sinks(self.net_of.get((comp, "X")), seen))
+            elif (PASS_CELL.search(master) or INVERT_CELL.search(master)) and pin == "A":
+                found.extend(self.scan_sinks(self.net_of.get((comp, self.output(comp))), seen))
         return found
+
+    def output(self, comp):
+        pins = self.masters[self.master(comp)]["pins"]
+        return next((name for name, pin in pins.items() if pin["direction"] == "OUTPUT"), None)
 
 
 def check_scan(report, design, masters):
@@ -652,15 +715,20 @@ def check_scan(report, design, masters):
             problems.append(f"chain {index} ends on {last}, which takes its data from {source or 'nothing'}")
     report.item("scan_ends", problems, "no chain ends on a synchronizer's first stage")
 
-    # scan_en reaches every scan enable through a buffer tree
+    # scan_en reaches every scan enable through a tree of buffers, or of inverters in pairs
     problems = []
     reached = set()
+    inverted = set()
     levels = 0
-    frontier = [netlist.net_of.get(("PIN", "scan_en"))]
+    frontier = [(netlist.net_of.get(("PIN", "scan_en")), 0)]
+    seen = set()
     widest = 0
-    while frontier and levels < 32:
+    while frontier:
         following = []
-        for net in frontier:
+        for net, parity in frontier:
+            if net is None or net in seen:
+                continue
+            seen.add(net)
             loads = netlist.loads.get(net, [])
             widest = max(widest, len(loads))
             if len(loads) > TREE_FANOUT:
@@ -670,11 +738,16 @@ def check_scan(report, design, masters):
                     continue
                 master = netlist.master(comp)
                 if pin == "SCE":
-                    reached.add(comp)
+                    (inverted if parity else reached).add(comp)
                 elif PASS_CELL.search(master) and pin == "A":
-                    following.append(netlist.net_of.get((comp, "X")))
+                    following.append((netlist.net_of.get((comp, netlist.output(comp))), parity))
+                elif INVERT_CELL.search(master) and pin == "A":
+                    following.append((netlist.net_of.get((comp, netlist.output(comp))), parity ^ 1))
         frontier = following
-        levels += 1
+        if frontier:
+            levels += 1
+    if inverted:
+        problems.append(f"{len(inverted)} scan enables take scan_en inverted, such as {sorted(inverted)[0]}")
     unreached = flops - reached
     if unreached:
         problems.append(f"{len(unreached)} scan enables not reached from scan_en, such as {sorted(unreached)[0]}")
@@ -709,6 +782,7 @@ def main():
         check_macros(report, design, masters, core, placed, slots)
         check_pins(report, design, ports, placed, core)
         check_layers(report, design, settings)
+        check_grid(report, design, core, placed, slots)
         check_scan(report, design, masters)
     except Unreadable as error:
         print(f"ERROR {error}")

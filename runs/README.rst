@@ -1,0 +1,117 @@
+Run records
+===========
+
+Each run that decided something has a record of its own here. WNS and TNS
+are those of ``core_clk`` at the ss_100C_1v60 corner, on estimated wires and
+ideal clocks, after placement. Hold is not measured before the clock tree.
+Overflow counts the gcell edges that the router's global-route estimate
+finds short of tracks. It is 0 where the estimate says the design will route
+and names none, and the two-lane runs have only the words noted then. No run
+has been routed in detail, so there is no DRC count yet. Area is the placed
+cell area without taps, in the core given, or for r01 the synthesized cells.
+The r02 lines are the two-lane netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6.7e5 um2 of cells at ``LANES`` = 3
+   * - r02 (P1)
+     - placement, global route
+     - -3.07
+     - -
+     - -
+     - 27% of the die over 100%
+     - -
+     - 56.8% of 2,646 x 1,640 um
+   * - r02 (P2)
+     - placement, global route
+     - -2.18
+     - -
+     - -
+     - clean
+     - -
+     - 38.9% of 2,746 x 1,790 um
+   * - r02 (P3)
+     - placement, global route
+     - -0.17
+     - -
+     - -
+     - clean
+     - -
+     - 31.7% of 2,820 x 1,880 um
+   * - r02 (P4)
+     - placement, global route
+     - -0.777
+     - -10.07
+     - -
+     - 0
+     - -
+     - 0.770 mm2 in 2,820 x 1,880 um
+   * - r03
+     - placement, global route
+     - +0.074
+     - 0
+     - -
+     - 0
+     - -
+     - 0.958 mm2 in 3,534 x 2,358 um
+   * - r04
+     - placement, global route
+     - -0.384
+     - -0.597
+     - -
+     - 0
+     - -
+     - 0.953 mm2 in 3,737 x 2,492 um
+   * - r05
+     - placement, global route (stops)
+     - -0.733
+     - -19.36
+     - -
+     - 888
+     - -
+     - 0.955 mm2 in 3,399 x 2,268 um
+   * - r06
+     - placement with repair, global route
+     - +0.530
+     - 0
+     - -
+     - 0
+     - -
+     - 0.957 mm2 in 3,534 x 2,358 um
+   * - r07
+     - placement with repair, global route
+     - +0.295
+     - 0
+     - -
+     - 0
+     - -
+     - 0.969 mm2 in 3,534 x 2,358 um
+   * - r08
+     - placement with repair, global route
+     - +0.398
+     - 0
+     - -
+     - 0
+     - -
+     - 0.948 mm2 in 3,602 x 2,402 um
+
+Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
+``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
+``r06_repair_on_150.rst``, ``r07_density_050.rst`` and
+``r08_band_b_195.rst``.
