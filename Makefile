@@ -128,6 +128,127 @@ check-floorplan-bad:
 	    grep -q "^FAIL $$item" build/flow/floorplan_bad.log || { echo "check-floorplan-bad: $$item did not fail"; exit 1; }; \
 	done; echo "check-floorplan-bad: the wrong floorplan failed as expected"
 
+
+# Model tests, the function checks of sign-off and the flow as far as it goes
+.PHONY: ci model-test function
+ci: model-test function place early check-floorplan check-floorplan-bad check-feedthrough-placed
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+function:
+	signoff run signoff/ace.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Two trk_clk stages on every bit of the placed netlist, until a final one exists
+check-feedthrough-placed: $(BUILD)/placed.def $(SRAM_LEFS)
+	@mkdir -p build/checks
+	DEF=$(BUILD)/placed.def MACRO_LEFS='$(SRAM_LEFS)' NETLIST=build/checks/placed.v \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/def_netlist.tcl > build/checks/placed.v.log 2>&1 \
+	    || { tail -5 build/checks/placed.v.log; exit 1; }
+	python3 scripts/feedthrough_stages.py --netlist build/checks/placed.v \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS))
+
+# Own checks of the targets that sign-off does not judge (signoff/README.rst)
+CHECKS = build/checks
+FINAL_DEF ?= $(BUILD)/final.def
+SPEF_DIR ?= build/signoff/ace/parasitics
+STITCH_LOG ?= $(FLOW_WORK)/logs/sky130hd/ace/base/3_3_place_gp.log
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CHECK_STA = openroad -no_init -no_splash -threads 2 -exit
+TIMING_ENV = MACRO_LEFS='$(SRAM_LEFS)' SDC=constraints/func.sdc
+FINAL_NETLIST = $(if $(wildcard $(FINAL_DEF)),$(CHECKS)/final.v)
+CAPTURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: own-checks check-clocks capture-table check-feedthrough check-util four-state scan-shift \
+        own-checks-bad check-clocks-bad capture-table-bad check-feedthrough-bad check-util-bad four-state-bad scan-shift-bad
+
+own-checks: check-clocks capture-table check-feedthrough check-util four-state scan-shift
+
+# Netlist of the final layout, written afresh each time. No check names a layout file as a prerequisite,
+# so that a check never starts the flow; a missing file fails the check instead.
+.PHONY: $(CHECKS)/final.v
+$(CHECKS)/final.v: $(SRAM_LEFS)
+	@mkdir -p $(CHECKS)
+	DEF=$(FINAL_DEF) MACRO_LEFS='$(SRAM_LEFS)' NETLIST=$@ $(CHECK_STA) scripts/def_netlist.tcl > $@.log 2>&1 \
+	    || { tail -5 $@.log; exit 1; }
+
+# core_clk and trk_clk trees, fe_clk at the capture flops: slow corner, extracted parasitics
+check-clocks: $(SRAM_LEFS)
+	@mkdir -p $(CHECKS)/clocks
+	@CORNER=ss_100C_1v60 DEF=$(FINAL_DEF) SPEF=$(SPEF_DIR)/ss_100C_1v60.spef OUT=$(CHECKS)/clocks $(TIMING_ENV) \
+	    $(CHECK_STA) scripts/clock_tree.tcl > $(CHECKS)/clocks/clock_tree.log 2>&1; status=$$?; \
+	grep -v -E '^\[(INFO|WARNING)' $(CHECKS)/clocks/clock_tree.log; exit $$status
+
+# Capture table of the fe_data lanes at both corners; the copy in runs/ is committed
+capture-table: $(SRAM_LEFS)
+	@mkdir -p $(CHECKS)/capture
+	@pids=""; for corner in $(CAPTURE_CORNERS); do \
+	    CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(SPEF_DIR)/$$corner.spef OUT=$(CHECKS)/capture/$$corner $(TIMING_ENV) \
+	        $(CHECK_STA) scripts/capture_table.tcl > $(CHECKS)/capture/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E '^(FAIL|capture_table)' $(foreach corner,$(CAPTURE_CORNERS),$(CHECKS)/capture/$(corner).log); \
+	[ $$status -eq 0 ] || exit 2
+	python3 scripts/capture_table.py $(foreach corner,$(CAPTURE_CORNERS),--corner $(corner) $(CHECKS)/capture/$(corner)/capture.tsv) \
+	    --output $(CHECKS)/capture_table.rst \
+	    --run "$(FINAL_DEF) with sign-off's extracted parasitics at commit $$(git rev-parse --short HEAD)"; status=$$?; \
+	if [ -z "$${ESTIMATE:-}" ] && [ -s $(CHECKS)/capture_table.rst ] && [ $$status -le 1 ]; then \
+	    cp $(CHECKS)/capture_table.rst runs/capture_table.rst; fi; \
+	exit $$status
+
+# Two trk_clk stages from every trk_in bit to its trk_out bit
+check-feedthrough: $(CHECKS)/final.v $(SRAM_LEFS)
+	python3 scripts/feedthrough_stages.py --netlist $< --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS))
+
+# Utilization of the placed design against the 55% it was sized for
+check-util: $(SRAM_LEFS)
+	python3 scripts/utilization.py --def $(BUILD)/placed.def --cell-lef $(CELL_LEF) $(addprefix --macro-lef ,$(SRAM_LEFS)) \
+	    --start-pct 55 --max-pct 66
+
+# Control outputs after the minimum resets, RTL and (once it exists) the final netlist
+four-state: $(FINAL_NETLIST)
+	$(if $(FINAL_NETLIST),,@echo "note: $(FINAL_DEF) does not exist yet, so the RTL alone is simulated")
+	scripts/reset_unknowns.sh rtl $(FINAL_NETLIST)
+
+# Every scan chain of the final netlist, lengths from the stitching log
+scan-shift: $(CHECKS)/final.v
+	scripts/scan_shift.sh $< $(STITCH_LOG)
+
+# Each check must fail on its bad case
+own-checks-bad: check-clocks-bad capture-table-bad check-feedthrough-bad check-util-bad four-state-bad scan-shift-bad
+
+check-clocks-bad: $(SRAM_LEFS)
+	scripts/expect_fail.sh $(CHECKS)/bad/clock_tree.log tests/cases/timing_bad/expected_clock_tree.txt \
+	    env CORNER=ss_100C_1v60 DEF=tests/cases/timing_bad/ace.v OUT=$(CHECKS)/bad/clocks $(TIMING_ENV) \
+	    $(CHECK_STA) scripts/clock_tree.tcl
+
+capture-table-bad: $(SRAM_LEFS)
+	@mkdir -p $(CHECKS)/bad
+	for corner in $(CAPTURE_CORNERS); do \
+	    CORNER=$$corner DEF=tests/cases/timing_bad/ace.v OUT=$(CHECKS)/bad/capture/$$corner $(TIMING_ENV) \
+	        $(CHECK_STA) scripts/capture_table.tcl > $(CHECKS)/bad/capture_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECKS)/bad/capture_$$corner.log; exit 1; }; \
+	done
+	scripts/expect_fail.sh $(CHECKS)/bad/capture_table.log tests/cases/timing_bad/expected_capture.txt \
+	    python3 scripts/capture_table.py $(foreach corner,$(CAPTURE_CORNERS),--corner $(corner) $(CHECKS)/bad/capture/$(corner)/capture.tsv) \
+	    --output $(CHECKS)/bad/capture_table.rst --run "the bad case tests/cases/timing_bad/ace.v"
+
+check-feedthrough-bad:
+	scripts/expect_fail.sh $(CHECKS)/bad/feedthrough.log tests/cases/feedthrough_bad/expected.txt \
+	    python3 scripts/feedthrough_stages.py --netlist tests/cases/feedthrough_bad/bad.v --width 6 --lef $(CELL_LEF)
+
+check-util-bad: $(SRAM_LEFS)
+	scripts/expect_fail.sh $(CHECKS)/bad/utilization.log tests/cases/utilization_bad/expected.txt \
+	    python3 scripts/utilization.py --def tests/cases/utilization_bad/bad.def --cell-lef $(CELL_LEF) \
+	    $(addprefix --macro-lef ,$(SRAM_LEFS)) --start-pct 55 --max-pct 66
+
+four-state-bad:
+	OUT=$(CHECKS)/bad/four_state scripts/expect_fail.sh $(CHECKS)/bad/four_state.log tests/cases/four_state_bad/expected.txt \
+	    scripts/reset_unknowns.sh tests/cases/four_state_bad/ace.v
+
+scan-shift-bad:
+	OUT=$(CHECKS)/bad/scan scripts/expect_fail.sh $(CHECKS)/bad/scan_shift.log tests/cases/scan_bad/expected.txt \
+	    scripts/scan_shift.sh tests/cases/scan_bad/ace.v tests/cases/scan_bad/stitch.log
+
 # Later stages are not part of this flow yet
 cts route finish gds signoff:
 	@echo "$@: this stage is not built yet; the flow stops after placement"; exit 1
