@@ -145,18 +145,15 @@ module snapshot (
     end
   end
 
-  // TAG_LO and TAG_HI read 0 after reset, so the tags are reset
+  // TAG_LO and TAG_HI read 0 after reset, so tags and numbers are reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag[0] <= 48'd0;
       tag[1] <= 48'd0;
+      number[0] <= 16'd0;
+      number[1] <= 16'd0;
     end else if (tag_latch) begin
       tag[pp_wr_half] <= tag_time;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tag_latch) begin
       number[pp_wr_half] <= snapshot_count;
     end
   end
