@@ -43,7 +43,8 @@ def pilot_order(sat_enable, first, count_m1):
 
 
 def above(magnitude, total, threshold):
-    return magnitude * 8192 >= threshold * total
+    # a block of zeros has sum 0 and must never detect
+    return total != 0 and magnitude * 8192 >= threshold * total
 
 
 def pilot_detected(result, threshold):

@@ -72,3 +72,16 @@ class Order(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class ZeroBlock(unittest.TestCase):
+    def test_block_of_zeros_never_detects(self):
+        # review DR17: sum 0 and magnitude 0 must not pass 0 >= threshold x 0
+        import lane_model
+        spectrum = lane_model.spectrum_transform([0] * 1024, [0] * 1024)
+        chips = [(k * 7) & 1 for k in range(256)]
+        lane = lane_model.correlate(*spectrum, chips, 0)
+        zero = LaneResult(lane[0], lane[1], tuple(lane[2]))
+        self.assertEqual(zero.total, 0)
+        self.assertFalse(sq.pilot_detected(zero, 0x44))
+        self.assertIsNone(sq.confirm(zero, zero, 0x40))

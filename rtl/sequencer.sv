@@ -188,8 +188,9 @@ module sequencer #(
     end
   end
 
-  // peak x 8192 >= threshold x sum, and the lag check for data
-  assign magnitude_pass = {4'd0, entry_magnitude[0], 13'd0} >= product[32:0];
+  // peak x 8192 >= threshold x sum, and the lag check for data.
+  // A block of zeros gives sum 0, and 0 >= 0 must not detect.
+  assign magnitude_pass = result_sum != 25'd0 && {4'd0, entry_magnitude[0], 13'd0} >= product[32:0];
   assign lag_difference = {1'b0, entry_lag[0]} - {1'b0, result_pilot_lag};
   assign lag_pass = lag_difference == 10'd0 || lag_difference == 10'd1 || lag_difference == 10'h3ff;
 
