@@ -7,6 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$root/rtl
 work=${WORK:-$root/build/seq}
 jobs=${JOBS:-2}
+seed=${SEED:-1}
 mkdir -p "$work"
 failed=0
 
@@ -35,7 +36,7 @@ build() {
 check() {
   name=$1
   shift
-  if "$@" > "$work/$name.log" 2>&1 && grep -q '^PASS' "$work/$name.log"; then
+  if "$@" "+verilator+seed+$seed" > "$work/$name.log" 2>&1 && grep -q '^PASS' "$work/$name.log"; then
     grep '^PASS' "$work/$name.log"
   else
     echo "FAIL $name, see $work/$name.log"
