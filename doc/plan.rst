@@ -90,6 +90,12 @@ sample read after capture of the block is armed):
 Decimated sample m is the byte {I[3:0], Q[3:0]} written at address m of the
 half being captured (10.23 MSa/s, two samples a chip).
 
+The sample read in the cycle of the arm is sample 0, and older samples
+still in the pipeline, a partial group of four among them, are dropped. A
+change of CARRIER_STEP takes effect from the next sample, and the phase
+keeps accumulating from where it is. qshift applies when a group of four
+is requantized.
+
 Snapshot and ping-pong
 ----------------------
 
@@ -105,6 +111,17 @@ sample discard the block, set STATUS.fe_lost and re-arm capture of the same
 half, which takes a new tag at its next sample 0. A ``fe_rst_n`` does the
 same without setting the flag. Clearing CTRL.run stops capture at once and
 discards a partial block, and a search that runs goes on to its end.
+
+Capture alternates halves after each complete block. A block that
+completes while the other half is still searched waits full, capture
+stops until that search ends, and blocks are searched in capture order. A
+discarded block re-arms the same half and takes no snapshot number. The
+watchdog counts only after the armed block's first sample, so a silent
+front end sets fe_lost once and capture then waits armed. A discard in the
+cycle of sample 1,023 wins. The code builder takes one chunk at a time, and
+a tag that arrives while it still builds the other half's chunk waits
+(about 9,500 of the 10,240 cycles of a block are needed, so this does not
+happen at the nominal rates).
 
 Code segments
 -------------
@@ -321,7 +338,12 @@ therefore hit in two or three adjacent bins of one snapshot.
 A hit becomes a result word (interface document). While the result queue is
 full the sequencer holds the finishing lane, which waits with its result.
 The search ends when every pilot has been issued, no data hypothesis waits
-and every lane is idle.
+and every lane is idle. SAT_ENABLE (the copy that the block's chunk was
+built with), DOPPLER and THRESHOLD are latched when the search starts. With
+no satellite enabled the spectrum transform still runs and the search then
+ends. The limit of four on queued data hypotheses plus pilots in flight
+never binds at one to three lanes, because data hypotheses go first, so a
+pilot leaves only with the queue empty and a lane free.
 
 Rounding and the threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
