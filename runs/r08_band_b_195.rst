@@ -71,3 +71,29 @@ longest branches as a chain of inverters.
 Not checked here: hold (the clock tree is not built), the clock tree itself,
 detailed routing and its violations, IR drop, and any placement with the
 lane RTL that is being re-pipelined.
+
+Pictures
+--------
+
+``r08_placed.png``, ``r08_density.png`` and ``r08_congestion.png`` are
+reduced copies of the flow's pictures of this placement. Against the review
+rows they show:
+
+* DR4: the 25 um insets and the 60 um pair channels hold no cells and stay
+  cool in the congestion map, so the outer macros' west-edge pins are
+  reachable.
+* DR8: the cipher and code builder sit in the central column beside the
+  keystream, where the S-boxes make the only dense spots of the east half.
+  Band A east and the east row 3 slot hold almost nothing, since the
+  register port moved into the column. No region runs above the placement
+  density.
+* DR9: no chunk wiring enters the north band. The north band is busy only
+  with the feedthrough, warmest at its pin ends.
+* DR10: the channels beside the 512 x 32 macros stay cool, so the two
+  ``addr1`` bits routed round each macro cost little.
+* DR29: the row 2 pair gap is cool, and the wires round row 2 show as a
+  moderate spot at band A's mouth on the column.
+
+Most of the die is empty, which is the utilization miss of DR18 seen from
+above: the west field's four macro rows set the height, and the 3:2 ratio
+then sets a width that the cells do not need.
