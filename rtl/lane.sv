@@ -338,9 +338,14 @@ module lane #(
     end
   end
 
+  // Each word is written through a constant part-select under its own
+  // enable. A variable part-select becomes a select with a negative offset
+  // in the written netlist, and one simulator drops that offset.
   always_ff @(posedge gclk) begin
-    if (chunk_taken_q2) begin
-      chips[{receive_word, 5'd0} +: 32] <= chunk_rdata;
+    for (int word = 0; word < 8; word++) begin
+      if (chunk_taken_q2 && receive_word == 3'(word)) begin
+        chips[word*32 +: 32] <= chunk_rdata;
+      end
     end
   end
 
