@@ -233,9 +233,70 @@ module ace_tb;
   real truth_doppler [16];
   int  truth_bin [16];
 
+  // exact result words from the model, for the block tags of this run
+  int          expected_epoch [$];
+  int          expected_snapshot [$];
+  logic [47:0] expected_tag [$];
+  bit          expected_required [$];
+  bit          expected_has_word [$];
+  logic [63:0] expected_word [$];
+
   // register writes of the case
   logic [9:0]  case_write_addr [$];
   logic [31:0] case_write_data [$];
+
+  // hits_<run>.txt: "epoch snapshot tag required word" a line, with "none"
+  // for a snapshot without hits
+  task automatic load_expected_words();
+    int    fd;
+    string line;
+    string word_text;
+    string path;
+    int    epoch_number;
+    int    snapshot;
+    int    required;
+    logic [47:0] tag;
+    logic [63:0] word;
+
+    expected_epoch.delete();
+    expected_snapshot.delete();
+    expected_tag.delete();
+    expected_required.delete();
+    expected_has_word.delete();
+    expected_word.delete();
+    path = {case_dir, "/hits_", test_name, ".txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("BENCH FAIL: no expected result words %s", path);
+      $fatal(1, "missing %s", path);
+    end
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() == 0 || line[0] == "#") begin
+        continue;
+      end
+      if ($sscanf(line, "%d %d %h %d %s", epoch_number, snapshot, tag, required, word_text) != 5) begin
+        continue;
+      end
+      expected_epoch.push_back(epoch_number);
+      expected_snapshot.push_back(snapshot);
+      expected_tag.push_back(tag);
+      expected_required.push_back(required != 0);
+      if (word_text == "none") begin
+        expected_has_word.push_back(1'b0);
+        expected_word.push_back(64'd0);
+      end else begin
+        void'($sscanf(word_text, "%h", word));
+        expected_has_word.push_back(1'b1);
+        expected_word.push_back(word);
+      end
+    end
+    $fclose(fd);
+    if (expected_epoch.size() == 0) begin
+      $fatal(1, "no expected result words in %s", path);
+    end
+  endtask
 
   task automatic load_case(string name);
     int    fd;
@@ -339,6 +400,8 @@ module ace_tb;
     end
     $fclose(fd);
 
+    load_expected_words();
+
     case_loaded = 1'b1;
     $display("case %s: T0 %s, %0d fe samples, %0d register writes",
              name, tag_text(tag0), fe_length, case_write_addr.size());
@@ -431,6 +494,10 @@ module ace_tb;
         core_release_edges++;
       end
     end
+  end
+
+  always @(negedge core_rst_n) begin
+    $display("[%0.3f ns] core reset", $realtime);
   end
 
   always @(posedge reg_clk) begin
@@ -672,6 +739,7 @@ module ace_tb;
     logic [31:0] unused;
     reg_access(1'b1, addr, data, unused);
     note_write(addr, data);
+    $display("[%0.3f ns] write %03h %08h", $realtime, addr, data);
   endtask
 
   task automatic reg_read(input logic [9:0] addr, output logic [31:0] data);
@@ -810,6 +878,7 @@ module ace_tb;
 
   task automatic new_epoch();
     epoch++;
+    $display("[%0.3f ns] epoch %0d", $realtime, epoch);
     snapshot_tag.delete();
     snapshots_done = 0;
     key_schedule_sat.delete();
@@ -841,7 +910,7 @@ module ace_tb;
                      snapshot, tag_ticks(tag) - tag_ticks(snapshot_tag[snapshot - 1]), snapshot - 1));
     end
     snapshot_tag[snapshot] = tag;
-    $display("[%0.3f ns] snapshot %0d searching, tag %s", $realtime, snapshot, tag_text(tag));
+    $display("[%0.3f ns] snapshot %0d searching, tag %s (%012h)", $realtime, snapshot, tag_text(tag), tag);
   endfunction
 
   // Reads the tag of the block being searched, with its snapshot number in
@@ -1066,8 +1135,83 @@ module ace_tb;
         end
       end
     end
+    for (int n = 0; n < snapshots_done; n++) begin
+      if (snapshot_tag.exists(n)) begin
+        check_exact_words(n);
+      end
+    end
     $display("[%0.3f ns] epoch %0d: %0d snapshots searched, %0d hits checked",
              $realtime, epoch, snapshots_done, hit_count);
+  endtask
+
+  // The hits of an ended search must be exactly the model's words for the
+  // block tag that the search showed. The alignment of a block in the
+  // front-end stream follows from its tag, so the model was run for the
+  // tags of this run. A tag that the list does not hold is only an error
+  // where the list marks the snapshot as required, because the tags of
+  // blocks captured after a search with random res_ready stalls move with
+  // the seed.
+  int exact_snapshots = 0;
+
+  task automatic check_exact_words(int snapshot);
+    logic [63:0] seen [$];
+    bit listed;
+    bit required;
+    int found;
+    int wanted;
+
+    foreach (hits[i]) begin
+      if (hits[i].epoch == epoch && full_snapshot(hits[i].word[63:60]) == snapshot) begin
+        seen.push_back(hits[i].word);
+      end
+    end
+    listed = 1'b0;
+    required = 1'b0;
+    wanted = 0;
+    for (int i = 0; i < expected_epoch.size(); i++) begin
+      if (expected_epoch[i] != epoch || expected_snapshot[i] != snapshot) begin
+        continue;
+      end
+      required |= expected_required[i];
+      if (expected_tag[i] !== snapshot_tag[snapshot]) begin
+        continue;
+      end
+      listed = 1'b1;
+      if (!expected_has_word[i]) begin
+        continue;
+      end
+      wanted++;
+      checks++;
+      found = -1;
+      foreach (seen[j]) begin
+        if (found < 0 && seen[j] === expected_word[i]) begin
+          found = j;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("snapshot %0d: the model's word 0x%016h (%s) is missing", snapshot, expected_word[i],
+                       hit_text(expected_word[i])));
+      end else begin
+        seen.delete(found);
+      end
+    end
+    if (!listed) begin
+      checks++;
+      if (required) begin
+        fail($sformatf("snapshot %0d of epoch %0d has tag %s, not the one of the model's words",
+                       snapshot, epoch, tag_text(snapshot_tag[snapshot])));
+      end else begin
+        $display("snapshot %0d: no model words for tag %s, hits checked against the truth only",
+                 snapshot, tag_text(snapshot_tag[snapshot]));
+      end
+      return;
+    end
+    foreach (seen[j]) begin
+      fail($sformatf("snapshot %0d: word 0x%016h (%s) is not one of the model's", snapshot, seen[j],
+                     hit_text(seen[j])));
+    end
+    exact_snapshots++;
+    $display("snapshot %0d: %0d result words equal the model's", snapshot, wanted);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1218,8 +1362,9 @@ module ace_tb;
     logic [31:0] reset_values [LAST_REGISTER + 1];
     logic [31:0] key_status;
     bit   writable [LAST_REGISTER + 1];
+    int   commit_order [15] = '{12, 1, 6, 0, 2, 3, 4, 7, 8, 9, 10, 11, 13, 14, 15};
 
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 2.0e6;
     reset_all(300.0);
 
     // reset values, write-only words read as 0
@@ -1365,17 +1510,30 @@ module ace_tb;
 
     // used flag and snapshot number of KEY_STATUS, with a search that
     // cannot detect (threshold 16 times the mean) on random samples
-    reg_write(ADDR_SAT_ENABLE, 32'h0000_0020);
+    // Every satellite gets a key of its own, committed in the order
+    // 12, 1, 6 and then the rest, and all sixteen are searched, so each
+    // key register, its first-use record and the search order are used.
+    foreach (commit_order[n]) begin
+      int sat;
+      sat = commit_order[n];
+      for (int w = 0; w < 4; w++) begin
+        reg_write(ADDR_KEY_STAGE + 10'(w), {8'(sat), 8'(w), 16'hBEEF});
+      end
+      reg_write(ADDR_KEY_COMMIT, 32'(sat));
+    end
+    reg_write(ADDR_SAT_ENABLE, 32'h0000_FFFF);
     reg_write(ADDR_DOPPLER, 32'h0000_0000);
     reg_write(ADDR_THRESHOLD, 32'h0000_FFFF);
     reg_write(ADDR_CARRIER_STEP, 32'h1234_5678);
     reg_write(ADDR_CTRL, 32'h0000_0301);
     wait_for_status(8, 1'b1, 20, "capture after CTRL.run");
-    key_status = 32'd0;
-    for (int tries = 0; tries < 2000 && !key_status[30]; tries++) begin
-      reg_read(ADDR_KEY_STATUS + 10'd5, key_status);
+    for (int s = 0; s < 16; s++) begin
+      key_status = 32'd0;
+      for (int tries = 0; tries < 2000 && !key_status[30]; tries++) begin
+        reg_read(ADDR_KEY_STATUS + 10'(s), key_status);
+      end
+      expect_equal($sformatf("KEY_STATUS%0d once the first chunk latched the key", s), key_status, 32'hC000_0000);
     end
-    expect_equal("KEY_STATUS5 once the first chunk latched the key", key_status, 32'hC000_0000);
 
     // recommit during capture of block 0: used clears, snapshot kept
     for (int w = 0; w < 4; w++) begin
@@ -1417,6 +1575,10 @@ module ace_tb;
     run_until_snapshots(1);
     reg_read(ADDR_HYP_CYCLES, value);
     checks++;
+    if (value[31:16] != 16'd16) begin
+      fail($sformatf("HYP_CYCLES counts %0d hypotheses after a search of 16 satellites in one bin without detection",
+                     value[31:16]));
+    end
     if (value[31:16] == 16'd0 || value[15:0] < MIN_HYPOTHESIS) begin
       fail($sformatf("HYP_CYCLES 0x%08h after one search", value));
     end else begin
@@ -1822,6 +1984,17 @@ module ace_tb;
     reset_all(300.0);
     apply_case_writes();
 
+    // A key for a satellite that is not searched, staged and committed
+    // after the case's own commits, must leave every other key alone.
+    for (int w = 0; w < 4; w++) begin
+      reg_write(ADDR_KEY_STAGE + 10'(w), 32'h5A5A_0F0F ^ (32'h1111_1111 * w));
+    end
+    reg_write(ADDR_KEY_COMMIT, 32'd15);
+    check_read(ADDR_KEY_STATUS + 10'd15, 32'h8000_0000, "KEY_STATUS15 after its commit");
+    for (int w = 0; w < 3; w++) begin
+      reg_write(ADDR_KEY_STAGE + 10'(w), 32'hA5A5_F0F0 ^ (32'h0101_0101 * w));
+    end
+
     status = 32'd0;
     while (!status[8]) begin
       poll_search(status);
@@ -2044,6 +2217,9 @@ module ace_tb;
     wait_core(10);
     $display("test %s: %0d checks, %0d failed, trk_out checked in %0d cycles, %0d register transfers, %0.3f us simulated",
              test_name, checks, errors, trk_checked, transfers, $realtime / 1000.0);
+    if (case_loaded && exact_snapshots == 0) begin
+      fail("no search was checked word for word against the model");
+    end
     if (trk_checked < 100) begin
       fail("trk feedthrough hardly checked");
     end
