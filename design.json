@@ -99,6 +99,7 @@
       "+test=fe_reset",
       "+test=resets_min",
       "+test=fe_stop",
+      "+test=fifo_full",
       "+test=period_end",
       "+test=weak"
     ]

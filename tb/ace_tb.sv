@@ -37,6 +37,7 @@ module ace_tb;
   localparam real LAG_SPREAD     = 1.8;
   localparam int  MIN_HYPOTHESIS = 10240;
   localparam int  BLOCK_TICKS    = 10200;
+  localparam real HOLD_NS        = 700.0;
 
   // ports
   logic         core_clk = 1'b0;
@@ -140,11 +141,20 @@ module ace_tb;
   real core_period = 9.775;
   longint core_edges = 0;
 
+  // Edges skipped while core_hold is set are added to the time tag at the
+  // next edge, so tags keep to the absolute time that the model aligns by.
+  bit core_hold = 1'b0;
+  int core_skipped = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
       wait_until(core_edges * core_period);
-      core_clk = 1'b1;
+      if (core_hold) begin
+        core_skipped++;
+      end else begin
+        core_clk = 1'b1;
+      end
       core_edges++;
       wait_until((core_edges - 0.5) * core_period);
       core_clk = 1'b0;
@@ -203,17 +213,20 @@ module ace_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (tag_tick == 5'd19) begin
-      tag_tick = 5'd0;
-      if (tag_chip == 13'd5114) begin
-        tag_chip = 13'd0;
-        tag_ms = tag_ms + 30'd1;
+    repeat (1 + core_skipped) begin
+      if (tag_tick == 5'd19) begin
+        tag_tick = 5'd0;
+        if (tag_chip == 13'd5114) begin
+          tag_chip = 13'd0;
+          tag_ms = tag_ms + 30'd1;
+        end else begin
+          tag_chip = tag_chip + 13'd1;
+        end
       end else begin
-        tag_chip = tag_chip + 13'd1;
+        tag_tick = tag_tick + 5'd1;
       end
-    end else begin
-      tag_tick = tag_tick + 5'd1;
     end
+    core_skipped = 0;
     tag_time <= {tag_ms, tag_chip, tag_tick};
   end
 
@@ -887,6 +900,8 @@ module ace_tb;
     forget_configuration();
   endtask
 
+  longint hold_ticks = -1;
+
   function automatic void record_tag(int snapshot, logic [47:0] tag);
     logic [47:0] now;
     now = tag_time;
@@ -910,7 +925,13 @@ module ace_tb;
                      snapshot, tag_ticks(tag) - tag_ticks(snapshot_tag[snapshot - 1]), snapshot - 1));
     end
     snapshot_tag[snapshot] = tag;
-    $display("[%0.3f ns] snapshot %0d searching, tag %s (%012h)", $realtime, snapshot, tag_text(tag), tag);
+    // The model has no gap in a block, so a block with dropped samples is
+    // logged without its tag in parentheses and gets no model words.
+    if (hold_ticks >= 0 && tag_ticks(tag) < hold_ticks && tag_ticks(tag) > hold_ticks - BLOCK_TICKS - 500) begin
+      $display("[%0.3f ns] snapshot %0d searching, tag %s, samples dropped", $realtime, snapshot, tag_text(tag));
+    end else begin
+      $display("[%0.3f ns] snapshot %0d searching, tag %s (%012h)", $realtime, snapshot, tag_text(tag), tag);
+    end
   endfunction
 
   // Reads the tag of the block being searched, with its snapshot number in
@@ -2037,6 +2058,69 @@ module ace_tb;
     check_epoch(1, 1'b1);
   endtask
 
+  // core_clk stops for 700 ns late in block 0 while fe_clk runs on. The
+  // FIFO fills after 16 samples and drops the rest, so block 0 ends later
+  // by the dropped samples and block 1 follows it without a gap.
+  task automatic test_fifo_full();
+    logic [31:0] status;
+    longint gap;
+    real    dropped_low;
+    real    dropped_high;
+    real    block_span;
+    int half;
+
+    load_case("workload");
+    narrow_search(-1, 0, 1, 1);
+    watchdog_ns = 2.0e6;
+    ready_mode = READY_RANDOM;
+    reset_all(300.0);
+    apply_case_writes();
+
+    status = 32'd0;
+    while (!status[8]) begin
+      poll_search(status);
+    end
+    half = status[13];
+    wait_ns(80000.0);
+    repeat (2) @(posedge fe_clk);
+    @(negedge core_clk);
+    hold_ticks = tag_ticks(tag_time);
+    core_hold = 1'b1;
+    wait_ns(HOLD_NS);
+    core_hold = 1'b0;
+    wait_core(60);
+    reg_read(ADDR_STATUS, status);
+    checks++;
+    if (status[0] !== 1'b0 || status[8] !== 1'b1 || status[13] !== half[0]) begin
+      fail($sformatf("STATUS 0x%08h: expected capture of half %0d to go on without fe_lost after core_clk stopped",
+                     status, half));
+    end
+
+    run_until_snapshots(2);
+    checks++;
+    gap = tag_ticks(snapshot_tag[1]) - tag_ticks(snapshot_tag[0]);
+    // Back-to-back blocks lie 4,098 samples apart (two are lost while the
+    // next block arms), and the pointer synchronizers hold off writes for a
+    // few more samples after core_clk returns.
+    dropped_low = $floor(HOLD_NS / FE_PERIOD) - 17.0;
+    dropped_high = $ceil(HOLD_NS / FE_PERIOD) - 8.0;
+    block_span = 4098.0 * FE_PERIOD / core_period;
+    if (gap < block_span + dropped_low * FE_PERIOD / core_period
+        || gap > block_span + dropped_high * FE_PERIOD / core_period) begin
+      fail($sformatf("snapshot 1 starts %0d ticks after snapshot 0, expected %0.1f to %0.1f with %0.0f to %0.0f samples dropped",
+                     gap, block_span + dropped_low * FE_PERIOD / core_period,
+                     block_span + dropped_high * FE_PERIOD / core_period, dropped_low, dropped_high));
+    end else begin
+      pass($sformatf("snapshot 1 starts %0d ticks after snapshot 0 across a %0.0f ns core_clk stop", gap, HOLD_NS));
+    end
+    reg_read(ADDR_STATUS, status);
+    checks++;
+    if (status[1:0] !== 2'b00) begin
+      fail($sformatf("STATUS 0x%08h: fe_lost or key_error set", status));
+    end
+    check_epoch(2, 1'b1);
+  endtask
+
   task automatic test_case_search(string name, int noise_satellites);
     logic [31:0] status;
     load_case(name);
@@ -2206,6 +2290,7 @@ module ace_tb;
       "fe_reset":   test_fe_reset();
       "resets_min": test_resets_min();
       "fe_stop":    test_fe_stop();
+      "fifo_full":  test_fifo_full();
       "period_end": test_case_search("period_end", 1);
       "weak":       test_case_search("weak", 2);
       default: begin
