@@ -30,15 +30,15 @@ output_ns = [0.0, 16.0]
 # The flow adds ANTENNAGATEAREA to every input pin in a run-time copy of each LEF, because the kit's LEFs state none.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "build/ace/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/ace/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/ace/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
