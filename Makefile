@@ -1,4 +1,4 @@
-# Carnarvon-ACE: synthesis and layout up to placement (tools/README.rst names the programs)
+# Carnarvon-ACE: synthesis and layout to GDS (tools/README.rst names the programs)
 
 SHELL = /bin/bash
 ROOT := $(CURDIR)
@@ -32,19 +32,34 @@ include tools/flow.mk
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) \
        ACE_ROOT=$(ROOT) ACE_NETLIST=$(ROOT)/$(NETLIST) ACE_SDC=$(ROOT)/$(SDC) ACE_VIEWS=$(ROOT)/$(VIEWS) ACE_CORE=$(ROOT)/$(CORE) \
+       ACE_SCAN_CHAINS=$(ROOT)/$(BUILD)/scan_chains.txt \
        $(FLOW_TOOL_VARS) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(CORE) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/blockages.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/padding.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/shift.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl flow/clock_tree.tcl
+LOGS = $(FLOW_WORK)/logs/sky130hd/ace/base
+FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
-.PHONY: all synth core-size floorplan place routability images early check-floorplan check-floorplan-bad \
-        cts route finish gds signoff clean-flow
+.PHONY: all synth core-size floorplan place routability images run-images early check-floorplan check-floorplan-bad \
+        cts grt route finish gds clean-flow
 
-all: place
+all: gds
 
 synth: $(NETLIST)
+
+# The netlist follows the list of RTL files as well as their dates, so that a run on a frozen copy of
+# rtl/ and one on rtl/ itself never share a netlist
+$(NETLIST): $(BUILD)/rtl_files.txt
+$(BUILD)/rtl_files.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(RTL_FILES)' | cmp -s - $@ || echo '$(RTL_FILES)' > $@
+
+.PHONY: FORCE
+FORCE:
 
 floorplan: $(BUILD)/floorplan.def
 
@@ -106,6 +121,14 @@ images: $(BUILD)/placed.def flow/images.tcl
 	    openroad -no_init -exit flow/images.tcl > $(BUILD)/images/images.log 2>&1 \
 	    || { tail -20 $(BUILD)/images/images.log; exit 1; }
 	@ls $(BUILD)/images/*.png
+
+# Small pictures of the routed layout for the run records (runs/layout.png, density.png, congestion.png)
+run-images: $(BUILD)/final.def flow/images.tcl
+	DEF=$(ROOT)/$< IMAGES=$(ROOT)/runs LAYOUT_IMAGE=layout.png IMAGE_WIDTH=900 LEFS='$(SYNTH_LEFS)' \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/images.tcl > $(BUILD)/run_images.log 2>&1 \
+	    || { tail -20 $(BUILD)/run_images.log; exit 1; }
+	for image in layout density congestion; do convert runs/$$image.png -colors 64 -strip PNG8:runs/$$image.png; done
+	@ls -l runs/layout.png runs/density.png runs/congestion.png
 
 # Constraints and taps before routing
 early: $(BUILD)/placed.def
@@ -249,9 +272,89 @@ scan-shift-bad:
 	OUT=$(CHECKS)/bad/scan scripts/expect_fail.sh $(CHECKS)/bad/scan_shift.log tests/cases/scan_bad/expected.txt \
 	    scripts/scan_shift.sh tests/cases/scan_bad/ace.v tests/cases/scan_bad/stitch.log
 
-# Later stages are not part of this flow yet
-cts route finish gds signoff:
-	@echo "$@: this stage is not built yet; the flow stops after placement"; exit 1
+# Clock trees and the timing repair after them, from the repaired placement
+cts: $(BUILD)/cts.def $(BUILD)/cts/slow/report.log $(BUILD)/cts/fast/report.log
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_SCRIPTS)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(LOGS)/4_* $(LOGS)/5_* $(LOGS)/6_*
+	cp $(BUILD)/placed.odb $(RESULTS)/3_place.odb
+	$(TIME) $(FLOW) do-cts
+	@mkdir -p $(BUILD)/cts
+	DB=$(RESULTS)/4_cts.odb OUT_DB=$(RESULTS)/4_cts.odb SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+	SHIFT_SDC=constraints/shift.sdc SHIFT_HOLD_MARGIN=0.05 PARASITICS=$(ROOT)/tools/parasitics.tcl \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RC_RULES) \
+	    $(TIME) $(ROUTER) flow/shift.tcl > $(BUILD)/cts/shift.log 2>&1 || { tail -20 $(BUILD)/cts/shift.log; exit 1; }
+	@grep -E '^time|RSZ-00(46|32)' $(BUILD)/cts/shift.log
+	cp $(RESULTS)/4_cts.odb $@
+	cp $(RESULTS)/4_cts.sdc $(BUILD)/cts.sdc
+
+$(BUILD)/cts.def: $(BUILD)/cts.odb
+	$(call to_def,$<,$@)
+
+# Global route, antenna diodes and the repairs on global-route wires
+grt: $(BUILD)/grt.def $(BUILD)/grt/slow/report.log $(BUILD)/grt/fast/report.log
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(ROUTE_SCRIPTS)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(LOGS)/5_* $(LOGS)/6_*
+	$(TIME) $(FLOW) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(BUILD)/grt.sdc
+
+$(BUILD)/grt.def: $(BUILD)/grt.odb
+	$(call to_def,$<,$@)
+
+# Detailed route and filler cells
+route: $(BUILD)/routed.def
+
+$(BUILD)/routed.odb: $(BUILD)/grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(LOGS)/5_2_* $(LOGS)/5_3_* $(LOGS)/6_*
+	$(TIME) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+	cp $(RESULTS)/5_route.sdc $(BUILD)/routed.sdc
+
+$(BUILD)/routed.def: $(BUILD)/routed.odb
+	$(call to_def,$<,$@)
+
+# Metal fill and the final database, DEF and netlist, with reports on extracted wires
+finish: $(BUILD)/final.def $(BUILD)/final/slow/report.log $(BUILD)/final/fast/report.log
+
+$(BUILD)/final.odb: $(BUILD)/routed.odb
+	rm -f $(RESULTS)/6_* $(LOGS)/6_*
+	$(TIME) $(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(RESULTS)/6_final.odb $@
+	cp $(RESULTS)/6_final.sdc $(BUILD)/final.sdc
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.def $@
+
+# GDS, with the fill mapped to the fill layers
+gds: $(BUILD)/final.gds
+
+$(VIEWS)/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	@mkdir -p $(dir $@)
+	sed -e "s/layer_map(/layer_map('met1.FILL : 36\/28';'met2.FILL : 41\/28';'met3.FILL : 34\/28';'met4.FILL : 51\/28';'met5.FILL : 59\/28';/" $< > $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(VIEWS)/sky130hd.lyt
+	$(TIME) $(FLOW) KLAYOUT_TECH_FILE=$(ROOT)/$(VIEWS)/sky130hd.lyt do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+# Reports of each stage at the slow corner (setup) and the fast one (hold)
+$(BUILD)/cts/%/report.log: $(BUILD)/cts.odb flow/report_stage.tcl
+	@mkdir -p $(dir $@)
+	CORNER=$* WIRES=placement STAGE=cts $(call stage_report,$(ROOT)/$<,$(ROOT)/$(dir $@),$(if $(filter fast,$*),$(FAST_LIBS),$(SLOW_LIBS)),$(ROOT)/$(SDC),flow/report_stage.tcl)
+	@cat $(dir $@)summary.txt
+
+$(BUILD)/grt/%/report.log: $(BUILD)/grt.odb flow/report_stage.tcl
+	@mkdir -p $(dir $@)
+	CORNER=$* WIRES=global_route STAGE=grt $(call stage_report,$(ROOT)/$<,$(ROOT)/$(dir $@),$(if $(filter fast,$*),$(FAST_LIBS),$(SLOW_LIBS)),$(ROOT)/$(SDC),flow/report_stage.tcl)
+	@cat $(dir $@)summary.txt
+
+$(BUILD)/final/%/report.log: $(BUILD)/final.odb flow/report_stage.tcl
+	@mkdir -p $(dir $@)
+	CORNER=$* WIRES=extracted STAGE=final SPEF=$(RESULTS)/6_final.spef $(call stage_report,$(ROOT)/$<,$(ROOT)/$(dir $@),$(if $(filter fast,$*),$(FAST_LIBS),$(SLOW_LIBS)),$(ROOT)/$(SDC),flow/report_stage.tcl)
+	@cat $(dir $@)summary.txt
 
 clean-flow:
-	rm -rf $(FLOW_WORK) $(BUILD)/floorplan.* $(BUILD)/placed.* $(BUILD)/placed $(BUILD)/images
+	rm -rf $(FLOW_WORK) $(BUILD)/floorplan.* $(BUILD)/placed.* $(BUILD)/placed $(BUILD)/images \
+	    $(BUILD)/cts* $(BUILD)/grt* $(BUILD)/routed.* $(BUILD)/final* $(BUILD)/scan_chains.txt

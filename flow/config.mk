@@ -1,6 +1,6 @@
 # ace on sky130hd: flow settings by stage.
 # The make include of the tools sets the programs, and the Makefile passes ACE_ROOT, ACE_NETLIST,
-# ACE_SDC, ACE_VIEWS and ACE_CORE.
+# ACE_SDC, ACE_VIEWS, ACE_CORE and ACE_SCAN_CHAINS.
 
 export DESIGN_NAME = ace
 export DESIGN_NICKNAME = ace
@@ -40,13 +40,37 @@ export MAX_ROUTING_LAYER = met4
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Repairs leave a fifth of the slew limit for the routed wires, which went 10% over it in r12
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/scan_stitch.tcl
+export ACE_SCAN_CHAINS
 export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
 
 # Setup repair on the detailed placement, legalized again after it
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
 
-# Clock tree and routing
-export PRE_CTS_TCL = $(ACE_ROOT)/flow/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(ACE_ROOT)/flow/padding.tcl
+# Clock trees: muxes at their pins and scan_clk to every mux before the tree builder, which takes
+# fe_clk and trk_clk; our core_clk and reg_clk trees after it, then timing repair on the built trees
+# with the constraints read again (ACE_SDC, since SDC_FILE is unset by then)
+export PRE_CTS_TCL = $(ACE_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(ACE_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ACE_SDC
 export HOLD_SLACK_MARGIN = 0.15
+
+# Global routing: layers and their adjustments, then antenna diodes with a margin on the ratio
+export PRE_GLOBAL_ROUTE_TCL = $(ACE_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ACE_ROOT)/flow/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Metal fill. The platform's stream map has no fill layers, so the Makefile streams with a copy that
+# puts the fill on datatype 28 of each metal's mask layer (it must come on make's command line,
+# since the platform sets KLAYOUT_TECH_FILE after this file).
+export USE_FILL = 1
+
+# Sign-off judges the drop from its own feed points, so the flow's estimate is left out. The flow's
+# metrics time every path from every port, which the clock muxes ahead of the port budgets' reference
+# pins can stall, so our own stage reports take their place.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export SKIP_REPORT_METRICS = 1

@@ -181,7 +181,9 @@ namespace eval scan_stitch {
         return $net
     }
 
-    # The outputs are tied low in the RTL: the tie goes and a buffer from the last flop drives the pin
+    # The outputs are tied low in the RTL: the tie goes, and the last flop drives the pin through an AND
+    # with test_mode and a buffer. Four chains end on flops without reset, so without the gate scan_out
+    # would be unknown after reset in the functional mode.
     proc drive_output {name from index} {
         set net [port_net $name]
         foreach iterm [$net getITerms] {
@@ -200,8 +202,13 @@ namespace eval scan_stitch {
             }
         }
         lassign [centre $from] x y
+        set gate [new_cell sky130_fd_sc_hd__and2_2 scan_out_gate_$index $x $y]
+        [$gate findITerm A] connect [net_of [$from findITerm Q] "[$from getName]_scan_q"]
+        [$gate findITerm B] connect [port_net test_mode]
+        set gated [odb::dbNet_create [block] scan_out_gate_${index}_x]
+        [$gate findITerm X] connect $gated
         set buffer [new_cell sky130_fd_sc_hd__buf_2 scan_out_buf_$index $x $y]
-        [$buffer findITerm A] connect [net_of [$from findITerm Q] "[$from getName]_scan_q"]
+        [$buffer findITerm A] connect $gated
         [$buffer findITerm X] connect $net
     }
 
@@ -262,6 +269,22 @@ namespace eval scan_stitch {
         return [list $buffers $level]
     }
 
+    # Chain file for the scan-shift check: the summary lines of the log, then every chain from scan_in to
+    # scan_out, one cell a line (chain, position of the flop, kind, instance, clock root, edge)
+    proc write_chains {path summary order} {
+        file mkdir [file dirname $path]
+        set out [open $path w]
+        puts $out "# Scan chains of ace, written by flow/scan_stitch.tcl"
+        foreach line $summary {
+            puts $out $line
+        }
+        foreach row $order {
+            puts $out [join $row " "]
+        }
+        close $out
+        puts "scan_stitch: chain order in $path"
+    }
+
     proc run {} {
         variable chains
         set flops {}
@@ -317,11 +340,13 @@ namespace eval scan_stitch {
             dict incr share $longest
         }
 
-        # Within a root, falling-edge flops go first, so that no chain passes from a rising to a falling edge
+        # Within a root, falling-edge flops go after the rising-edge ones, so that the scan input has a
+        # whole period to its first flop. From the north pins to the fe_clk capture flops at the south
+        # edge, half a period less the 16 ns tester budget was too short (-0.57 ns at ss_100C_1v60).
         set cuts {}
         foreach root [lsort [dict keys $roots]] {
             set sequence {}
-            foreach key [lsort -index 1 [dict get $roots $root]] {
+            foreach key [lsort -index 1 -decreasing [dict get $roots $root]] {
                 set sequence [concat $sequence [by_location [dict get $groups $key]]]
                 puts "scan_stitch: clock root $root, [lindex $key 1] edge: [llength [dict get $groups $key]] flops"
             }
@@ -334,40 +359,59 @@ namespace eval scan_stitch {
 
         set lockups 0
         set total [llength $flops]
+        set summary {}
+        set order {}
         for {set chain 0} {$chain < $chains} {incr chain} {
             set members [lindex $cuts $chain]
 
-            # Move the latest flop that is no first stage to the end
-            if {[dict get $first [lindex $members end]]} {
+            # The chain ends on a rising-edge flop that is no first stage: the latest such flop moves to the end
+            set last [lindex $members end]
+            if {[dict get $first $last] || [lindex [dict get $domains $last] 1] eq "fall"} {
                 for {set i [expr {[llength $members] - 2}]} {$i >= 0} {incr i -1} {
-                    if {![dict get $first [lindex $members $i]]} {
-                        set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
+                    set member [lindex $members $i]
+                    if {![dict get $first $member] && [lindex [dict get $domains $member] 1] eq "rise"} {
+                        set members [concat [lreplace $members $i $i] [list $member]]
                         break
                     }
                 }
-                if {[dict get $first [lindex $members end]]} {
-                    error "scan_stitch: chain $chain has only first stages of synchronizers"
+                set last [lindex $members end]
+                if {[dict get $first $last] || [lindex [dict get $domains $last] 1] eq "fall"} {
+                    error "scan_stitch: chain $chain has no rising-edge flop that may end it"
                 }
             }
 
             [[lindex $members 0] findITerm SCD] connect [port_net "scan_in\[$chain\]"]
             set joins 0
+            set position 1
+            lappend order [list $chain $position flop [[lindex $members 0] getName] {*}[dict get $domains [lindex $members 0]]]
+            # A rising-edge flop feeds a falling-edge one of its root directly, half a period later, and a
+            # falling-edge flop feeds a rising-edge one through a lock-up latch, a period and a half later,
+            # so the chain still shifts once for each flop. Another root is always behind a latch.
             foreach from [lrange $members 0 end-1] to [lrange $members 1 end] {
-                if {[dict get $domains $from] ne [dict get $domains $to]} {
+                lassign [dict get $domains $from] from_root from_edge
+                lassign [dict get $domains $to] to_root to_edge
+                if {$from_root ne $to_root || ($from_edge eq "fall" && $to_edge eq "rise")} {
                     set net [lockup $from $to $lockups]
+                    lappend order [list $chain - latch scan_lockup_$lockups - -]
                     incr lockups
                     incr joins
                 } else {
                     set net [net_of [$from findITerm Q] "[$from getName]_scan_q"]
                 }
                 [$to findITerm SCD] connect $net
+                incr position
+                lappend order [list $chain $position flop [$to getName] {*}[dict get $domains $to]]
             }
             drive_output "scan_out\[$chain\]" [lindex $members end] $chain
-            puts "scan_stitch: chain $chain: [llength $members] flops, $joins lock-up latches"
+            lappend summary "scan_stitch: chain $chain: [llength $members] flops, $joins lock-up latches"
+            puts [lindex $summary end]
         }
 
+        lappend summary "scan_stitch: $total flops in $chains chains, $lockups lock-up latches"
+        puts [lindex $summary end]
+        write_chains $::env(ACE_SCAN_CHAINS) $summary $order
+
         lassign [enable_tree $flops] buffers levels
-        puts "scan_stitch: $total flops in $chains chains, $lockups lock-up latches"
         puts "scan_stitch: scan_en tree of $buffers buffers in $levels levels"
     }
 }

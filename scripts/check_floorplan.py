@@ -45,6 +45,7 @@ PASS_CELL = re.compile(r"__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds
 INVERT_CELL = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 GATE_CELL = re.compile(r"__s?dlclkp_\d+$")
 TIE_CELL = re.compile(r"__conb_\d+$")
+AND_CELL = re.compile(r"__and2_\d+$")
 
 
 class Unreadable(Exception):
@@ -610,8 +611,9 @@ class Netlist:
             inversions ^= 1
         return root, "fall" if inversions else "rise"
 
-    # Scan-path sinks reached from a net through buffers
-    def scan_sinks(self, net, seen=None):
+    # Scan-path sinks reached from a net through buffers, and through an AND with test_mode, which
+    # is appended to gates
+    def scan_sinks(self, net, seen=None, gates=None):
         seen = seen or set()
         if net is None or net in seen:
             return []
@@ -628,7 +630,12 @@ class Netlist:
             elif LOCKUP.search(master) and pin == "D":
                 found.append((comp, "D"))
             elif (PASS_CELL.search(master) or INVERT_CELL.search(master)) and pin == "A":
-                found.extend(self.scan_sinks(self.net_of.get((comp, self.output(comp))), seen))
+                found.extend(self.scan_sinks(self.net_of.get((comp, self.output(comp))), seen, gates))
+            elif AND_CELL.search(master) and pin in ("A", "B") and \
+                    self.origin(self.net_of.get((comp, "B" if pin == "A" else "A"))) == ("test_mode", 0, "port"):
+                if gates is not None:
+                    gates.append(comp)
+                found.extend(self.scan_sinks(self.net_of.get((comp, "X")), seen, gates))
         return found
 
     def output(self, comp):
@@ -647,6 +654,7 @@ def check_scan(report, design, masters):
     problems = []
     chains = []
     visited = set()
+    ungated = []
     for index in range(CHAINS):
         start = netlist.net_of.get(("PIN", f"scan_in[{index}]"))
         chain = []
@@ -655,7 +663,8 @@ def check_scan(report, design, masters):
         ended = False
         broken = False
         for _ in range(len(flops) + 2 * CHAINS + 10):
-            sinks = netlist.scan_sinks(net)
+            gates = []
+            sinks = netlist.scan_sinks(net, gates=gates)
             if len(sinks) != 1:
                 problems.append(f"chain {index} forks or breaks after {len(chain)} flops ({len(sinks)} scan sinks)")
                 broken = True
@@ -666,6 +675,8 @@ def check_scan(report, design, masters):
                 if not ended:
                     problems.append(f"chain {index} ends on {pin}")
                     broken = True
+                elif not gates:
+                    ungated.append(index)
                 break
             if pin == "D":
                 latches_at.append(len(chain))
@@ -689,16 +700,26 @@ def check_scan(report, design, masters):
     lengths = [len(chain) for chain, _ in chains]
     report.item("scan_chains", problems, f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops" if lengths else "")
 
-    # One clock root and edge per chain, or a lock-up latch at each join
+    # Each scan_out is held low outside test mode by an AND with test_mode after its last flop
+    problems = [f"chain {index} reaches scan_out[{index}] without an AND with test_mode" for index in ungated]
+    report.item("scan_outputs", problems, "every scan_out passes an AND with test_mode")
+
+    # A lock-up latch where a chain passes to another root or from a falling to a rising edge, none
+    # from a rising to a falling edge of one root, and no chain ending on a falling edge, so that
+    # every chain shifts once for each flop
     problems = []
     latches = 0
     for index, (chain, latches_at) in enumerate(chains):
         for position in range(1, len(chain)):
-            if domains[chain[position]] != domains[chain[position - 1]] and position not in latches_at:
+            (from_root, from_edge), (to_root, to_edge) = domains[chain[position - 1]], domains[chain[position]]
+            latched = position in latches_at
+            if (from_root != to_root or (from_edge, to_edge) == ("fall", "rise")) and not latched:
                 problems.append(f"chain {index} joins {domains[chain[position - 1]]} to {domains[chain[position]]} "
                                 f"at {chain[position]} without a lock-up latch")
-            if domains[chain[position]][1] == "fall" and domains[chain[position - 1]][1] == "rise":
-                problems.append(f"chain {index} passes from a rising to a falling edge at {chain[position]}")
+            if from_root == to_root and (from_edge, to_edge) == ("rise", "fall") and latched:
+                problems.append(f"chain {index} passes from a rising to a falling edge through a latch at {chain[position]}")
+        if chain and domains[chain[-1]][1] == "fall":
+            problems.append(f"chain {index} ends on the falling-edge flop {chain[-1]}")
         latches += len(latches_at)
     report.item("scan_domains", problems, f"{len(set(domains.values()))} clock roots and edges, {latches} lock-up latches")
 

@@ -1,0 +1,570 @@
+# Clock tree procedures shared by the hooks before and after the tree builder
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+namespace eval clock_tree {
+    variable leaf_fanout 16
+    variable branch_fanout 6
+    # Largest load in pF that a leaf inverter and a branch inverter drive, pins and estimated wire, so
+    # that the stages of a level take alike times; wire at 0.2 fF/um
+    variable leaf_load 0.10
+    variable branch_load 0.35
+    variable wire_cap 0.0002
+    variable pin_caps {}
+    variable prefix core_clk_tree
+    variable net_type CLOCK
+    # Inverters make the levels of the tree: at the slow corner a clkinv_16 stage takes about 0.3 ns
+    # where a clkbuf_16 stage takes 0.5. Buffers drive the long wires beside the gates and the trunk.
+    variable leaf_cell sky130_fd_sc_hd__clkinv_8
+    variable branch_cell sky130_fd_sc_hd__clkinv_16
+    variable driver_cell sky130_fd_sc_hd__clkbuf_16
+    variable scan_cell sky130_fd_sc_hd__clkbuf_8
+    variable scan_spacing 700.0
+    variable count 0
+
+    proc block {} {
+        return [ord::get_db_block]
+    }
+
+    proc centre {inst} {
+        set box [$inst getBBox]
+        return [list [floorplan::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [floorplan::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+
+    # Place of a load pin; a macro's clock pin lies on its edge, far from its centre
+    proc pin_xy {iterm} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            return [list [floorplan::um $x] [floorplan::um $y]]
+        }
+        return [centre [$iterm getInst]]
+    }
+
+    proc port_xy {name} {
+        set box [[[block] findBTerm $name] getBBox]
+        return [list [floorplan::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [floorplan::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+
+    proc output {inst} {
+        set pin [$inst findITerm X]
+        return [expr {$pin ne "NULL" ? $pin : [$inst findITerm Y]}]
+    }
+
+    # A buffer or inverter driving a new net, placed at x y (legalized later)
+    proc new_buffer {master x y {prefix core_clk_tree}} {
+        variable count
+        while {[[block] findInst ${prefix}_$count] ne "NULL"} {
+            incr count
+        }
+        set name ${prefix}_$count
+        incr count
+        lassign [floorplan::core] x0 y0 x1 y1
+        set x [expr {min(max($x, $x0 + 2.0), $x1 - 12.0)}]
+        set y [expr {min(max($y, $y0 + 2.0), $y1 - 4.0)}]
+        set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+        $inst setLocation [floorplan::dbu $x] [floorplan::dbu $y]
+        $inst setPlacementStatus PLACED
+        variable net_type
+        set net [odb::dbNet_create [block] ${name}_clk]
+        $net setSigType $net_type
+        [output $inst] connect $net
+        return $inst
+    }
+
+    # Input capacitance of a pin from the slow Liberty, in pF
+    proc pin_cap {iterm} {
+        variable pin_caps
+        set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $pin_caps $key]} {
+            set ports [get_lib_pins -quiet */$key]
+            dict set pin_caps $key [expr {[llength $ports] ? [get_property [lindex $ports 0] capacitance] : 0.002}]
+        }
+        return [dict get $pin_caps $key]
+    }
+
+    # Loads of a net as {x y height iterm capacitance}, height 0
+    proc loads {net} {
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend items [concat [pin_xy $iterm] 0 [list $iterm] [pin_cap $iterm]]
+            }
+        }
+        return $items
+    }
+
+    # Split items in halves across their longer side until each part has at most limit items and
+    # load; a pair stays together, since parting it only moves its wire to the net above
+    proc clusters {items limit load} {
+        if {[llength $items] <= 2 || ([llength $items] <= $limit && [load_of $items] <= $load)} {
+            return [list $items]
+        }
+        set xs [lmap item $items {lindex $item 0}]
+        set ys [lmap item $items {lindex $item 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+        set half [expr {[llength $sorted] / 2}]
+        return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $load] \
+                       [clusters [lrange $sorted $half end] $limit $load]]
+    }
+
+    # Load that a cell at the centre of items drives: their pins and a Steiner estimate of the wire
+    proc load_of {items} {
+        variable wire_cap
+        set xs [lmap item $items {lindex $item 0}]
+        set ys [lmap item $items {lindex $item 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set wire [expr {max($width + $height, 0.7 * sqrt([llength $items] * $width * $height))}]
+        return [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 4}]] + $wire * $wire_cap}]
+    }
+
+    # Moves a group of loads {x y height iterm} onto a new cell at their centre, which the caller's
+    # net drives; returns the cell as a load, one unit higher for an inverter and two for a buffer,
+    # so that the height of a load and its count of inversions have the same parity
+    proc gather {net group master} {
+        set xs [lmap item $group {lindex $item 0}]
+        set ys [lmap item $group {lindex $item 1}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        variable prefix
+        set buffer [new_buffer $master $x $y $prefix]
+        set out [[output $buffer] getNet]
+        foreach item $group {
+            set iterm [lindex $item 3]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$buffer findITerm A] connect $net
+        set step [expr {[$buffer findITerm Y] ne "NULL" ? 1 : 2}]
+        set input [$buffer findITerm A]
+        return [list $x $y [expr {[lindex [lindex $group 0] 2] + $step}] $input [pin_cap $input]]
+    }
+
+    # Tree below a clock net, built from the registers up. Every load ends the same height below the
+    # net, counted in inverter stages: a clock gate counts two, and so does the buffer beside it that
+    # drives its tree, or one where an inverter does that because the tree below is odd. Loads that are
+    # lower are gathered once more, alone if need be. The height at a root net is even, so that every
+    # register sees the clock's own edge. Returns that height.
+    proc build {net {even 1}} {
+        variable leaf_fanout
+        variable branch_fanout
+        variable leaf_cell
+        variable branch_cell
+        variable driver_cell
+        variable leaf_load
+        variable branch_load
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set height 0
+            if {[regexp {__s?dlclkp_[0-9]+$} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set gated [[$inst findITerm GCLK] getNet]
+                $gated setSigType CLOCK
+                set below [build $gated 0]
+                set driver [gather $gated [loads $gated] [expr {$below % 2 ? $branch_cell : $driver_cell}]]
+                [[lindex $driver 3] getInst] setLocation {*}[lmap value [centre $inst] {floorplan::dbu $value}]
+                set height [expr {$below + ($below % 2 ? 1 : 2) + 2}]
+            }
+            lappend items [concat [pin_xy $iterm] $height [list $iterm] [pin_cap $iterm]]
+        }
+        if {[llength $items] == 0} {
+            return 0
+        }
+        set level 0
+        while {1} {
+            set top [tcl::mathfunc::max {*}[lmap item $items {lindex $item 2}]]
+            set at {}
+            set rest {}
+            foreach item $items {
+                if {[lindex $item 2] == $level} {
+                    lappend at $item
+                } else {
+                    lappend rest $item
+                }
+            }
+            set limit [expr {$level == 0 ? $leaf_fanout : $branch_fanout}]
+            set load [expr {$level == 0 ? $leaf_load : $branch_load}]
+            if {$level == $top && ($top % 2 == 0 || !$even) && [llength [clusters $at $limit $load]] == 1} {
+                return $top
+            }
+            if {[llength $at] > 0} {
+                set master [expr {$level == 0 ? $leaf_cell : $branch_cell}]
+                foreach group [clusters $at $limit $load] {
+                    lappend rest [gather $net $group $master]
+                }
+                set items $rest
+            }
+            incr level
+        }
+    }
+
+    # Clock mux beside the pin of its functional clock
+    proc mux_to_pin {mux port dx dy} {
+        lassign [port_xy $port] x y
+        set inst [[block] findInst $mux]
+        $inst setLocation [floorplan::dbu [expr {$x + $dx}]] [floorplan::dbu [expr {$y + $dy}]]
+        $inst setPlacementStatus PLACED
+    }
+
+    # Clock mux at the centre of the loads of its output
+    proc mux_to_loads {mux} {
+        set inst [[block] findInst $mux]
+        set items [loads [[$inst findITerm X] getNet]]
+        set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+        set y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+        $inst setLocation [floorplan::dbu $x] [floorplan::dbu $y]
+        $inst setPlacementStatus PLACED
+    }
+
+    # Buffers and inverters between a port and the pins that it reaches through them
+    proc repeaters {net} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} {
+                lappend found $inst
+                set found [concat $found [repeaters [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]]]
+            }
+        }
+        return $found
+    }
+
+    # scan_clk from its north pin to the A1 pin of each mux, a repeater every scan_spacing along
+    # the way (down, then across), in place of the data buffers of placement
+    proc scan_branches {muxes} {
+        variable scan_cell
+        variable scan_spacing
+        set root [[[block] findBTerm scan_clk] getNet]
+        foreach mux $muxes {
+            set pin [[[block] findInst $mux] findITerm A1]
+            if {[$pin getNet] ne "NULL"} {
+                $pin disconnect
+            }
+        }
+        foreach inst [repeaters $root] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && $net ne $root && [$net getSigType] ni {POWER GROUND}} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
+        foreach iterm [$root getITerms] {
+            set inst [$iterm getInst]
+            error "clock_tree: scan_clk reaches [$inst getName]/[[$iterm getMTerm] getName] beside the muxes"
+        }
+        lassign [port_xy scan_clk] x0 y0
+        foreach mux $muxes {
+            set pin [[[block] findInst $mux] findITerm A1]
+            lassign [centre [$pin getInst]] x1 y1
+            set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+            set stages [expr {int($length / $scan_spacing)}]
+            set net $root
+            for {set stage 0} {$stage <= $stages} {incr stage} {
+                set along [expr {$stages == 0 ? 0.0 : $stage * $length / ($stages + 1)}]
+                if {$along <= abs($y1 - $y0)} {
+                    set x $x0
+                    set y [expr {$y0 + ($y1 < $y0 ? -$along : $along)}]
+                } else {
+                    set x [expr {$x0 + ($x1 < $x0 ? -1 : 1) * ($along - abs($y1 - $y0))}]
+                    set y $y1
+                }
+                set buffer [new_buffer $scan_cell $x [expr {$stage == 0 ? $y - 8.0 : $y}] scan_clk_tree]
+                [$buffer findITerm A] connect $net
+                set net [[$buffer findITerm X] getNet]
+            }
+            $pin connect $net
+            puts "clock_tree: scan_clk to $mux over [format %.0f $length] um, [expr {$stages + 1}] repeaters"
+        }
+    }
+
+    # Our tree for the clock of a mux: the tree from the registers up, and a buffer halfway between the
+    # mux and where the top branches part, since one beside the mux left a 0.6 ns edge at the branches.
+    # Returns the mux's output net.
+    proc own_tree {mux port} {
+        variable driver_cell
+        variable count
+        set start $count
+        set root [output_net $mux X]
+        $root setSigType CLOCK
+        set height [build $root]
+        set tops [loads $root]
+        set trunk [gather $root $tops $driver_cell]
+        lassign [centre [[block] findInst $mux]] x y
+        set x [expr {($x + [lindex $trunk 0]) / 2.0}]
+        set y [expr {($y + [lindex $trunk 1]) / 2.0}]
+        [[lindex $trunk 3] getInst] setLocation [floorplan::dbu $x] [floorplan::dbu $y]
+        puts [format "clock_tree: %s trunk buffer at (%.0f, %.0f) to %d branches about (%.0f, %.0f), %d inverter stages below, %d cells" \
+                  $port $x $y [llength $tops] [lindex $trunk 0] [lindex $trunk 1] $height [expr {$count - $start}]]
+        return $root
+    }
+
+    # Early branches get delay cells, in passes, since each pass changes the loads that it was judged
+    # on. The target is the latest register of the first pass. Wires are estimated from the placement
+    # or from a global route of each pass.
+    proc balance_tree {root name {passes 3} {wires placement} {tolerance 0.12}} {
+        for {set pass 1} {$pass <= $passes} {incr pass} {
+            if {$wires eq "global_route"} {
+                global_route
+                estimate_parasitics -global_routing
+            } else {
+                estimate_parasitics -placement
+            }
+            set latest {}
+            set latest_now [latest_below $root latest]
+            if {$pass == 1} {
+                set target $latest_now
+            }
+            set cells [balance $root $latest $target $tolerance 0.0]
+            puts [format "clock_tree: %s balancing pass %d toward %.3f ns (latest %.3f ns), %d changes" \
+                      $name $pass $target $latest_now $cells]
+            detailed_placement
+        }
+    }
+
+    proc output_net {inst pin} {
+        return [[[[block] findInst $inst] findITerm $pin] getNet]
+    }
+
+    # Delay cells for balancing and their delay at the slow corner into a light load, in ns. Into an
+    # inverter of the tree (0.02 pF and more) the last cell of a chain takes about 0.15 ns more, and its
+    # slow edge slows the inverter by about 0.1 ns, so a chain is counted that much longer.
+    variable delay_cells {
+        sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
+        sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
+        sky130_fd_sc_hd__clkdlybuf4s18_2 0.45
+        sky130_fd_sc_hd__clkbuf_2 0.2
+    }
+
+    # Cells of the tree between the root and the registers: our own, the clock gates and delays
+    proc tree_cell {inst} {
+        return [regexp {__(clkinv|clkbuf|clkdlybuf4s[0-9]+|s?dlclkp)_[0-9]+$} [[$inst getMaster] getName]]
+    }
+
+    proc output_of {inst} {
+        foreach name {X Y GCLK} {
+            set pin [$inst findITerm $name]
+            if {$pin ne "NULL"} {
+                return $pin
+            }
+        }
+        error "clock_tree: [$inst getName] has no output"
+    }
+
+    # Latest clock arrival at the registers below each tree cell's input, in a dict by instance name
+    proc latest_below {net latest} {
+        upvar $latest found
+        set worst -1e9
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[tree_cell $inst]} {
+                set value [latest_below [[output_of $inst] getNet] found]
+                dict set found [$inst getName] $value
+            } else {
+                set value [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+            }
+            set worst [expr {max($worst, $value)}]
+        }
+        return $worst
+    }
+
+    # Delay cells in front of a tree cell, chosen to come near a delay without passing it
+    proc delay_in_front {iterm delay} {
+        variable delay_cells
+        set net [$iterm getNet]
+        lassign [pin_xy $iterm] x y
+        set added [expr {[pin_cap $iterm] > 0.02 ? 0.25 : 0.1}]
+        set leaf [leaf [$iterm getInst]]
+        if {$leaf} {
+            set added [expr {$added + 0.3}]
+        }
+        foreach {master step} $delay_cells {
+            while {$added + $step <= $delay} {
+                set cell [new_buffer $master $x $y core_clk_delay]
+                [$cell findITerm A] connect $net
+                set net [[$cell findITerm X] getNet]
+                set added [expr {$added + $step}]
+            }
+        }
+        # The slow edge of a delay cell would reach the registers through a leaf, so a clkbuf_4 ends
+        # the chain there (174 ps at the typical corner in r12, against 150)
+        if {$leaf && $net ne [$iterm getNet]} {
+            set cell [new_buffer sky130_fd_sc_hd__clkbuf_4 $x $y core_clk_delay]
+            [$cell findITerm A] connect $net
+            set net [[$cell findITerm X] getNet]
+        }
+        if {$net eq [$iterm getNet]} {
+            return 0.0
+        }
+        $iterm disconnect
+        $iterm connect $net
+        return $added
+    }
+
+    # Whether a tree cell drives registers alone
+    proc leaf {inst} {
+        foreach iterm [[[output_of $inst] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && [tree_cell [$iterm getInst]]} {
+                return 0
+            }
+        }
+        return 1
+    }
+
+    # A leaf inverter one size down, for registers that are early by less than a delay cell takes;
+    # about 0.12 ns slower at the slow corner. Only a light leaf is downsized, since the registers'
+    # clock edge must stay under 0.15 ns at the typical corner (clkinv_4 gives 0.13 ns at 0.06 pF).
+    proc slower {inst} {
+        set master [[$inst getMaster] getName]
+        set net [[output_of $inst] getNet]
+        if {$master ne "sky130_fd_sc_hd__clkinv_8" || [get_property [get_nets [$net getName]] capacitance] > 0.06 || ![leaf $inst]} {
+            return 0
+        }
+        set sizes {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+        return 1
+    }
+
+    # Delays the early branches of a tree toward its latest register, from the root down: each tree
+    # cell whose registers all come more than tolerance early gets delay cells at its input
+    proc balance {net latest target tolerance added} {
+        set cells 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![tree_cell $inst]} {
+                continue
+            }
+            set early [expr {$target - [dict get $latest [$inst getName]] - $added}]
+            set delay 0.0
+            if {$early > $tolerance && ![regexp {clkdlybuf|clkbuf_[24]$} [[$inst getMaster] getName]]} {
+                set delay [delay_in_front $iterm $early]
+                if {$delay > 0.0} {
+                    incr cells
+                } elseif {[slower $inst]} {
+                    set delay 0.12
+                    incr cells
+                }
+            }
+            incr cells [balance [[output_of $inst] getNet] $latest $target $tolerance [expr {$added + $delay}]]
+        }
+        return $cells
+    }
+
+    # Loads of a net behind its buffers and inverters as {iterm inversions}, and those cells in cells
+    proc buffered_loads {net cells {inversions 0}} {
+        upvar $cells found
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+                lappend found $inst
+                set loads [concat $loads [buffered_loads [[$inst findITerm X] getNet] found $inversions]]
+            } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+                lappend found $inst
+                set loads [concat $loads [buffered_loads [[$inst findITerm Y] getNet] found [expr {!$inversions}]]]
+            } else {
+                lappend loads [list $iterm $inversions]
+            }
+        }
+        return $loads
+    }
+
+    # Signal nets driven by a cell other than a buffer, inverter or clock gate that reach more than a
+    # number of loads
+    proc wide_nets {least} {
+        set found {}
+        foreach net [[block] getNets] {
+            if {[$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [regexp {__(buf|clkbuf|inv|clkinv|s?dlclkp)_[0-9]+$} [[$driver getMaster] getName]]} {
+                continue
+            }
+            set cells {}
+            if {[llength [buffered_loads $net cells]] > $least} {
+                lappend found $net
+            }
+        }
+        return $found
+    }
+
+    # Place of a net's driver, a cell or a port
+    proc driver_xy {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [centre [$iterm getInst]]
+            }
+        }
+        return [port_xy [[lindex [$net getBTerms] 0] getName]]
+    }
+
+    # The buffers and inverters of a wide net replaced by trees like the clock's, with a buffer beside
+    # the driver; loads that took the net inverted hang from an inverter there. Placement's repair grows
+    # such a net as a chain (34 buffers deep on the core reset, 8.7 ns), and leaves a net under case
+    # analysis, such as test_mode, unrepaired.
+    proc rebuild {net name} {
+        variable prefix
+        variable driver_cell
+        variable branch_cell
+        variable net_type
+        set net_type SIGNAL
+        set cells {}
+        set loads [buffered_loads $net cells]
+        foreach load $loads {
+            [lindex $load 0] disconnect
+        }
+        foreach inst $cells {
+            set out [[output_of $inst] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+        }
+        set prefix $name
+        lassign [driver_xy $net] x y
+        set inverted {}
+        foreach load $loads {
+            if {[lindex $load 1]} {
+                lappend inverted [lindex $load 0]
+            } else {
+                [lindex $load 0] connect $net
+            }
+        }
+        if {[llength $inverted] > 0} {
+            set inverter [new_buffer $branch_cell $x $y $prefix]
+            [$inverter findITerm A] connect $net
+            set below [[output_of $inverter] getNet]
+            foreach iterm $inverted {
+                $iterm connect $below
+            }
+            build $below
+            set top [gather $below [loads $below] $driver_cell]
+            [[lindex $top 3] getInst] setLocation [floorplan::dbu $x] [floorplan::dbu $y]
+        }
+        set height [build $net]
+        set top [gather $net [loads $net] $driver_cell]
+        [[lindex $top 3] getInst] setLocation [floorplan::dbu $x] [floorplan::dbu $y]
+        set prefix core_clk_tree
+        set net_type CLOCK
+        puts "clock_tree: [$net getName] rebuilt for [llength $loads] loads ([llength $inverted] inverted) in place of [llength $cells] cells, $height inverter stages"
+    }
+}

@@ -1,0 +1,35 @@
+# Before the tree builder: muxes at their pins, scan_clk to every mux, the builder's nets
+
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] padding.tcl]
+
+# Muxes beside their pins: core_clk and scan_clk north, fe_clk south, trk_clk west. The register port's
+# logic was placed in band B by the column, far from the reg_clk pin, so that mux stands among its
+# registers: at the east pin its scan_clk came 1.5 ns after the mean of the shift mode (r12).
+set muxes {u_core_clk_mux.u_cell u_fe_clk_mux.u_cell u_trk_clk_mux.u_cell u_reg_clk_mux.u_cell}
+clock_tree::mux_to_pin u_core_clk_mux.u_cell core_clk -4.0 -12.0
+clock_tree::mux_to_pin u_fe_clk_mux.u_cell fe_clk -4.0 8.0
+clock_tree::mux_to_pin u_trk_clk_mux.u_cell trk_clk 12.0 -2.0
+clock_tree::mux_to_loads u_reg_clk_mux.u_cell
+clock_tree::scan_branches $muxes
+
+# fe_clk and trk_clk go to the tree builder. core_clk and reg_clk are left out, because the builder
+# makes them too deep and does not balance their gated branches. Their trees are ours, built in the
+# hook after the builder, since the flow copies clock inverters out to their loads before it.
+set others {}
+foreach mux {u_fe_clk_mux.u_cell u_trk_clk_mux.u_cell} {
+    set net [clock_tree::output_net $mux X]
+    lappend others [$net getName]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {__s?dlclkp_[0-9]+$} [[$inst getMaster] getName]]} {
+            lappend others [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+}
+set ::env(CTS_ARGS) [concat -clk_nets [list $others] \
+    -buf_list [list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}] \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -repair_clock_nets]
+puts "clock_tree: the tree builder on $others"
+
+detailed_placement

@@ -1,0 +1,23 @@
+# Before global routing: signals on met1 to met4, clocks on met3 and met4, the whole of each layer's
+# tracks, and the clock trees balanced again on global-route wires
+
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] padding.tcl]
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# No layer keeps tracks back. Any share on met1 left gcell edges over capacity at the pin faces of the
+# SRAMs (116 tracks at 5%, 364 at 10%, 10,694 at 45%), and 5% on met2 left two after the antenna
+# diodes, though every layer is under a quarter used.
+set_global_routing_layer_adjustment met1 0.0
+set_global_routing_layer_adjustment met2 0.0
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+
+# The trees were balanced on placement estimates. Routed round the macros, the clock wires moved the
+# core_clk skew from 0.53 to 0.77 ns, so the early branches get delay cells again on global-route wires,
+# with a finer tolerance, since extraction added 0.17 ns more in r12.
+set_propagated_clock [all_clocks]
+set clock_tree::count 0
+clock_tree::balance_tree [clock_tree::output_net u_core_clk_mux.u_cell X] core_clk 3 global_route 0.06
+clock_tree::balance_tree [clock_tree::output_net u_reg_clk_mux.u_cell X] reg_clk 1 global_route
