@@ -110,8 +110,33 @@ The r02 lines are the two-lane netlist.
      - 0
      - -
      - 0.948 mm2 in 3,602 x 2,402 um
+   * - r09
+     - placement with repair
+     - +0.047
+     - 0
+     - -
+     - 0
+     - -
+     - 3,602 x 2,402 um, RTL of 8680f9d
+   * - r10, r11
+     - clock trees, global route
+     - +0.454
+     - 0
+     - +0.134 (ff)
+     - 0
+     - -
+     - 98,887 cells, 1.03 mm2
+   * - r12
+     - routed, GDS, whole sign-off
+     - +0.309 (extracted)
+     - 0
+     - +0.112 (ff)
+     - 0
+     - 0
+     - 98,813 cells, 1.01 mm2
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
-``r06_repair_on_150.rst``, ``r07_density_050.rst`` and
-``r08_band_b_195.rst``.
+``r06_repair_on_150.rst``, ``r07_density_050.rst``, ``r08_band_b_195.rst``, ``r09_repipelined_placement.rst``,
+``r10_clock_trees.rst``, ``r11_scan_and_shift.rst`` and
+``r12_first_signoff.rst``.
