@@ -46,6 +46,6 @@ Diagnosis of the misses:
   against 0.6 (flow report); the tree is 14 stages deep across a
   3,602 um die.
 
-Not reported when this record was written: routing, ir, drc, lvs
-and the mutant check of the whole run, which were still running. They stay
-listed as pending.
+The mutant check of this run agreed with the earlier one (open, the same
+survivors). Not reported when this record was written: routing, ir, drc
+and lvs, which were still running. They stay listed as pending.
