@@ -281,7 +281,7 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_SCRIPTS)
 	$(TIME) $(FLOW) do-cts
 	@mkdir -p $(BUILD)/cts
 	DB=$(RESULTS)/4_cts.odb OUT_DB=$(RESULTS)/4_cts.odb SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
-	SHIFT_SDC=constraints/shift.sdc SHIFT_HOLD_MARGIN=0.05 PARASITICS=$(ROOT)/tools/parasitics.tcl \
+	SHIFT_SDC=constraints/shift.sdc SHIFT_HOLD_MARGIN=0.1 PARASITICS=$(ROOT)/tools/parasitics.tcl \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RC_RULES) \
 	    $(TIME) $(ROUTER) flow/shift.tcl > $(BUILD)/cts/shift.log 2>&1 || { tail -20 $(BUILD)/cts/shift.log; exit 1; }
 	@grep -E '^time|RSZ-00(46|32)' $(BUILD)/cts/shift.log

@@ -503,7 +503,7 @@ Clocks and modes
    * - ``reg_clk``
      - 20.000 ns
      - 0.600 ns
-     - local to the east edge
+     - from the east pin to a mux among the register port's flops, which stand by the central column
    * - ``scan_clk``
      - 40.000 ns
      - 1.200 ns

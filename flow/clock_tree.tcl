@@ -96,9 +96,11 @@ namespace eval clock_tree {
     }
 
     # Split items in halves across their longer side until each part has at most limit items and
-    # load; a pair stays together, since parting it only moves its wire to the net above
-    proc clusters {items limit load} {
-        if {[llength $items] <= 2 || ([llength $items] <= $limit && [load_of $items] <= $load)} {
+    # load. Above the leaves a pair stays together, since parting it only moves its wire to the net
+    # above; a leaf that drove two registers 750 um apart gave them 286 ps at the typical corner (r16).
+    proc clusters {items limit load {pairs 1}} {
+        if {[llength $items] == 1 || ($pairs && [llength $items] == 2) ||
+                ([llength $items] <= $limit && [load_of $items] <= $load)} {
             return [list $items]
         }
         set xs [lmap item $items {lindex $item 0}]
@@ -107,8 +109,8 @@ namespace eval clock_tree {
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
         set half [expr {[llength $sorted] / 2}]
-        return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $load] \
-                       [clusters [lrange $sorted $half end] $limit $load]]
+        return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $load $pairs] \
+                       [clusters [lrange $sorted $half end] $limit $load $pairs]]
     }
 
     # Load that a cell at the centre of items drives: their pins and a Steiner estimate of the wire
@@ -191,12 +193,13 @@ namespace eval clock_tree {
             }
             set limit [expr {$level == 0 ? $leaf_fanout : $branch_fanout}]
             set load [expr {$level == 0 ? $leaf_load : $branch_load}]
-            if {$level == $top && ($top % 2 == 0 || !$even) && [llength [clusters $at $limit $load]] == 1} {
+            set pairs [expr {$level > 0}]
+            if {$level == $top && ($top % 2 == 0 || !$even) && [llength [clusters $at $limit $load $pairs]] == 1} {
                 return $top
             }
             if {[llength $at] > 0} {
                 set master [expr {$level == 0 ? $leaf_cell : $branch_cell}]
-                foreach group [clusters $at $limit $load] {
+                foreach group [clusters $at $limit $load $pairs] {
                     lappend rest [gather $net $group $master]
                 }
                 set items $rest
@@ -211,6 +214,35 @@ namespace eval clock_tree {
         set inst [[block] findInst $mux]
         $inst setLocation [floorplan::dbu [expr {$x + $dx}]] [floorplan::dbu [expr {$y + $dy}]]
         $inst setPlacementStatus PLACED
+    }
+
+    # Repeaters every scan_spacing on a port's net, down then across to a pin of a cell
+    proc port_chain {port inst pin} {
+        variable scan_cell
+        variable scan_spacing
+        set root [[[block] findBTerm $port] getNet]
+        set target [[[block] findInst $inst] findITerm $pin]
+        $target disconnect
+        lassign [port_xy $port] x0 y0
+        lassign [centre [$target getInst]] x1 y1
+        set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+        set stages [expr {int($length / $scan_spacing)}]
+        set net $root
+        for {set stage 0} {$stage <= $stages} {incr stage} {
+            set along [expr {$stage * $length / ($stages + 1)}]
+            if {$along <= abs($y1 - $y0)} {
+                set x $x0
+                set y [expr {$y0 + ($y1 < $y0 ? -$along : $along)}]
+            } else {
+                set x [expr {$x0 + ($x1 < $x0 ? -1 : 1) * ($along - abs($y1 - $y0))}]
+                set y $y1
+            }
+            set buffer [new_buffer $scan_cell [expr {$stage == 0 ? $x + ($x1 < $x0 ? -8.0 : 8.0) : $x}] $y ${port}_tree]
+            [$buffer findITerm A] connect $net
+            set net [[$buffer findITerm X] getNet]
+        }
+        $target connect $net
+        puts "clock_tree: $port to $inst over [format %.0f $length] um, [expr {$stages + 1}] repeaters"
     }
 
     # Clock mux at the centre of the loads of its output
@@ -286,9 +318,10 @@ namespace eval clock_tree {
         }
     }
 
-    # Our tree for the clock of a mux: the tree from the registers up, and a buffer halfway between the
-    # mux and where the top branches part, since one beside the mux left a 0.6 ns edge at the branches.
-    # Returns the mux's output net.
+    # Our tree for the clock of a mux: the tree from the registers up, a hub buffer where the top
+    # branches part, and a trunk buffer beside the mux that drives the wire to the hub. With the
+    # trunk alone, its edge at the branches reached 0.6 ns against the 0.5 ns limit (r12), and halfway
+    # along the wire the mux's own edge did (r13). Returns the mux's output net.
     proc own_tree {mux port} {
         variable driver_cell
         variable count
@@ -297,13 +330,12 @@ namespace eval clock_tree {
         $root setSigType CLOCK
         set height [build $root]
         set tops [loads $root]
-        set trunk [gather $root $tops $driver_cell]
+        set hub [gather $root $tops $driver_cell]
+        set trunk [gather $root [loads $root] $driver_cell]
         lassign [centre [[block] findInst $mux]] x y
-        set x [expr {($x + [lindex $trunk 0]) / 2.0}]
-        set y [expr {($y + [lindex $trunk 1]) / 2.0}]
         [[lindex $trunk 3] getInst] setLocation [floorplan::dbu $x] [floorplan::dbu $y]
-        puts [format "clock_tree: %s trunk buffer at (%.0f, %.0f) to %d branches about (%.0f, %.0f), %d inverter stages below, %d cells" \
-                  $port $x $y [llength $tops] [lindex $trunk 0] [lindex $trunk 1] $height [expr {$count - $start}]]
+        puts [format "clock_tree: %s trunk from (%.0f, %.0f) to a hub at (%.0f, %.0f) and %d branches, %d inverter stages below, %d cells" \
+                  $port $x $y [lindex $hub 0] [lindex $hub 1] [llength $tops] $height [expr {$count - $start}]]
         return $root
     }
 
@@ -539,6 +571,10 @@ namespace eval clock_tree {
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $out
         }
+        # Buffers only, so that the own checks trace test_mode to the clock muxes as they expect
+        variable leaf_cell
+        set leaf_cell sky130_fd_sc_hd__clkbuf_8
+        set branch_cell sky130_fd_sc_hd__clkbuf_16
         set prefix $name
         lassign [driver_xy $net] x y
         set inverted {}
@@ -550,7 +586,7 @@ namespace eval clock_tree {
             }
         }
         if {[llength $inverted] > 0} {
-            set inverter [new_buffer $branch_cell $x $y $prefix]
+            set inverter [new_buffer sky130_fd_sc_hd__clkinv_16 $x $y $prefix]
             [$inverter findITerm A] connect $net
             set below [[output_of $inverter] getNet]
             foreach iterm $inverted {
@@ -565,6 +601,8 @@ namespace eval clock_tree {
         [[lindex $top 3] getInst] setLocation [floorplan::dbu $x] [floorplan::dbu $y]
         set prefix core_clk_tree
         set net_type CLOCK
-        puts "clock_tree: [$net getName] rebuilt for [llength $loads] loads ([llength $inverted] inverted) in place of [llength $cells] cells, $height inverter stages"
+        set leaf_cell sky130_fd_sc_hd__clkinv_8
+        set branch_cell sky130_fd_sc_hd__clkinv_16
+        puts "clock_tree: [$net getName] rebuilt for [llength $loads] loads ([llength $inverted] inverted) in place of [llength $cells] cells, $height stages"
     }
 }

@@ -40,8 +40,10 @@ export MAX_ROUTING_LAYER = met4
 
 # Placement
 export PLACE_DENSITY = 0.62
-# Repairs leave a fifth of the slew limit for the routed wires, which went 10% over it in r12
-export SLEW_MARGIN = 20
+# Repairs keep a third of the slew limit for the routed wires, which went 20% over it with a fifth (r13),
+# and a fifth of the capacitance limits (an SRAM output reached 29.6 fF against 27.6 in r15)
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/scan_stitch.tcl
 export ACE_SCAN_CHAINS
 export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl

@@ -5,12 +5,14 @@ source [file join [file dirname [info script]] padding.tcl]
 
 # Muxes beside their pins: core_clk and scan_clk north, fe_clk south, trk_clk west. The register port's
 # logic was placed in band B by the column, far from the reg_clk pin, so that mux stands among its
-# registers: at the east pin its scan_clk came 1.5 ns after the mean of the shift mode (r12).
+# registers, with repeaters from the pin: at the east pin its scan_clk came 1.5 ns after the mean of
+# the shift mode (r12).
 set muxes {u_core_clk_mux.u_cell u_fe_clk_mux.u_cell u_trk_clk_mux.u_cell u_reg_clk_mux.u_cell}
 clock_tree::mux_to_pin u_core_clk_mux.u_cell core_clk -4.0 -12.0
 clock_tree::mux_to_pin u_fe_clk_mux.u_cell fe_clk -4.0 8.0
 clock_tree::mux_to_pin u_trk_clk_mux.u_cell trk_clk 12.0 -2.0
 clock_tree::mux_to_loads u_reg_clk_mux.u_cell
+clock_tree::port_chain reg_clk u_reg_clk_mux.u_cell A0
 clock_tree::scan_branches $muxes
 
 # fe_clk and trk_clk go to the tree builder. core_clk and reg_clk are left out, because the builder

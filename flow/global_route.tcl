@@ -15,9 +15,10 @@ set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
 # The trees were balanced on placement estimates. Routed round the macros, the clock wires moved the
-# core_clk skew from 0.53 to 0.77 ns, so the early branches get delay cells again on global-route wires,
-# with a finer tolerance, since extraction added 0.17 ns more in r12.
+# core_clk skew from 0.53 to 0.77 ns, so the early branches get delay cells again on global-route wires.
+# A finer tolerance and a third pass here left more skew after extraction (0.66 and 0.75 ns in r13 and
+# r14, against 0.63 in r12).
 set_propagated_clock [all_clocks]
 set clock_tree::count 0
-clock_tree::balance_tree [clock_tree::output_net u_core_clk_mux.u_cell X] core_clk 3 global_route 0.06
+clock_tree::balance_tree [clock_tree::output_net u_core_clk_mux.u_cell X] core_clk 2 global_route
 clock_tree::balance_tree [clock_tree::output_net u_reg_clk_mux.u_cell X] reg_clk 1 global_route

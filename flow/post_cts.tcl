@@ -27,6 +27,14 @@ set ::clock_tree_built 1
 read_sdc $::env(ACE_SDC)
 estimate_parasitics -placement
 
+# Nets that test_mode holds constant, test_mode itself and the scan outputs among them, get no design
+# repair under the case analysis, and their long wires reached 1.4 ns edges (r15). They are repaired
+# with it lifted, and it is set again for the timing repair.
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+
 # Setup and hold at both corners, then legal places for what the repair added
 repair_timing_helper
 detailed_placement

@@ -2,12 +2,14 @@ Run records
 ===========
 
 Each run that decided something has a record of its own here. WNS and TNS
-are those of ``core_clk`` at the ss_100C_1v60 corner, on estimated wires and
-ideal clocks, after placement. Hold is not measured before the clock tree.
+are those of ``core_clk`` at the ss_100C_1v60 corner. Up to r09 they are on
+estimated wires and ideal clocks after placement, and hold is not measured.
+From r12 on they are on the flow's extraction of the routed layout with the
+clocks propagated, and hold is the worst at ff_n40C_1v95.
 Overflow counts the gcell edges that the router's global-route estimate
 finds short of tracks. It is 0 where the estimate says the design will route
-and names none, and the two-lane runs have only the words noted then. No run
-has been routed in detail, so there is no DRC count yet. Area is the placed
+and names none, and the two-lane runs have only the words noted then. Runs
+before r12 were not routed in detail, so they have no DRC count. Area is the placed
 cell area without taps, in the core given, or for r01 the synthesized cells.
 The r02 lines are the two-lane netlist.
 
@@ -134,9 +136,52 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 98,813 cells, 1.01 mm2
+   * - r13
+     - routed, GDS
+     - +0.335 (extracted)
+     - 0
+     - +0.063 (ff)
+     - 0
+     - 0
+     - 98,051 cells, 1.02 mm2
+   * - r14
+     - routed, GDS
+     - +0.425 (extracted)
+     - 0
+     - +0.098 (ff)
+     - 0
+     - 0
+     - 99,394 cells, 1.03 mm2
+   * - r15
+     - routed, GDS, sign-off subset
+     - +0.554 (extracted)
+     - 0
+     - +0.062 (ff)
+     - 0
+     - 0
+     - 99,267 cells, 1.03 mm2
+   * - r16
+     - routed, GDS, sign-off subset
+     - +0.403 (extracted)
+     - 0
+     - +0.039 (ff)
+     - 0
+     - 0
+     - 97,999 cells, 1.02 mm2
+   * - r17
+     - routed, GDS, sign-off subset, RTL of a81f7d4
+     - +0.562 (extracted)
+     - 0
+     - +0.084 (ff)
+     - 0
+     - 0
+     - 101,313 cells, 1.03 mm2
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
 ``r06_repair_on_150.rst``, ``r07_density_050.rst``, ``r08_band_b_195.rst``, ``r09_repipelined_placement.rst``,
-``r10_clock_trees.rst``, ``r11_scan_and_shift.rst`` and
-``r12_first_signoff.rst``.
+``r10_clock_trees.rst``, ``r11_scan_and_shift.rst``,
+``r12_route_to_gds.rst`` and ``r12_first_signoff.rst``, ``r13_slew_repairs.rst``
+(r13 and r14), ``r15_reg_clk_and_trunk.rst``, ``r16_final.rst`` and
+``r17_current_rtl.rst``. The pictures ``layout.png``, ``density.png`` and
+``congestion.png`` show the routed layout of r17 (``make run-images``).
