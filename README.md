@@ -15,7 +15,11 @@ core clock.
 chains, own clock trees and a GDS (run r12), and a first whole sign-off ran
 on that layout. The layout was built from the RTL of commit 8680f9d, three
 RTL fixes older than the current one, so the gate-level and RTL checks fail
-until it is rebuilt. Every miss stands in `signoff/pending`.
+until it is rebuilt. Run r17 rebuilds the current RTL to GDS with the
+committed flow (0 router violations, setup +0.525 ns, hold +0.063 ns at ff),
+but its clock tree is deeper (core_clk insertion 5.11 ns, skew 0.92 ns) and
+82 pins exceed the slew limit; `runs/r17_current_rtl.rst` gives the figures.
+Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
