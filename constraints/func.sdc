@@ -115,14 +115,11 @@ set_false_path -hold -from [get_ports {core_rst_n fe_rst_n reg_rst_n}]
 # Scan pins
 # With scan_en low the chains carry nothing, but the flops' scan inputs are still timed. These paths keep the
 # 24 ns that the shift mode leaves them (40 ns less the 16 ns budget), and the shift mode times the pins in full.
-# The chains are stitched in the layout, so the pins drive nothing before that.
+# The chains are stitched in the layout, so the pins drive nothing before that. The scan outputs need no bound
+# here: each leaves through an AND gate with test_mode, which is held low in this mode, so they are constant.
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]} {
     # Scan inputs, bounded to the first flop of each chain
     set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 24.0
     # Scan inputs, unused while scan_en is low
     set_false_path -hold -from [get_ports {scan_in[*]}]
-    # Scan outputs, bounded from the clock pin of the last flop of each chain
-    set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] 24.0
-    # Scan outputs, unused while scan_en is low
-    set_false_path -hold -to [get_ports {scan_out[*]}]
 }

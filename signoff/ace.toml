@@ -1,7 +1,7 @@
 # Sign-off of ace as built by the flow
 include = "signoff/ace.limits.toml"
 design = "design.json"
-patience = 4
+patience = 10
 
 [files]
 synth = "build/ace/synth.v"
