@@ -303,12 +303,27 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(ROUTE_SCRIPTS)
 $(BUILD)/grt.def: $(BUILD)/grt.odb
 	$(call to_def,$<,$@)
 
-# Detailed route and filler cells
+# Detailed route, repairs on extracted wires in each mode with a route of what they changed, then
+# filler cells
 route: $(BUILD)/routed.def
 
-$(BUILD)/routed.odb: $(BUILD)/grt.odb
+RC_RULES_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+ECO_ENV = SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' PARASITICS=$(ROOT)/tools/parasitics.tcl \
+          PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RC_RULES) RCX_MAX=$(RC_RULES) RCX_MIN=$(RC_RULES_MIN) \
+          ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15
+define eco
+	@mkdir -p $(BUILD)/eco/$(1)
+	DB=$(2) OUT_DB=$(3) OUT_DIR=$(BUILD)/eco/$(1) ECO_MODE=$(1) ECO_SDC=$(4) ECO_HOLD_MARGIN=$(5) $(ECO_ENV) \
+	    $(TIME) $(ROUTER) flow/eco.tcl > $(BUILD)/eco/$(1).log 2>&1 || { tail -30 $(BUILD)/eco/$(1).log; exit 1; }
+	@grep -E '^(eco:|time|worst slack)' $(BUILD)/eco/$(1).log
+endef
+
+$(BUILD)/routed.odb: $(BUILD)/grt.odb flow/eco.tcl constraints/shift.sdc
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(LOGS)/5_2_* $(LOGS)/5_3_* $(LOGS)/6_*
-	$(TIME) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TIME) $(FLOW) do-5_2_route
+	$(call eco,func,$(RESULTS)/5_2_route.odb,$(BUILD)/eco/func.odb,$(ROOT)/$(SDC),0.03)
+	$(call eco,shift,$(BUILD)/eco/func.odb,$(RESULTS)/5_2_route.odb,$(ROOT)/constraints/shift.sdc,0.05)
+	$(TIME) $(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(BUILD)/routed.sdc
 

@@ -8,7 +8,7 @@ namespace eval clock_tree {
     # Largest load in pF that a leaf inverter and a branch inverter drive, pins and estimated wire, so
     # that the stages of a level take alike times; wire at 0.2 fF/um
     variable leaf_load 0.10
-    variable branch_load 0.35
+    variable branch_load 0.32
     variable wire_cap 0.0002
     variable pin_caps {}
     variable prefix core_clk_tree
@@ -96,10 +96,11 @@ namespace eval clock_tree {
     }
 
     # Split items in halves across their longer side until each part has at most limit items and
-    # load. Above the leaves a pair stays together, since parting it only moves its wire to the net
-    # above; a leaf that drove two registers 750 um apart gave them 286 ps at the typical corner (r16).
-    proc clusters {items limit load {pairs 1}} {
-        if {[llength $items] == 1 || ($pairs && [llength $items] == 2) ||
+    # load. A pair stays together up to a span, since parting it only moves its wire to the net above.
+    # At the leaves that span is 300 um: a leaf that drove two registers 750 um apart gave them 286 ps
+    # at the typical corner (r16), and parting every pair made the core_clk tree two stages deeper (r17).
+    proc clusters {items limit load {pair_span 1e9}} {
+        if {[llength $items] == 1 || ([llength $items] == 2 && [span $items] <= $pair_span) ||
                 ([llength $items] <= $limit && [load_of $items] <= $load)} {
             return [list $items]
         }
@@ -109,8 +110,15 @@ namespace eval clock_tree {
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
         set half [expr {[llength $sorted] / 2}]
-        return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $load $pairs] \
-                       [clusters [lrange $sorted $half end] $limit $load $pairs]]
+        return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $load $pair_span] \
+                       [clusters [lrange $sorted $half end] $limit $load $pair_span]]
+    }
+
+    proc span {items} {
+        set xs [lmap item $items {lindex $item 0}]
+        set ys [lmap item $items {lindex $item 1}]
+        return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     }
 
     # Load that a cell at the centre of items drives: their pins and a Steiner estimate of the wire
@@ -193,13 +201,13 @@ namespace eval clock_tree {
             }
             set limit [expr {$level == 0 ? $leaf_fanout : $branch_fanout}]
             set load [expr {$level == 0 ? $leaf_load : $branch_load}]
-            set pairs [expr {$level > 0}]
-            if {$level == $top && ($top % 2 == 0 || !$even) && [llength [clusters $at $limit $load $pairs]] == 1} {
+            set pair_span [expr {$level > 0 ? 1e9 : 300.0}]
+            if {$level == $top && ($top % 2 == 0 || !$even) && [llength [clusters $at $limit $load $pair_span]] == 1} {
                 return $top
             }
             if {[llength $at] > 0} {
                 set master [expr {$level == 0 ? $leaf_cell : $branch_cell}]
-                foreach group [clusters $at $limit $load $pairs] {
+                foreach group [clusters $at $limit $load $pair_span] {
                     lappend rest [gather $net $group $master]
                 }
                 set items $rest
@@ -269,8 +277,9 @@ namespace eval clock_tree {
     }
 
     # scan_clk from its north pin to the A1 pin of each mux, a repeater every scan_spacing along
-    # the way (down, then across), in place of the data buffers of placement
-    proc scan_branches {muxes} {
+    # the way (down, then across), in place of the data buffers of placement. A mux named in delays
+    # gets that delay cell in front of its pin.
+    proc scan_branches {muxes {delays {}}} {
         variable scan_cell
         variable scan_spacing
         set root [[[block] findBTerm scan_clk] getNet]
@@ -312,6 +321,11 @@ namespace eval clock_tree {
                 set buffer [new_buffer $scan_cell $x [expr {$stage == 0 ? $y - 8.0 : $y}] scan_clk_tree]
                 [$buffer findITerm A] connect $net
                 set net [[$buffer findITerm X] getNet]
+            }
+            if {[dict exists $delays $mux]} {
+                set delay [new_buffer [dict get $delays $mux] $x1 $y1 scan_clk_tree]
+                [$delay findITerm A] connect $net
+                set net [[$delay findITerm X] getNet]
             }
             $pin connect $net
             puts "clock_tree: scan_clk to $mux over [format %.0f $length] um, [expr {$stages + 1}] repeaters"
@@ -454,20 +468,6 @@ namespace eval clock_tree {
         return 1
     }
 
-    # A leaf inverter one size down, for registers that are early by less than a delay cell takes;
-    # about 0.12 ns slower at the slow corner. Only a light leaf is downsized, since the registers'
-    # clock edge must stay under 0.15 ns at the typical corner (clkinv_4 gives 0.13 ns at 0.06 pF).
-    proc slower {inst} {
-        set master [[$inst getMaster] getName]
-        set net [[output_of $inst] getNet]
-        if {$master ne "sky130_fd_sc_hd__clkinv_8" || [get_property [get_nets [$net getName]] capacitance] > 0.06 || ![leaf $inst]} {
-            return 0
-        }
-        set sizes {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
-        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
-        return 1
-    }
-
     # Delays the early branches of a tree toward its latest register, from the root down: each tree
     # cell whose registers all come more than tolerance early gets delay cells at its input
     proc balance {net latest target tolerance added} {
@@ -482,9 +482,6 @@ namespace eval clock_tree {
             if {$early > $tolerance && ![regexp {clkdlybuf|clkbuf_[24]$} [[$inst getMaster] getName]]} {
                 set delay [delay_in_front $iterm $early]
                 if {$delay > 0.0} {
-                    incr cells
-                } elseif {[slower $inst]} {
-                    set delay 0.12
                     incr cells
                 }
             }

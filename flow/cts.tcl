@@ -13,7 +13,11 @@ clock_tree::mux_to_pin u_fe_clk_mux.u_cell fe_clk -4.0 8.0
 clock_tree::mux_to_pin u_trk_clk_mux.u_cell trk_clk 12.0 -2.0
 clock_tree::mux_to_loads u_reg_clk_mux.u_cell
 clock_tree::port_chain reg_clk u_reg_clk_mux.u_cell A0
-clock_tree::scan_branches $muxes
+
+# In the shift mode every register runs on scan_clk, and the register port's short tree put its
+# registers 1.30 ns ahead of the mean arrival at the ports, against 1.2 ns allowed (r17). A delay cell
+# on that mux's scan branch alone moves them toward the mean without touching reg_clk.
+clock_tree::scan_branches $muxes {u_reg_clk_mux.u_cell sky130_fd_sc_hd__clkdlybuf4s50_2}
 
 # fe_clk and trk_clk go to the tree builder. core_clk and reg_clk are left out, because the builder
 # makes them too deep and does not balance their gated branches. Their trees are ours, built in the
