@@ -514,6 +514,12 @@ clocks are asynchronous to each other. In ``shift``, ``test_mode`` selects
 ``scan_clk`` at every root through a clock mux, and ``scan_en`` opens every
 clock gate.
 
+The block is one flat level with no hardened partition inside it, so
+every path is timed once, from the routed layout of the whole block and
+its own extraction. Flat timing across a hierarchy, which compares a
+partition's timing views with the paths through it at the level above, has
+nothing to compare here and is not run.
+
 Crossings
 ~~~~~~~~~
 

@@ -3,10 +3,14 @@ include = "signoff/ace.limits.toml"
 design = "design.json"
 patience = 10
 
+# The flow's build folder; another run's folder with -D build=NAME
+[vars]
+build = "ace"
+
 [files]
-synth = "build/ace/synth.v"
-def = "build/ace/final.def"
-gds = "build/ace/final.gds"
+synth = "build/$build/synth.v"
+def = "build/$build/final.def"
+gds = "build/$build/final.gds"
 
 # Modes
 [[mode]]
@@ -30,15 +34,15 @@ output_ns = [0.0, 16.0]
 # The flow adds ANTENNAGATEAREA to every input pin in a run-time copy of each LEF, because the kit's LEFs state none.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/ace/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "build/$build/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/ace/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/$build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/ace/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/$build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
