@@ -497,10 +497,17 @@ module ace_tb;
   int  reg_reset_edges = 0;
   int  fe_reset_samples = 0;
 
+  // A gate-level run starts from random flop values, and a whole word of that state may still move
+  // on the three edges that the reset's synchronization takes, so results count only after them
+  bit  core_reset_acted = 1'b0;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_reset_edges++;
       core_release_edges = 0;
+      if (core_reset_edges >= 3) begin
+        core_reset_acted = 1'b1;
+      end
     end else begin
       core_reset_edges = 0;
       if (core_release_edges < 100) begin
@@ -580,7 +587,9 @@ module ace_tb;
         fail($sformatf("res_valid fell without a transfer, word 0x%016h lost", previous_data));
       end
     end
-    if (sampled_valid === 1'b1 && sampled_ready === 1'b1) begin
+    if (sampled_valid === 1'b1 && sampled_ready === 1'b1 && !core_reset_acted) begin
+      $display("[%0.3f ns] word 0x%016h taken before the first reset acted, not judged", $realtime, sampled_data);
+    end else if (sampled_valid === 1'b1 && sampled_ready === 1'b1) begin
       hits.push_back('{epoch: epoch, word: sampled_data, time_ns: $realtime});
       $display("[%0.3f ns] result %s", $realtime, hit_text(sampled_data));
     end
@@ -919,10 +928,13 @@ module ace_tb;
     if (tag_ticks(tag) > tag_ticks(now)) begin
       fail($sformatf("TAG of snapshot %0d (%s) lies in the future", snapshot, tag_text(tag)));
     end
-    if (snapshot > 0 && snapshot_tag.exists(snapshot - 1)
-        && tag_ticks(tag) - tag_ticks(snapshot_tag[snapshot - 1]) < BLOCK_TICKS) begin
-      fail($sformatf("snapshot %0d starts %0d ticks after snapshot %0d, less than a block",
-                     snapshot, tag_ticks(tag) - tag_ticks(snapshot_tag[snapshot - 1]), snapshot - 1));
+    // Nested, because the simulator evaluates function calls in a condition ahead of the && that
+    // guards them, and a read of a missing key adds it with an undefined tag
+    if (snapshot > 0 && snapshot_tag.exists(snapshot - 1)) begin
+      if (tag_ticks(tag) - tag_ticks(snapshot_tag[snapshot - 1]) < BLOCK_TICKS) begin
+        fail($sformatf("snapshot %0d starts %0d ticks after snapshot %0d, less than a block",
+                       snapshot, tag_ticks(tag) - tag_ticks(snapshot_tag[snapshot - 1]), snapshot - 1));
+      end
     end
     snapshot_tag[snapshot] = tag;
     // The model has no gap in a block, so a block with dropped samples is
