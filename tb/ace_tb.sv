@@ -873,9 +873,14 @@ module ace_tb;
     narrowed = 1'b1;
   endfunction
 
+  // A run may replace the case's qshift in every CTRL write (-1 keeps it).
+  int case_qshift = -1;
+
   task automatic apply_case_writes();
     for (int i = 0; i < case_write_addr.size(); i++) begin
-      if (!narrowed) begin
+      if (case_write_addr[i] == ADDR_CTRL && case_qshift >= 0) begin
+        reg_write(ADDR_CTRL, {case_write_data[i][31:12], 4'(case_qshift), case_write_data[i][7:0]});
+      end else if (!narrowed) begin
         reg_write(case_write_addr[i], case_write_data[i]);
       end else if (case_write_addr[i] == ADDR_SAT_ENABLE) begin
         reg_write(ADDR_SAT_ENABLE, {16'd0, narrow_enable});
@@ -1541,8 +1546,10 @@ module ace_tb;
     check_read(ADDR_STATUS, 32'd0, "STATUS cleared");
     pass("key staging, commit, key_error and W1C");
 
-    // used flag and snapshot number of KEY_STATUS, with a search that
-    // cannot detect (threshold 16 times the mean) on random samples
+    // used flag and snapshot number of KEY_STATUS, with a search of random
+    // samples that qshift 15 turns into a block of zeros. Its sum is 0, so
+    // no hypothesis may detect even at a threshold of 0, and a nonzero
+    // Doppler product in any lane shows up as an extra data hypothesis.
     // Every satellite gets a key of its own, committed in the order
     // 12, 1, 6 and then the rest, and all sixteen are searched, so each
     // key register, its first-use record and the search order are used.
@@ -1556,9 +1563,9 @@ module ace_tb;
     end
     reg_write(ADDR_SAT_ENABLE, 32'h0000_FFFF);
     reg_write(ADDR_DOPPLER, 32'h0000_0000);
-    reg_write(ADDR_THRESHOLD, 32'h0000_FFFF);
+    reg_write(ADDR_THRESHOLD, 32'h0000_0000);
     reg_write(ADDR_CARRIER_STEP, 32'h1234_5678);
-    reg_write(ADDR_CTRL, 32'h0000_0301);
+    reg_write(ADDR_CTRL, 32'h0000_0F01);
     wait_for_status(8, 1'b1, 20, "capture after CTRL.run");
     for (int s = 0; s < 16; s++) begin
       key_status = 32'd0;
@@ -1619,7 +1626,7 @@ module ace_tb;
     end
 
     // clearing run stops capture
-    reg_write(ADDR_CTRL, 32'h0000_0300);
+    reg_write(ADDR_CTRL, 32'h0000_0F00);
     wait_core(20);
     reg_read(ADDR_STATUS, status);
     checks++;
@@ -1630,9 +1637,9 @@ module ace_tb;
     wait_core(200);
     checks++;
     if (hits.size() != 0) begin
-      fail($sformatf("%0d results with a threshold of 16 times the mean", hits.size()));
+      fail($sformatf("%0d results from a block of zeros", hits.size()));
     end
-    pass("capture stops with CTRL.run, no result from random samples");
+    pass("capture stops with CTRL.run, no result from a block of zeros at threshold 0");
   endtask
 
   // Core reset in each reg_clk cycle of a transfer. A transfer that the
@@ -1854,6 +1861,11 @@ module ace_tb;
     watchdog_ns = 2.0e6;
     ready_mode = READY_RANDOM;
     reset_all(300.0);
+
+    // The other case runs keep qshift 6, so this one checks the rounding
+    // of a short shift: with qshift 2 about one decimated sample in thirty
+    // is an exact tie in I and in Q.
+    case_qshift = 2;
     apply_case_writes();
     sat = satellite_with_signal();
 
