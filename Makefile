@@ -310,7 +310,7 @@ route: $(BUILD)/routed.def
 RC_RULES_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 ECO_ENV = SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' PARASITICS=$(ROOT)/tools/parasitics.tcl \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RC_RULES) RCX_MAX=$(RC_RULES) RCX_MIN=$(RC_RULES_MIN) \
-          ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15
+          ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 ECO_CLOCK_SLEW=0.20
 define eco
 	@mkdir -p $(BUILD)/eco/$(1)
 	DB=$(2) OUT_DB=$(3) OUT_DIR=$(BUILD)/eco/$(1) ECO_MODE=$(1) ECO_SDC=$(4) ECO_HOLD_MARGIN=$(5) $(ECO_ENV) \

@@ -108,6 +108,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set before [instances]
     global_route -start_incremental
 
+    # Clock leaves whose routed load left a slow edge at their registers get the stronger inverter.
+    # Sign-off holds clock pins to 150 ps at the typical corner, about 0.2 ns at the slow one, and
+    # leaves of three registers along an SRAM's output pins reached 202 ps (r18).
+    if {$mode eq "func" && $round == 1} {
+        set stronger [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+        set upsized 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            if {[get_property [get_pins [$inst getName]/Y] slew_max] > $::env(ECO_CLOCK_SLEW)} {
+                $inst swapMaster $stronger
+                incr upsized
+            }
+        }
+        puts "eco: $upsized clock leaves upsized"
+    }
+
     # Slew and capacitance. test_mode holds the scan outputs and its own tree constant, and nets
     # under case analysis get no repair, so the repair runs with it lifted.
     if {$mode eq "func"} {
