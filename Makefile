@@ -5,6 +5,8 @@ ROOT := $(CURDIR)
 THREADS ?= 8
 TIME = /usr/bin/time -f 'time %e s, peak memory %M kB'
 
+.DEFAULT_GOAL := all
+
 # Inputs
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/func.sdc
@@ -152,15 +154,72 @@ check-floorplan-bad:
 	done; echo "check-floorplan-bad: the wrong floorplan failed as expected"
 
 
-# Model tests, the function checks of sign-off and the flow as far as it goes
-.PHONY: ci model-test function
-ci: model-test function place early check-floorplan check-floorplan-bad check-feedthrough-placed
+# CI: the model tests and the function checks of sign-off beside the flow at full size through the final
+# database, then the checks of the placed and the routed design. Parts that share no file run side by side,
+# each part's output in one piece as it ends. Every part that starts the flow runs it as one serial make,
+# whose stages must not run side by side. The flow and sign-off get fixed core counts whatever the machine.
+CI_JOBS = 6
+CI_THREADS = 8
+# The early run on the placed DEF has judged the constraints (constrained, exceptions), and the
+# repairs after it add no endpoint, so the routed design gets the macro and grid checks
+CI_SIGNOFF = macros,grid
+CI_SIGNOFF_CORES = 6
+
+.PHONY: ci ci-parts ci-place ci-placed ci-flow ci-gds ci-routed ci-bad ci-signoff model-test function
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -k --output-sync=recurse ci-parts SIGNOFF_CORES=4
+
+ci-parts: model-test function ci-bad ci-placed ci-gds ci-routed
+
+ci-place:
+	$(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS) place
+
+ci-placed: ci-place
+	$(MAKE) --no-print-directory -j1 -k early check-floorplan
+
+ci-flow: ci-place
+	$(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS) route finish
+
+ci-gds: ci-flow
+	$(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS) gds
+
+ci-routed: ci-flow
+	$(MAKE) --no-print-directory -j 4 -k check-routed check-feedthrough equiv equiv-bad ci-signoff
+
+# The floorplan bad case writes its log into build/flow, which the flow may not have made yet
+ci-bad:
+	@mkdir -p build/flow
+	$(MAKE) --no-print-directory -k check-floorplan-bad check-routed-bad
+
+# Sign-off's checks that need neither the GDS nor the gate-level runs, on the routed design
+ci-signoff:
+	signoff run signoff/ace.toml --only $(CI_SIGNOFF) --out build/signoff/ci -j $(CI_SIGNOFF_CORES)
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 function:
-	signoff run signoff/ace.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/ace.toml --only lock,design,bench,mutants --out build/signoff/function \
+	    $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
+# Router violations, unrouted nets and the slack of the flow's final report, where negative slack
+# passes only if signoff/pending lists it
+ROUTE_LOG ?= $(LOGS)/5_2_route.log
+ROUTE_REPORT ?= $(FLOW_WORK)/reports/sky130hd/ace/base/5_route_drc.rpt
+ECO_LOGS ?= $(BUILD)/eco/*.log
+
+.PHONY: check-routed check-routed-bad
+check-routed:
+	python3 scripts/check_routed.py --route-log $(ROUTE_LOG) --drc-report $(ROUTE_REPORT) \
+	    $$(for log in $(ECO_LOGS); do [ -f "$$log" ] && echo "--eco-log $$log"; done) \
+	    --def $(FINAL_DEF) --slow $(BUILD)/final/slow/summary.txt --fast $(BUILD)/final/fast/summary.txt \
+	    --pending signoff/pending
+
+check-routed-bad:
+	scripts/expect_fail.sh $(CHECKS)/bad/routed.log tests/cases/route_bad/expected.txt \
+	    python3 scripts/check_routed.py --route-log tests/cases/route_bad/route.log \
+	    --drc-report tests/cases/route_bad/drc.rpt --def tests/cases/route_bad/bad.def \
+	    --slow tests/cases/route_bad/slow.txt --fast tests/cases/route_bad/fast.txt --pending tests/cases/route_bad/pending
 
 # Two trk_clk stages on every bit of the placed netlist, until a final one exists
 check-feedthrough-placed: $(BUILD)/placed.def $(SRAM_LEFS)
@@ -175,7 +234,7 @@ check-feedthrough-placed: $(BUILD)/placed.def $(SRAM_LEFS)
 CHECKS = build/checks
 FINAL_DEF ?= $(BUILD)/final.def
 SPEF_DIR ?= build/signoff/ace/parasitics
-STITCH_LOG ?= $(FLOW_WORK)/logs/sky130hd/ace/base/3_3_place_gp.log
+STITCH_LOG ?= $(BUILD)/scan_chains.txt
 CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 CHECK_STA = openroad -no_init -no_splash -threads 2 -exit
 TIMING_ENV = MACRO_LEFS='$(SRAM_LEFS)' SDC=constraints/func.sdc
@@ -232,7 +291,7 @@ four-state: $(FINAL_NETLIST)
 	$(if $(FINAL_NETLIST),,@echo "note: $(FINAL_DEF) does not exist yet, so the RTL alone is simulated")
 	scripts/reset_unknowns.sh rtl $(FINAL_NETLIST)
 
-# Every scan chain of the final netlist, lengths from the stitching log
+# Every scan chain of the final netlist, lengths from the chains file of the stitching
 scan-shift: $(CHECKS)/final.v
 	scripts/scan_shift.sh $< $(STITCH_LOG)
 
@@ -271,6 +330,21 @@ four-state-bad:
 scan-shift-bad:
 	OUT=$(CHECKS)/bad/scan scripts/expect_fail.sh $(CHECKS)/bad/scan_shift.log tests/cases/scan_bad/expected.txt \
 	    scripts/scan_shift.sh tests/cases/scan_bad/ace.v tests/cases/scan_bad/stitch.log
+
+# Equivalence of the final netlist with the RTL (tools/README.rst)
+include tools/equiv.mk
+
+# Whole sign-off from a clean checkout: the flow to GDS, sign-off itself, the own checks and the
+# equivalence check. The checks all run even where one fails, and the target fails at the end if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory -j1 synth place cts grt route finish gds
+	@failed=""; \
+	signoff run signoff/ace.toml || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory -j1 -k own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory -j1 equiv || failed="$$failed equiv"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off, the own checks and the equivalence check passed"
 
 # Clock trees and the timing repair after them, from the repaired placement
 cts: $(BUILD)/cts.def $(BUILD)/cts/slow/report.log $(BUILD)/cts/fast/report.log

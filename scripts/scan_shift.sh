@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Shifts patterns through every scan chain of a netlist and checks each arrives after exactly the chain's length
-# usage: scripts/scan_shift.sh NETLIST STITCH_LOG   (STITCH_LOG: the placement log in which the chains were stitched)
+# usage: scripts/scan_shift.sh NETLIST CHAINS   (CHAINS: the chains file of the stitching, or any log with its summary lines)
 set -u
 cd "$(dirname "$0")/.."
 
 if [ $# -ne 2 ]; then
-    echo "usage: scripts/scan_shift.sh NETLIST STITCH_LOG"
+    echo "usage: scripts/scan_shift.sh NETLIST CHAINS"
     exit 2
 fi
 netlist=$1

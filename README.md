@@ -67,11 +67,23 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, `signoff run signoff/ace.toml --only
-lock,design,bench,mutants`, the flow at full size through placement, the
-early sign-off on the placed design and the floorplan check with its
-bad-input case. Other targets: `make synth`, `make place`, `make images`,
-`make early`, `make check-floorplan`, `make own-checks`.
+It runs the model tests and `signoff run signoff/ace.toml --only
+lock,design,bench,mutants` beside the flow at full size through detailed
+routing, the repairs after it, the final database and the GDS. On the placed
+design it runs the early sign-off (constraints, exceptions, taps) and the
+floorplan check. On the routed design it runs the check of the router's and
+the flow's own reports (`make check-routed`), the feedthrough check on the
+final netlist, the equivalence check of the final netlist against the RTL
+(`make equiv`) and `signoff run signoff/ace.toml --only macros,grid`. The
+floorplan, routed-design and equivalence checks also run their bad-input
+cases. CI starts from an empty `build/` and runs the flow with 8 threads
+beside up to five other parts.
+
+`make signoff` builds everything from a clean checkout to GDS, then runs
+the whole sign-off, the own checks and the equivalence check, in about 90
+to 120 minutes (`signoff/README.rst`). Other targets: `make synth`, `make
+place`, `make images`, `make early`, `make check-floorplan`, `make
+own-checks`, `make equiv`.
 
 ## Open items
 
