@@ -29,6 +29,14 @@ SRAM_LEFS = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 
+# Stage inputs by content: the stamp of a file holds its checksum and is written again only when that
+# changes, so a checkout or a touch that leaves a script as it was redoes no stage
+STAMPS = $(BUILD)/stamps
+stamped = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
 include tools/flow.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -83,7 +91,7 @@ core-size: $(NETLIST) $(SRAM_LEFS)
 	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS))
 
 # Floorplan: pins, scan flops, macros, soft blockages, taps and grid
-$(BUILD)/floorplan.odb: $(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) $(SRAM_LIBS) $(SRAM_LEFS)
+$(BUILD)/floorplan.odb: $(NETLIST) $(call stamped,$(SDC) $(FLOORPLAN_SCRIPTS)) $(SRAM_LIBS) $(SRAM_LEFS)
 	rm -rf $(RESULTS) $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -95,7 +103,7 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
 	$(call to_def,$<,$@)
 
 # Placement: global placement, scan stitching, repair and detailed placement, then the flow's timing repair
-$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(PLACE_SCRIPTS)
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(call stamped,$(PLACE_SCRIPTS))
 	rm -f $(RESULTS)/3_* $(FLOW_WORK)/logs/sky130hd/ace/base/3_*
 	$(TIME) $(FLOW) place
 	$(TIME) $(FLOW) place_repair_timing
@@ -106,7 +114,7 @@ $(BUILD)/placed.def: $(BUILD)/placed.odb
 	$(call to_def,$<,$@)
 
 # Timing, area and density of the placement
-$(BUILD)/placed/report.log: $(BUILD)/placed.odb flow/report_placed.tcl
+$(BUILD)/placed/report.log: $(BUILD)/placed.odb $(call stamped,flow/report_placed.tcl)
 	@mkdir -p $(BUILD)/placed
 	$(call stage_report,$(ROOT)/$<,$(ROOT)/$(BUILD)/placed,$(SLOW_LIBS),$(ROOT)/$(BUILD)/placed.sdc,flow/report_placed.tcl)
 	@cat $(BUILD)/placed/summary.txt
@@ -349,7 +357,7 @@ signoff:
 # Clock trees and the timing repair after them, from the repaired placement
 cts: $(BUILD)/cts.def $(BUILD)/cts/slow/report.log $(BUILD)/cts/fast/report.log
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_SCRIPTS)
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(call stamped,$(CTS_SCRIPTS) constraints/shift.sdc)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(LOGS)/4_* $(LOGS)/5_* $(LOGS)/6_*
 	cp $(BUILD)/placed.odb $(RESULTS)/3_place.odb
 	$(TIME) $(FLOW) do-cts
@@ -368,7 +376,7 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 # Global route, antenna diodes and the repairs on global-route wires
 grt: $(BUILD)/grt.def $(BUILD)/grt/slow/report.log $(BUILD)/grt/fast/report.log
 
-$(BUILD)/grt.odb: $(BUILD)/cts.odb $(ROUTE_SCRIPTS)
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(call stamped,$(ROUTE_SCRIPTS))
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(LOGS)/5_* $(LOGS)/6_*
 	$(TIME) $(FLOW) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
@@ -392,7 +400,7 @@ define eco
 	@grep -E '^(eco:|time|worst slack)' $(BUILD)/eco/$(1).log
 endef
 
-$(BUILD)/routed.odb: $(BUILD)/grt.odb flow/eco.tcl constraints/shift.sdc
+$(BUILD)/routed.odb: $(BUILD)/grt.odb $(call stamped,flow/eco.tcl constraints/shift.sdc)
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(LOGS)/5_2_* $(LOGS)/5_3_* $(LOGS)/6_*
 	$(TIME) $(FLOW) do-5_2_route
 	$(call eco,func,$(RESULTS)/5_2_route.odb,$(BUILD)/eco/func.odb,$(ROOT)/$(SDC),0.03)
@@ -429,17 +437,17 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(VIEWS)/sky130hd.lyt
 	cp $(RESULTS)/6_final.gds $@
 
 # Reports of each stage at the slow corner (setup) and the fast one (hold)
-$(BUILD)/cts/%/report.log: $(BUILD)/cts.odb flow/report_stage.tcl
+$(BUILD)/cts/%/report.log: $(BUILD)/cts.odb $(call stamped,flow/report_stage.tcl)
 	@mkdir -p $(dir $@)
 	CORNER=$* WIRES=placement STAGE=cts $(call stage_report,$(ROOT)/$<,$(ROOT)/$(dir $@),$(if $(filter fast,$*),$(FAST_LIBS),$(SLOW_LIBS)),$(ROOT)/$(SDC),flow/report_stage.tcl)
 	@cat $(dir $@)summary.txt
 
-$(BUILD)/grt/%/report.log: $(BUILD)/grt.odb flow/report_stage.tcl
+$(BUILD)/grt/%/report.log: $(BUILD)/grt.odb $(call stamped,flow/report_stage.tcl)
 	@mkdir -p $(dir $@)
 	CORNER=$* WIRES=global_route STAGE=grt $(call stage_report,$(ROOT)/$<,$(ROOT)/$(dir $@),$(if $(filter fast,$*),$(FAST_LIBS),$(SLOW_LIBS)),$(ROOT)/$(SDC),flow/report_stage.tcl)
 	@cat $(dir $@)summary.txt
 
-$(BUILD)/final/%/report.log: $(BUILD)/final.odb flow/report_stage.tcl
+$(BUILD)/final/%/report.log: $(BUILD)/final.odb $(call stamped,flow/report_stage.tcl)
 	@mkdir -p $(dir $@)
 	CORNER=$* WIRES=extracted STAGE=final SPEF=$(RESULTS)/6_final.spef $(call stage_report,$(ROOT)/$<,$(ROOT)/$(dir $@),$(if $(filter fast,$*),$(FAST_LIBS),$(SLOW_LIBS)),$(ROOT)/$(SDC),flow/report_stage.tcl)
 	@cat $(dir $@)summary.txt
