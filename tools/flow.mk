@@ -14,7 +14,7 @@ SYNTH_REPORTS = $(BUILD)/synth
 
 # Synthesis: slow corner first, then the SRAMs; --same-polarity, register policy keep and
 # set_keep_registers are in the script
-$(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl $(SRAM_LIBS) $(SRAM_LEFS)
+$(NETLIST): $(call stamped,$(RTL_FILES) $(SDC) tools/synth.tcl) $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p $(dir $@) $(SYNTH_REPORTS)
 	SYNTH_TOP=ace \
 	SYNTH_FILES='$(RTL_FILES)' \
