@@ -99,9 +99,14 @@ namespace eval clock_tree {
     # load. A pair stays together up to a span, since parting it only moves its wire to the net above.
     # At the leaves that span is 300 um: a leaf that drove two registers 750 um apart gave them 286 ps
     # at the typical corner (r16), and parting every pair made the core_clk tree two stages deeper (r17).
+    # A leaf's registers also stay on one side of every macro: a leaf that drove flops above and below
+    # the spectrum was routed round it through the pair gap, 920 um of wire and 167 ps at the typical
+    # corner (r19).
     proc clusters {items limit load {pair_span 1e9}} {
-        if {[llength $items] == 1 || ([llength $items] == 2 && [span $items] <= $pair_span) ||
-                ([llength $items] <= $limit && [load_of $items] <= $load)} {
+        set leaf [expr {$pair_span < 1e9}]
+        if {[llength $items] == 1 || ((!$leaf || ![across_macro $items]) &&
+                (([llength $items] == 2 && [span $items] <= $pair_span) ||
+                 ([llength $items] <= $limit && [load_of $items] <= $load)))} {
             return [list $items]
         }
         set xs [lmap item $items {lindex $item 0}]
@@ -112,6 +117,34 @@ namespace eval clock_tree {
         set half [expr {[llength $sorted] / 2}]
         return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $load $pair_span] \
                        [clusters [lrange $sorted $half end] $limit $load $pair_span]]
+    }
+
+    # Whether the box round items overlaps a macro
+    variable macro_boxes ""
+    proc across_macro {items} {
+        variable macro_boxes
+        if {$macro_boxes eq ""} {
+            set macro_boxes {}
+            foreach inst [[block] getInsts] {
+                if {[[$inst getMaster] isBlock]} {
+                    set box [$inst getBBox]
+                    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {floorplan::um $value}]
+                }
+            }
+        }
+        set xs [lmap item $items {lindex $item 0}]
+        set ys [lmap item $items {lindex $item 1}]
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        foreach box $macro_boxes {
+            lassign $box left bottom right top
+            if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+                return 1
+            }
+        }
+        return 0
     }
 
     proc span {items} {
