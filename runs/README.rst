@@ -176,6 +176,30 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 101,313 cells, 1.03 mm2
+   * - r18
+     - routed with the repair stage, GDS, sign-off timing subset
+     - +0.543 (extracted)
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 97,555 cells, 1.01 mm2
+   * - r19
+     - as r18 with clock leaves upsized, GDS, whole sign-off
+     - +0.543 (extracted)
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 97,565 cells, 1.01 mm2
+   * - r20
+     - as r19 with leaves kept off the macros, GDS, sign-off timing checks
+     - +0.328 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 1.01 mm2
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -183,5 +207,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r10_clock_trees.rst``, ``r11_scan_and_shift.rst``,
 ``r12_route_to_gds.rst`` and ``r12_first_signoff.rst``, ``r13_slew_repairs.rst``
 (r13 and r14), ``r15_reg_clk_and_trunk.rst``, ``r16_final.rst`` and
-``r17_current_rtl.rst``. The pictures ``layout.png``, ``density.png`` and
-``congestion.png`` show the routed layout of r17 (``make run-images``).
+``r17_current_rtl.rst``, ``r18_eco_after_route.rst`` and
+``r19_whole_signoff.rst`` (r19 and r20, with ``r19_signoff_excerpt.txt``). The pictures ``layout.png``, ``density.png`` and
+``congestion.png`` show the routed layout of r20 (``make run-images``), and
+``signoff.csv`` holds the main figures of r19's whole sign-off.

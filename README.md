@@ -11,35 +11,60 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The design is routed at full size with its scan
-chains, own clock trees and a GDS (run r12), and a first whole sign-off ran
-on that layout. The layout was built from the RTL of commit 8680f9d, three
-RTL fixes older than the current one, so the gate-level and RTL checks fail
-until it is rebuilt. Run r17 rebuilds the current RTL to GDS with the
-committed flow (0 router violations, setup +0.525 ns, hold +0.063 ns at ff),
-but its clock tree is deeper (core_clk insertion 5.11 ns, skew 0.92 ns) and
-82 pins exceed the slew limit; `runs/r17_current_rtl.rst` gives the figures.
-Every miss stands in `signoff/pending`.
+**Status: not signed off.** The design is routed at full size with its
+scan chains, own clock trees, repairs on the extracted layout and a GDS.
+The last whole sign-off, in both modes at three corners (run r19, commit
+122db74 for the flow, `runs/r19_whole_signoff.rst`), passed 26 checks,
+DRC and LVS among them, and left the clock-pin edge at the typical corner
+(167 ps against 150 on two pins) and 14 clock-tree pins up to 0.56 ns
+against the 0.5 ns slew limit. Run r20 (commit 8eecf75) keeps each clock
+leaf on one side of the macros: sign-off's clock checks then pass, and 9
+clock-tree pins up to 0.56 ns remain. The `core_clk` insertion and skew
+targets and the starting utilization are missed. Every miss stands in
+`signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit a81f7d4, the last change to `rtl/`. From here
+on, an RTL change needs a reason from a report, a review row or a failing
+test, named in its commit. The frozen outline:
+
+| Item | Width x height | Area |
+|---|---|---|
+| Die | 3,622.04 x 2,423.52 um | 8.78 mm2 |
+| Core (3:2) | 3,601.80 x 2,401.76 um | 8.65 mm2 |
+| Macros | 14 SRAMs in four west rows and three east rows | 3.45 mm2 |
+| Cells after routing (r20, taps and fill apart) | | 1.01 mm2, 19.6% of the core less the macros |
+
+At 55% of the core less the macros, the cells of r20 would set a 3:2 core
+of about 2,817 x 1,878 um (5.29 mm2). That core cannot hold the four west
+macro rows (1,666 um of SRAM height) with the five routing bands that they
+need, so the outline follows the macro rows and the least band heights
+(review DR18), and the utilization after placement is 18.9% (r19).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | bench run workload (`FIGURE hypothesis_cycles`) |
-| core_clk setup at ss_100C_1v60 | slack >= 0 | +0.309 ns, extracted wires | r12 |
-| fe_clk, trk_clk, reg_clk setup | slack >= 0 | +1.492, +2.868, +5.993 ns | r12 |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.112 ns | r12 |
-| core_clk insertion and skew | 4.0 ns and 0.6 ns | 4.32 ns and 0.625 ns (open) | r12, flow report |
-| trk_clk skew | 0.6 ns | 0.030 ns | r12, flow report |
-| fe_clk insertion at the capture flops | 2.0 ns | 1.87 ns at most | capture table, r12 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.23 ns (rise), 0.03 ns (fall) | capture table, r12 |
-| Capture table slack, ss and ff | positive | every lane and edge positive | `runs/capture_table.rst` |
-| Static IR drop | 3% a rail | not yet reported | r12 (running) |
-| Router DRC, antennas, overflow | 0 | 0, 0, 0 | r12 |
-| Starting utilization | 55% of the core less macros | 18.2% after placement in a 3,602 x 2,402 um core (open, review DR18) | r08 |
-| Feedthrough stages | exactly two | two on every bit of the placed netlist | own check on the placed netlist (`make check-feedthrough-placed`) |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.437 ns (r19), +0.328 ns (r20), sign-off's extraction | r19 whole sign-off, r20 timing checks |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.078 ns (r19), +0.098 ns (r20) | as above |
+| Slew at ss_100C_1v60 | at most 0.5 ns | 9 clock-tree pins up to 0.56 ns, no data net over (open) | r20 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | within (r20); 167 ps on 2 pins in r19 | r20, r19 |
+| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.09 ns and 0.89 ns (open; best 4.47 and 0.675 in r12) | own check, r20 |
+| trk_clk skew | 0.6 ns | 0.028 ns | own check, r20 |
+| fe_clk insertion at the capture flops | 2.0 ns | 1.72 ns at most | capture table, r20 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.018 ns (rise), 0.050 ns (fall) at ss | `runs/capture_table.rst`, r20 |
+| Capture table slack, ss and ff | positive | every lane and edge within its window | `runs/capture_table.rst`, r20 |
+| Power and static IR drop | 3% a rail | 254 mW on the workload; IR drop check passed | r19 whole sign-off |
+| DRC, LVS, routing, antennas | clean | pass | r19 whole sign-off |
+| Router DRC, overflow | 0 | 0, 0 | r19, r20 |
+| Starting utilization | 55% of the core less macros | 18.9% after placement (open, review DR18) | r19 |
+| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r19 |
+| Scan shift, every chain | length exact | all eight chains | own check, r19 |
+| Equivalence, final netlist against RTL | proved | proved, scan held off | sign-off's equiv and rtl checks, r19; `make equiv` in CI |
 | Cells | 82,000 planned | 63,304 synthesized at `LANES` = 3, 23% under (planned size corrected) | r01 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 (open) | `signoff run --only mutants` on the bench with the fifo_full run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r19 whole sign-off |
 
 ## Layout of the repository
 
@@ -88,4 +113,5 @@ own-checks`, `make equiv`.
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure. Design choices that
-the review left open are in `doc/design_review.rst` (DR18, DR24).
+the review left open are in `doc/design_review.rst` (DR18, DR24). Run
+records and the sign-off excerpts are in `runs/`.
