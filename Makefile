@@ -207,7 +207,7 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 function:
-	signoff run signoff/ace.toml --only lock,design,bench,mutants --out build/signoff/function \
+	signoff run signoff/ace.toml --only lock,design,bench,coverage,mutants --out build/signoff/function \
 	    $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 # Router violations, unrouted nets and the slack of the flow's final report, where negative slack

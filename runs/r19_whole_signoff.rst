@@ -76,5 +76,5 @@ extraction. The rebuild reproduced the detailed route exactly (5,283,867
 um, 764,420 vias) and every repair-stage count, and r20's folder was left
 alone. The capture table in ``capture_table.rst`` is r20's.
 
-The whole sign-off of r20 was started at the end of this work; its result
-is not recorded here.
+A whole sign-off of r20 was started and stopped after a few minutes, to keep
+the time for CI, so r20 has only the timing checks above.

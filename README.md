@@ -93,7 +93,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model tests and `signoff run signoff/ace.toml --only
-lock,design,bench,mutants` beside the flow at full size through detailed
+lock,design,bench,coverage,mutants` beside the flow at full size through detailed
 routing, the repairs after it, the final database and the GDS. On the placed
 design it runs the early sign-off (constraints, exceptions, taps) and the
 floorplan check. On the routed design it runs the check of the router's and
