@@ -392,7 +392,7 @@ route: $(BUILD)/routed.def
 RC_RULES_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 ECO_ENV = SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' PARASITICS=$(ROOT)/tools/parasitics.tcl \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RC_RULES) RCX_MAX=$(RC_RULES) RCX_MIN=$(RC_RULES_MIN) \
-          ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 ECO_CLOCK_SLEW=0.20
+          ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 ECO_CLOCK_SLEW=0.20 ECO_TREE_SLEW=0.45 ECO_TREE_REACH=700 ECO_SETUP_MARGIN=0.15
 define eco
 	@mkdir -p $(BUILD)/eco/$(1)
 	DB=$(2) OUT_DB=$(3) OUT_DIR=$(BUILD)/eco/$(1) ECO_MODE=$(1) ECO_SDC=$(4) ECO_HOLD_MARGIN=$(5) $(ECO_ENV) \
@@ -400,7 +400,7 @@ define eco
 	@grep -E '^(eco:|time|worst slack)' $(BUILD)/eco/$(1).log
 endef
 
-$(BUILD)/routed.odb: $(BUILD)/grt.odb $(call stamped,flow/eco.tcl constraints/shift.sdc)
+$(BUILD)/routed.odb: $(BUILD)/grt.odb $(call stamped,flow/eco.tcl flow/clock_tree.tcl flow/floorplan.tcl constraints/shift.sdc)
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(LOGS)/5_2_* $(LOGS)/5_3_* $(LOGS)/6_*
 	$(TIME) $(FLOW) do-5_2_route
 	$(call eco,func,$(RESULTS)/5_2_route.odb,$(BUILD)/eco/func.odb,$(ROOT)/$(SDC),0.03)

@@ -10,6 +10,7 @@ foreach lib $::env(FAST_LIBS) {
 read_db $::env(DB)
 remove_fillers
 source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 source $::env(PARASITICS)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -97,15 +98,143 @@ proc slew_misses {} {
     return $count
 }
 
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *diode* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# A single far load that is itself a tree cell moves towards the driver, until the driver's edge
+# and its own are about equal, so that the tree keeps its depth. A clkinv_16 gives about 0.65 of a
+# clkbuf_16's edge at 0.23 pF at the slow corner. A far load of any other kind gets a buffer half way.
+proc meet_half_way {inst net load worst} {
+    lassign [clock_tree::centre $inst] x0 y0
+    lassign $load x1 y1 iterm
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set cell [$iterm getInst]
+    if {[regexp {__clk(inv|buf)_16$} [[$cell getMaster] getName]]} {
+        set wire $clock_tree::wire_cap
+        set input [expr {$length * $wire + [clock_tree::pin_cap $iterm]}]
+        set output [clock_tree::load_of [clock_tree::loads [[clock_tree::output $cell] getNet]]]
+        set move [expr {min(0.9 * $length, max(0.0, ($input - 0.65 * $output) / ($wire * 1.65)))}]
+        set fraction [expr {$move / $length}]
+        lassign [clock_tree::centre $cell] x y
+        set x [expr {$x + $fraction * ($x0 - $x1)}]
+        set y [expr {$y + $fraction * ($y0 - $y1)}]
+        $cell setLocation [floorplan::dbu $x] [floorplan::dbu $y]
+        lappend ::moved [$cell getName]
+        puts "eco: [$net getName] at [format %.3f $worst] ns, [$cell getName] moved [format %.0f $move] of [format %.0f $length] um"
+    } else {
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        set repeater [clock_tree::new_buffer sky130_fd_sc_hd__clkbuf_16 $x $y [$inst getName]_repeat]
+        [$repeater findITerm A] connect $net
+        $iterm disconnect
+        $iterm connect [[$repeater findITerm X] getNet]
+        puts "eco: [$net getName] at [format %.3f $worst] ns, [$repeater getName] half way"
+    }
+}
+
+# Second driver for each clock tree net of a 16-drive cell whose slowest load edge is over limit
+proc split_tree_nets {limit} {
+    set block [ord::get_db_block]
+    set strong {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+    set slow {}
+    set single {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $strong} {
+            continue
+        }
+        set out [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]]
+        set net [$out getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            set iterm [sta::sta_to_db_pin $pin]
+            lappend loads [concat [clock_tree::pin_xy $iterm] [list $iterm]]
+        }
+        if {$worst > $limit && [llength $loads] > 1} {
+            lappend slow [list $inst $net $loads $worst]
+        } elseif {$worst > $limit && [llength $loads] == 1} {
+            lappend single [list $inst $net [lindex $loads 0] $worst]
+        }
+    }
+
+    foreach entry $single {
+        lassign $entry inst net load worst
+        meet_half_way $inst $net $load $worst
+    }
+
+    foreach entry $slow {
+        lassign $entry inst net loads worst
+        lassign [clock_tree::centre $inst] x y
+
+        # Loads in halves across the longer side of their box, the far half to the new cell
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -real -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set low [lrange $sorted 0 [expr {$half - 1}]]
+        set high [lrange $sorted $half end]
+        set near [expr {$axis == 0 ? $x : $y}]
+        set low_distance [tcl::mathop::+ 0.0 {*}[lmap load $low {expr {abs([lindex $load $axis] - $near)}}]]
+        set high_distance [tcl::mathop::+ 0.0 {*}[lmap load $high {expr {abs([lindex $load $axis] - $near)}}]]
+        set far [expr {$low_distance / [llength $low] > $high_distance / [llength $high] ? $low : $high}]
+
+        set name [$inst getName]_split
+        set index 1
+        while {[$block findInst $name] ne "NULL"} {
+            set name [$inst getName]_split[incr index]
+        }
+        set clone [odb::dbInst_create $block [$inst getMaster] $name]
+        $clone setOrient [$inst getOrient]
+        $clone setLocation {*}[$inst getLocation]
+        $clone setPlacementStatus PLACED
+        set output [$clone findITerm [expr {[$clone findITerm Y] ne "NULL" ? "Y" : "X"}]]
+        set split [odb::dbNet_create $block ${name}_clk]
+        $split setSigType CLOCK
+        $output connect $split
+        [$clone findITerm A] connect [[$inst findITerm A] getNet]
+        foreach load $far {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $split
+        }
+        puts "eco: [$net getName] at [format %.3f $worst] ns, [llength $far] of [llength $loads] loads to $name"
+
+        # A lone far load would stay slow on the new net, so it is met in the same round
+        lassign [lindex $far 0] x1 y1
+        if {[llength $far] == 1 && abs($x1 - $x) + abs($y1 - $y) > $::env(ECO_TREE_REACH)} {
+            meet_half_way $clone $split [lindex $far 0] $worst
+        }
+    }
+    return [expr {[llength $slow] + [llength $single]}]
+}
+
 report "before the repairs ($mode)"
 
 # Rounds of repair and route. Repairs place their buffers on the straight line between pins, and
 # where the router then detours round the SRAMs' pin faces the new wires can miss again (a 2.2 ns
 # edge after one round on r17), so the repair runs again on the new extraction. On r17 the misses
-# went from 73 to 10, 6 and then 8, each round detouring a few new wires, so two rounds are run.
-set rounds [expr {$mode eq "func" ? 2 : 1}]
+# went from 73 to 10, 6 and then 8, each round detouring a few new wires. Up to three rounds are run,
+# and a round that changed the clock tree is always followed by one that repairs hold.
+set rounds [expr {$mode eq "func" ? 3 : 1}]
 for {set round 1} {$round <= $rounds} {incr round} {
     set before [instances]
+    set moved {}
     global_route -start_incremental
 
     # Clock leaves whose routed load left a slow edge at their registers get the stronger inverter.
@@ -130,6 +259,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
         puts "eco: $upsized clock leaves upsized"
     }
 
+    # Tree nets that a 16-drive cell leaves slow get a second cell of the same kind beside it, which
+    # takes the loads on the far side. On r20 a gate's buffer drove two inverters 0.9 mm apart over
+    # 1.3 mm of wire (0.35 pF, 0.56 ns at the slow corner), and nets routed round the SRAMs doubled
+    # their length. The driver's input sees one more pin, and the tree keeps its depth. A lone far
+    # load is moved towards its driver (see meet_half_way).
+    set tree_changes 0
+    if {$mode eq "func"} {
+        set tree_changes [split_tree_nets $::env(ECO_TREE_SLEW)]
+        puts "eco: $tree_changes clock tree nets split"
+    }
+
     # Slew and capacitance. test_mode holds the scan outputs and its own tree constant, and nets
     # under case analysis get no repair, so the repair runs with it lifted.
     if {$mode eq "func"} {
@@ -138,13 +278,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set_case_analysis 0 [get_ports test_mode]
     }
 
-    # Hold at both corners, the fast one binding
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    # Hold at both corners, the fast one binding. After a change of the tree the new clock nets have
+    # no wires yet, so hold waits for the next round's extraction. In a trial of r22 the buffers that it
+    # placed against those early arrivals left -0.12 ns of setup in lane 0 once the nets were routed.
+    # Hold buffers leave 0.15 ns of setup slack for the wires that the router then gives them.
+    if {$tree_changes == 0} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    }
 
     # Only new and resized cells move: the rest stay where they were routed
     set fixed {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::moved} {
             $inst setPlacementStatus LOCKED
             lappend fixed $inst
         }
@@ -172,18 +317,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set route_args [list -output_drc $::env(OUT_DIR)/drc_$round.rpt -verbose 1]
     detailed_route {*}$route_args
 
-    # New long wires can break the antenna rules again
+    # New long wires can break the antenna rules again. The repair runs with a margin even when the
+    # router's own check finds nothing, because sign-off judged a met3 ratio of 400.00 against 400 a
+    # miss that this check had passed (r21).
     set repairs 0
-    while {[check_antennas] > 0 && $repairs < 3} {
-        repair_antennas -ratio_margin 30
+    while {$repairs < 3} {
+        set diodes [diode_count]
+        repair_antennas -ratio_margin 10
         detailed_route {*}$route_args
         incr repairs
+        if {[diode_count] == $diodes} {
+            break
+        }
     }
 
     extract round$round
     set misses [slew_misses]
     puts "eco: $mode round $round leaves $misses slew misses"
-    if {$misses == 0} {
+    if {$misses == 0 && $tree_changes == 0} {
         break
     }
 }
