@@ -164,6 +164,21 @@ proc split_tree_nets {limit} {
             set iterm [sta::sta_to_db_pin $pin]
             lappend loads [concat [clock_tree::pin_xy $iterm] [list $iterm]]
         }
+        # A driver behind a delay cell is left as it is, since a second driver would double that
+        # cell's load (0.70 ns on a trial of r25)
+        set feed [[$inst findITerm A] getNet]
+        set fed_strong 0
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {__(clkinv_16|clkbuf_16|sdlclkp_4|mux2_4)$} [[[$iterm getInst] getMaster] getName]]} {
+                set fed_strong 1
+            }
+        }
+        if {!$fed_strong} {
+            if {$worst > $limit} {
+                puts "eco: [$net getName] at [format %.3f $worst] ns is behind a weak cell and stays"
+            }
+            continue
+        }
         if {$worst > $limit && [llength $loads] > 1} {
             lappend slow [list $inst $net $loads $worst]
         } elseif {$worst > $limit && [llength $loads] == 1} {
@@ -229,9 +244,11 @@ report "before the repairs ($mode)"
 # Rounds of repair and route. Repairs place their buffers on the straight line between pins, and
 # where the router then detours round the SRAMs' pin faces the new wires can miss again (a 2.2 ns
 # edge after one round on r17), so the repair runs again on the new extraction. On r17 the misses
-# went from 73 to 10, 6 and then 8, each round detouring a few new wires. Up to three rounds are run,
-# and a round that changed the clock tree is always followed by one that repairs hold.
-set rounds [expr {$mode eq "func" ? 3 : 1}]
+# went from 73 to 10, 6 and then 8, each round detouring a few new wires. Up to five rounds are run,
+# the last with no change of the clock tree, and a round that changed the tree is always followed by
+# one that repairs hold.
+set rounds [expr {$mode eq "func" ? 5 : 1}]
+set balanced 0
 for {set round 1} {$round <= $rounds} {incr round} {
     set before [instances]
     set moved {}
@@ -265,9 +282,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # their length. The driver's input sees one more pin, and the tree keeps its depth. A lone far
     # load is moved towards its driver (see meet_half_way).
     set tree_changes 0
-    if {$mode eq "func"} {
+    if {$mode eq "func" && $round < $rounds} {
         set tree_changes [split_tree_nets $::env(ECO_TREE_SLEW)]
         puts "eco: $tree_changes clock tree nets split"
+    }
+
+    # Early branches of the core_clk tree get delay in front, now on extracted wires. The balance on
+    # global-route wires left 0.89 ns of skew after extraction (r21), and the splits above made their
+    # branches earlier still (1.22 ns on r22). The latest register sets the target, so insertion stays
+    # where it was. It runs once, in the first round whose tree is wholly extracted.
+    if {$mode eq "func" && !$balanced && $tree_changes == 0 && $round < $rounds} {
+        set balanced 1
+        set root [clock_tree::output_net u_core_clk_mux.u_cell X]
+        set latest {}
+        set target [clock_tree::latest_below $root latest]
+        set tree_changes [clock_tree::balance $root $latest $target $::env(ECO_TREE_TOLERANCE) 0.0]
+        puts "eco: core_clk balanced toward [format %.3f $target] ns, $tree_changes changes"
     }
 
     # Slew and capacitance. test_mode holds the scan outputs and its own tree constant, and nets
