@@ -200,6 +200,54 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 1.01 mm2
+   * - r21
+     - r20's flow from a clean checkout, ``make signoff`` end to end
+     - +0.328 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 97,955 cells, 1.02 mm2
+   * - r22
+     - slow tree nets split in the repair stage, GDS, sign-off timing checks
+     - +0.305 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0
+     - 98,426 cells, 1.02 mm2
+   * - r23
+     - r22's commit from a clean checkout, whole sign-off
+     - +0.305 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0
+     - 0
+     - 98,426 cells, 1.02 mm2
+   * - r24
+     - split threshold 0.40 ns and balance, routed (trial, not kept)
+     - +0.197 (flow's extraction)
+     - 0
+     - -0.033 (flow's extraction)
+     - 0
+     - 0
+     - not measured
+   * - r25
+     - balance after the splits, GDS (trial, not kept)
+     - +0.226 (flow's extraction)
+     - 0
+     - +0.098 (flow's extraction)
+     - 0
+     - 0
+     - 98,534 cells, 1.02 mm2
+   * - r26
+     - as r25 with no split behind a delay cell, GDS, sign-off timing checks
+     - +0.268 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - 0
+     - 0
+     - 98,867 cells, 1.02 mm2
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -208,6 +256,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r12_route_to_gds.rst`` and ``r12_first_signoff.rst``, ``r13_slew_repairs.rst``
 (r13 and r14), ``r15_reg_clk_and_trunk.rst``, ``r16_final.rst`` and
 ``r17_current_rtl.rst``, ``r18_eco_after_route.rst`` and
-``r19_whole_signoff.rst`` (r19 and r20, with ``r19_signoff_excerpt.txt``). The pictures ``layout.png``, ``density.png`` and
-``congestion.png`` show the routed layout of r20 (``make run-images``), and
-``signoff.csv`` holds the main figures of r19's whole sign-off.
+``r19_whole_signoff.rst`` (r19 and r20, with ``r19_signoff_excerpt.txt``),
+``r21_clean_checkout.rst`` (with ``r21_signoff_excerpt.txt``) and
+``r22_tree_net_split.rst`` (r22 to r26, with ``r23_signoff_excerpt.txt``).
+The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
+the routed layout of r23 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r23's whole sign-off.

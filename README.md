@@ -13,13 +13,13 @@ core clock.
 
 **Status: not signed off.** The design is routed at full size with its
 scan chains, own clock trees, repairs on the extracted layout and a GDS.
-The last whole sign-off, in both modes at three corners (run r19, commit
-122db74 for the flow, `runs/r19_whole_signoff.rst`), passed 26 checks,
-DRC and LVS among them, and left the clock-pin edge at the typical corner
-(167 ps against 150 on two pins) and 14 clock-tree pins up to 0.56 ns
-against the 0.5 ns slew limit. Run r20 (commit 8eecf75) keeps each clock
-leaf on one side of the macros: sign-off's clock checks then pass, and 9
-clock-tree pins up to 0.56 ns remain. The `core_clk` insertion and skew
+`make signoff` has run from a clean checkout to the end (run r21, commit
+6049382, `runs/r21_clean_checkout.rst`). The last whole sign-off, in both
+modes at three corners (run r23, a clean checkout of commit c8025dd,
+`runs/r22_tree_net_split.rst`), passed 27 checks, DRC and LVS among
+them, and left only the slew check open, with 2 clock-tree pins at 0.51 ns
+against the 0.5 ns limit. Run r26 (commit 136205b) balances the clock
+tree again on the extracted layout. The `core_clk` insertion and skew
 targets and the starting utilization are missed. Every miss stands in
 `signoff/pending` with its figure.
 
@@ -34,37 +34,37 @@ test, named in its commit. The frozen outline:
 | Die | 3,622.04 x 2,423.52 um | 8.78 mm2 |
 | Core (3:2) | 3,601.80 x 2,401.76 um | 8.65 mm2 |
 | Macros | 14 SRAMs in four west rows and three east rows | 3.45 mm2 |
-| Cells after routing (r20, taps and fill apart) | | 1.01 mm2, 19.6% of the core less the macros |
+| Cells after routing (r23, taps and fill apart) | | 1.02 mm2, 19.6% of the core less the macros |
 
-At 55% of the core less the macros, the cells of r20 would set a 3:2 core
-of about 2,817 x 1,878 um (5.29 mm2). That core cannot hold the four west
+At 55% of the core less the macros, the cells of r23 would set a 3:2 core
+of about 2,822 x 1,881 um (5.31 mm2). That core cannot hold the four west
 macro rows (1,666 um of SRAM height) with the five routing bands that they
 need, so the outline follows the macro rows and the least band heights
-(review DR18), and the utilization after placement is 18.9% (r19).
+(review DR18), and the utilization after placement is 18.9% (r23).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | bench run workload (`FIGURE hypothesis_cycles`) |
-| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.437 ns (r19), +0.328 ns (r20), sign-off's extraction | r19 whole sign-off, r20 timing checks |
-| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.078 ns (r19), +0.098 ns (r20) | as above |
-| Slew at ss_100C_1v60 | at most 0.5 ns | 9 clock-tree pins up to 0.56 ns, no data net over (open) | r20 |
-| Clock-pin edge at tt_025C_1v80 | at most 150 ps | within (r20); 167 ps on 2 pins in r19 | r20, r19 |
-| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.09 ns and 0.89 ns (open; best 4.47 and 0.675 in r12) | own check, r20 |
-| trk_clk skew | 0.6 ns | 0.028 ns | own check, r20 |
-| fe_clk insertion at the capture flops | 2.0 ns | 1.72 ns at most | capture table, r20 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.018 ns (rise), 0.050 ns (fall) at ss | `runs/capture_table.rst`, r20 |
-| Capture table slack, ss and ff | positive | every lane and edge within its window | `runs/capture_table.rst`, r20 |
-| Power and static IR drop | 3% a rail | 254 mW on the workload; IR drop check passed | r19 whole sign-off |
-| DRC, LVS, routing, antennas | clean | pass | r19 whole sign-off |
-| Router DRC, overflow | 0 | 0, 0 | r19, r20 |
-| Starting utilization | 55% of the core less macros | 18.9% after placement (open, review DR18) | r19 |
-| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r19 |
-| Scan shift, every chain | length exact | all eight chains | own check, r19 |
-| Equivalence, final netlist against RTL | proved | proved, scan held off | sign-off's equiv and rtl checks, r19; `make equiv` in CI |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.305 ns (r23), +0.268 ns (r26), sign-off's extraction | r23 whole sign-off, r26 timing checks |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.097 ns (r23), +0.106 ns (r26) | as above |
+| Slew at ss_100C_1v60 | at most 0.5 ns | 2 clock-tree pins at 0.51 ns, no data net over (open; 9 pins up to 0.56 ns on r20) | r23, r26 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | within | r23, r26 |
+| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.10 ns and 1.22 ns (r23), 5.12 ns and 0.86 ns (r26) (open; best 4.47 and 0.675 in r12) | own check, r23, r26 |
+| trk_clk skew | 0.6 ns | 0.028 ns | own check, r23 |
+| fe_clk insertion at the capture flops | 2.0 ns | 1.72 ns at most | capture table, r23 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.018 ns (rise), 0.050 ns (fall) at ss | `runs/capture_table.rst`, r23 |
+| Capture table slack, ss and ff | positive | every lane and edge within its window | `runs/capture_table.rst`, r23 |
+| Power and static IR drop | 3% a rail | 255 mW on the workload; IR drop 0.59% at most | r23 whole sign-off |
+| DRC, LVS, routing, antennas | clean | pass | r23 whole sign-off |
+| Router DRC, overflow | 0 | 0, 0 | r23, r26 |
+| Starting utilization | 55% of the core less macros | 18.9% after placement (open, review DR18) | r23 |
+| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r23 |
+| Scan shift, every chain | length exact | all eight chains | own check, r23 |
+| Equivalence, final netlist against RTL | proved | proved, scan held off | sign-off's equiv and rtl checks and `make equiv`, r23; `make equiv` in CI |
 | Cells | 82,000 planned | 63,304 synthesized at `LANES` = 3, 23% under (planned size corrected) | r01 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r19 whole sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r23 whole sign-off |
 
 ## Layout of the repository
 
@@ -105,8 +105,8 @@ cases. CI starts from an empty `build/` and runs the flow with 8 threads
 beside up to five other parts.
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
-the whole sign-off, the own checks and the equivalence check, in about 90
-to 120 minutes (`signoff/README.rst`). Other targets: `make synth`, `make
+the whole sign-off, the own checks and the equivalence check, in about two
+hours (124 minutes on r21, `signoff/README.rst`). Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
 own-checks`, `make equiv`.
 
