@@ -121,4 +121,4 @@ sits behind a delay cell that the balance before routing placed, and a
 stronger last stage in that chain is the next step. The skew target stays
 missed at 0.858 ns. The flow's own extraction gave 0.709 ns on the same
 database, and the clock paths of the earliest and latest registers were not
-read in this session, so what holds the rest is not yet known.
+read yet, so what holds the rest is not known.
