@@ -103,3 +103,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_hypothesis_cycles"
 max = 12000
+
+# Outline, fixed at RTL freeze: a 3:2 core in which the cells of the frozen design
+# (1.021 mm2) fill 55% of the area left by the 14 SRAMs (3.446 mm2), that is about
+# 2,820 x 1,880 um, plus the die's edge margins of about 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 5410000
