@@ -16,6 +16,7 @@ VARIANT ?= base
 BUILD ?= build/ace
 NETLIST = $(BUILD)/synth.v
 CORE ?= flow/core.mk
+ARRANGEMENT ?= flow/arrangements/edge_tiers.tcl
 FLOW_WORK = $(ROOT)/build/flow/$(VARIANT)
 RESULTS = $(FLOW_WORK)/results/sky130hd/ace/base
 
@@ -42,11 +43,12 @@ include tools/flow.mk
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) \
        ACE_ROOT=$(ROOT) ACE_NETLIST=$(ROOT)/$(NETLIST) ACE_SDC=$(ROOT)/$(SDC) ACE_VIEWS=$(ROOT)/$(VIEWS) ACE_CORE=$(ROOT)/$(CORE) \
+       ACE_ARRANGEMENT=$(ROOT)/$(ARRANGEMENT) \
        ACE_SCAN_CHAINS=$(ROOT)/$(BUILD)/scan_chains.txt \
        $(FLOW_TOOL_VARS) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_SCRIPTS = flow/config.mk $(CORE) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/blockages.tcl \
+FLOORPLAN_SCRIPTS = flow/config.mk $(CORE) $(ARRANGEMENT) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/blockages.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/padding.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/shift.tcl
@@ -87,7 +89,7 @@ $(VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef
 
 # Die and core from the synthesized area; run after a synthesis that moved the area, then commit flow/core.mk
 core-size: $(NETLIST) $(SRAM_LEFS)
-	python3 flow/core_size.py --netlist $(NETLIST) --output $(CORE) \
+	python3 flow/core_size.py --netlist $(NETLIST) --arrangement $(ARRANGEMENT) --output $(CORE) \
 	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS))
 
 # Floorplan: pins, scan flops, macros, soft blockages, taps and grid
@@ -147,13 +149,13 @@ early: $(BUILD)/placed.def
 
 # The placed design against the floorplan and scan targets
 check-floorplan: $(BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk --arrangement $(ARRANGEMENT) \
 	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef-dir $(SRAM_KIT)/lef
 
 # The same check must fail on a deliberately wrong floorplan
 check-floorplan-bad:
 	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/bad.def \
-	    --config tests/cases/floorplan_bad/config.mk \
+	    --config tests/cases/floorplan_bad/config.mk --arrangement tests/cases/floorplan_bad/arrangement.tcl \
 	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef-dir $(SRAM_KIT)/lef \
 	    > build/flow/floorplan_bad.log 2>&1; status=$$?; cat build/flow/floorplan_bad.log; \
 	if [ $$status -ne 1 ]; then echo "check-floorplan-bad: expected exit 1, got $$status"; exit 1; fi; \

@@ -1,37 +1,49 @@
-# Soft blockages over the channel of each macro pair and over the insets
+# Soft blockages over the narrow gaps between macros side by side, and over the insets to the west and
+# east core edges. Channels above and below a macro stay open for the registers beside its pins.
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
 set block [ord::get_db_block]
 lassign [floorplan::core] core_left core_bottom core_right core_top
 
-set count 0
-foreach {row side pattern master orient} $floorplan::slots {
-    set boxes {}
-    dict for {index inst} [floorplan::find_slot $pattern $master] {
+# A gap narrower than this is kept for the wires that reach the pins on the macros' sides
+set narrow 60.0
+
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
         set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {floorplan::um $value}]
     }
-    lassign [lsort -integer -index 0 $boxes] west east
-    lassign $west west_left west_bottom west_right west_top
-    lassign $east east_left east_bottom east_right east_top
+}
 
-    # Channel between the pair
-    set spans [list [list $west_right $east_left \
-        [expr {min($west_bottom, $east_bottom)}] [expr {max($west_top, $east_top)}]]]
+proc blockage {x0 y0 x1 y1} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [floorplan::dbu $x0] [floorplan::dbu $y0] [floorplan::dbu $x1] [floorplan::dbu $y1]]
+    $blockage setSoft
+}
 
-    # Inset between the outer macro and the core edge
-    if {$side eq "west"} {
-        lappend spans [list [floorplan::dbu $core_left] $west_left $west_bottom $west_top]
-    } else {
-        lappend spans [list $east_right [floorplan::dbu $core_right] $east_bottom $east_top]
+set count 0
+foreach box $boxes {
+    lassign $box left bottom right top
+
+    # East of each macro, to the nearest macro beside it or the east core edge
+    set east $core_right
+    foreach other $boxes {
+        lassign $other other_left other_bottom other_right other_top
+        if {$other_left >= $right && $other_bottom < $top && $other_top > $bottom} {
+            set east [expr {min($east, $other_left)}]
+        }
+    }
+    if {$east > $right && $east - $right < $narrow} {
+        blockage $right $bottom $east $top
+        incr count
     }
 
-    foreach span $spans {
-        lassign $span x0 x1 y0 y1
-        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-        $blockage setSoft
+    # West inset
+    if {$left > $core_left && $left - $core_left < $narrow} {
+        blockage $core_left $bottom $left $top
         incr count
     }
 }
-puts "blockages: $count soft blockages over channels and insets"
+puts "blockages: $count soft blockages over gaps and insets"

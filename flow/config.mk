@@ -25,8 +25,9 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-# Floorplan: core and die sized from the synthesized netlist, 10 um between them
+# Floorplan: core and die from the arrangement's outline, 10 um between them
 include $(ACE_CORE)
+export ACE_ARRANGEMENT
 export FOOTPRINT_TCL = $(ACE_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(ACE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ACE_ROOT)/flow/macros.tcl

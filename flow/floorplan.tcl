@@ -1,40 +1,26 @@
-# Floorplan geometry of ace, shared by the pin, macro and blockage scripts
+# Floorplan geometry of ace, shared by the pin, macro, blockage and tap scripts.
+# The macros and pin spans come from an arrangement file (ACE_ARRANGEMENT), which places each
+# macro by its own expression over the core's width and height.
 
 namespace eval floorplan {
-    # Macro rows from north: row, side, instance pattern, master, orientation.
-    # Each pair is placed west to east in the order of the captured index. A pattern takes '.' or '/'
-    # between levels and the escapes of a flat name (gen_lane\[1\].u_lane.u_bank0.u_sram).
-    # Row 3 has no east pair: that slot holds logic.
-    variable slots {
-        1 west {^\\?gen_lane\\?\[2\\?\][./]u_lane[./]u_bank([01])[./]u_sram$} sky130_sram_2kbyte_1rw1r_32x512_8 MX
-        1 east {^\\?u_chunk([01])[./]u_sram$}                            sky130_sram_1kbyte_1rw1r_32x256_8 R0
-        2 west {^\\?gen_lane\\?\[1\\?\][./]u_lane[./]u_bank([01])[./]u_sram$} sky130_sram_2kbyte_1rw1r_32x512_8 MX
-        2 east {^\\?u_ks([01])[./]u_sram$}                               sky130_sram_1kbyte_1rw1r_32x256_8 MX
-        3 west {^\\?u_spec([01])[./]u_sram$}                             sky130_sram_2kbyte_1rw1r_32x512_8 R0
-        4 west {^\\?gen_lane\\?\[0\\?\][./]u_lane[./]u_bank([01])[./]u_sram$} sky130_sram_2kbyte_1rw1r_32x512_8 R0
-        4 east {^\\?u_pp([01])[./]u_sram$}                               sky130_sram_1kbyte_1rw1r_8x1024_8 R0
+    variable kinds {
+        wide sky130_sram_2kbyte_1rw1r_32x512_8
+        narrow sky130_sram_1kbyte_1rw1r_32x256_8
+        byte sky130_sram_1kbyte_1rw1r_8x1024_8
     }
-    variable row_order {1 2 3 4}
 
-    # Margins in um
-    variable inset 25.0
-    variable pair_gap 60.0
+    # Keep-out round every macro, in um
     variable halo 5.0
-
-    # Logic bands from north: north above row 1, A, B and C between the rows, south below row 4.
-    # Shares of the height that the macro rows leave, and least heights. Band B gets more than A and C
-    # because lane 1's banks and the spectrum both face it with their read ports; 120 um bands did not route.
-    variable band_order {north A B C south}
-    variable band_share {north 120 A 150 B 195 C 150 south 90}
-    variable band_min {north 120 A 150 B 195 C 150 south 90}
-
-    # Least width of the column between the west and east pairs, which holds the core_clk trunk and the
-    # wires that pass round row 2
-    variable column_min 324.0
 
     # Top edges of the SRAMs sit this far above a multiple of the pitch, where their pins routed cleanly
     variable top_pitch 6.9
     variable top_offset 1.15
+
+    # Filled by the arrangement
+    variable outline {}
+    variable macros {}
+    variable spans [dict create]
+    variable centres [dict create]
 
     proc um {dbu} {
         return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -67,129 +53,81 @@ namespace eval floorplan {
         return [list [um [$master getWidth]] [um [$master getHeight]]]
     }
 
-    # Height of a macro row, its tallest master
-    proc row_height {row} {
-        variable slots
-        set height 0.0
-        foreach {slot_row side pattern master orient} $slots {
-            if {$slot_row eq $row} {
-                set height [expr {max($height, [lindex [master_size $master] 1])}]
-            }
+    proc master_of {kind} {
+        variable kinds
+        if {![dict exists $kinds $kind]} {
+            error "floorplan: no macro kind $kind"
         }
-        return $height
+        return [dict get $kinds $kind]
     }
 
-    # Band heights: each its share of the free height, but never under its least height
-    proc bands {free} {
-        variable band_share
-        variable band_min
-        set low 0.0
-        set high [expr {$free}]
-        for {set step 0} {$step < 60} {incr step} {
-            set scale [expr {($low + $high) / 2.0}]
-            set total 0.0
-            foreach {band share} $band_share {
-                set total [expr {$total + max([dict get $band_min $band], $share * $scale)}]
-            }
-            if {$total > $free} {
-                set high $scale
-            } else {
-                set low $scale
-            }
-        }
-        set heights [dict create]
-        foreach {band share} $band_share {
-            dict set heights $band [expr {max([dict get $band_min $band], $share * $low)}]
-        }
-        return $heights
+    # Width and height of a macro kind, for the arrangement's expressions
+    proc w {kind} {
+        return [lindex [master_size [master_of $kind]] 0]
     }
 
-    # Bottom of each macro row and the y span of each band, stacked from the south
-    proc rows {} {
-        variable row_order
-        variable band_order
-        lassign [core] x0 y0 x1 y1
-        set free [expr {$y1 - $y0}]
-        foreach row $row_order {
-            set free [expr {$free - [row_height $row]}]
-        }
-        set band [bands $free]
+    proc h {kind} {
+        return [lindex [master_size [master_of $kind]] 1]
+    }
+
+    # Commands of an arrangement file. Positions are the lower-left corner from the core's
+    # lower-left, in um.
+    proc outline {width height} {
+        variable outline
+        set outline [list $width $height]
+    }
+
+    proc macro {pattern kind orient x y} {
+        variable macros
+        lappend macros [list $pattern [master_of $kind] $orient $x $y]
+    }
+
+    # Pins of a group along a west or east span (from, to in y) or centred on x on the north or south edge
+    proc pin_span {group from to} {
+        variable spans
+        dict set spans $group [list $from $to]
+    }
+
+    proc pin_centre {group x} {
+        variable centres
+        dict set centres $group $x
+    }
+
+    # Reads the arrangement with the core's width and height in width and height
+    proc arrange {} {
+        variable macros
+        variable spans
+        variable centres
+        set macros {}
         set spans [dict create]
-        set y $y0
-        foreach row [lreverse $row_order] name [lrange [lreverse $band_order] 0 end-1] {
-            set top [expr {$y + [dict get $band $name]}]
-            dict set spans band_$name [list $y $top]
-            dict set spans $row $top
-            set y [expr {$top + [row_height $row]}]
+        set centres [dict create]
+        lassign [core] x0 y0 x1 y1
+        set width [expr {$x1 - $x0}]
+        set height [expr {$y1 - $y0}]
+        if {![info exists ::env(ACE_ARRANGEMENT)]} {
+            error "floorplan: ACE_ARRANGEMENT is not set"
         }
-        dict set spans band_[lindex $band_order 0] [list $y $y1]
-        return $spans
+        source $::env(ACE_ARRANGEMENT)
     }
 
-    # Lower-left corner of a slot's macro, index 0 or 1 from the west
-    proc slot_origin {row side master index} {
-        variable inset
-        variable pair_gap
+    # Lower-left corner of a macro on the die, the top edge snapped to the pitch where pins route
+    proc origin {x y master} {
         variable top_pitch
         variable top_offset
         lassign [core] x0 y0 x1 y1
-        lassign [master_size $master] width height
-        if {$side eq "west"} {
-            set x [expr {$x0 + $inset + $index * ($width + $pair_gap)}]
-        } else {
-            set x [expr {$x1 - $inset - (2 - $index) * $width - (1 - $index) * $pair_gap}]
-        }
-        set bottom [dict get [rows] $row]
-        set top [expr {$bottom + $height}]
+        set height [lindex [master_size $master] 1]
+        set top [expr {$y0 + $y + $height}]
         set top [expr {round(($top - $top_offset) / $top_pitch) * $top_pitch + $top_offset}]
-        return [list [snap $x] [snap [expr {$top - $height}]]]
+        return [list [snap [expr {$x0 + $x}]] [snap [expr {$top - $height}]]]
     }
 
-    # Free x span between the west and east pairs of a row, to the core edge where a side has none
-    proc column {row} {
-        variable slots
-        variable inset
-        variable pair_gap
-        lassign [core] x0 y0 x1 y1
-        set left $x0
-        set right $x1
-        foreach {slot_row side pattern master orient} $slots {
-            if {$slot_row ne $row} {
-                continue
-            }
-            set width [lindex [master_size $master] 0]
-            if {$side eq "west"} {
-                set left [expr {$x0 + $inset + 2 * $width + $pair_gap}]
-            } else {
-                set right [expr {$x1 - $inset - 2 * $width - $pair_gap}]
-            }
-        }
-        return [list $left $right]
-    }
-
-    # Whether a row has a pair on a side
-    proc has_pair {row side} {
-        variable slots
-        foreach {slot_row slot_side pattern master orient} $slots {
-            if {$slot_row eq $row && $slot_side eq $side} {
-                return 1
-            }
-        }
-        return 0
-    }
-
-    # Macros of a slot, found by master and instance name, as a dict index -> instance
-    proc find_slot {pattern master} {
-        set found [dict create]
+    # Instances of a pattern and master; a pattern takes '.' or '/' between levels and the escapes of
+    # a flat name (gen_lane\[1\].u_lane.u_bank0.u_sram)
+    proc find {pattern master} {
+        set found {}
         foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] getName] ne $master} {
-                continue
-            }
-            if {[regexp $pattern [$inst getName] -> index]} {
-                if {[dict exists $found $index]} {
-                    error "floorplan: [$inst getName] and [[dict get $found $index] getName] fit one slot"
-                }
-                dict set found $index $inst
+            if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+                lappend found $inst
             }
         }
         return $found

@@ -1,44 +1,54 @@
-# Macro placement: four rows of SRAM pairs in the west field, three in the east
+# Macro placement from the arrangement
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
-# The core must leave the column and the least bands, to within the 0.05 um that sizing rounds off
-foreach row $floorplan::row_order {
-    if {![floorplan::has_pair $row east]} {
-        continue
-    }
-    lassign [floorplan::column $row] left right
-    if {$right - $left < $floorplan::column_min} {
-        error "macros: the column of row $row is [expr {$right - $left}] um wide, under $floorplan::column_min"
-    }
-}
-set rows [floorplan::rows]
-foreach band $floorplan::band_order {
-    lassign [dict get $rows band_$band] bottom top
-    if {$top - $bottom < [dict get $floorplan::band_min $band] - 0.05} {
-        error "macros: band $band is [expr {$top - $bottom}] um high, under its least height"
-    }
-}
+floorplan::arrange
 
 set placed {}
-foreach {row side pattern master orient} $floorplan::slots {
-    set pair [floorplan::find_slot $pattern $master]
-    if {[lsort [dict keys $pair]] ne {0 1}} {
-        error "macros: row $row $side expects two $master matching $pattern, found [dict size $pair]"
+foreach entry $floorplan::macros {
+    lassign $entry pattern master orient x y
+    set found [floorplan::find $pattern $master]
+    if {[llength $found] != 1} {
+        error "macros: [llength $found] $master match $pattern, expected one"
     }
-    dict for {index inst} $pair {
-        lassign [floorplan::slot_origin $row $side $master $index] x y
-        $inst setOrient $orient
-        $inst setLocation [floorplan::dbu $x] [floorplan::dbu $y]
-        $inst setPlacementStatus FIRM
-        lappend placed $inst
-        puts [format "macros: %-40s %-3s at %9.3f %9.3f" [$inst getName] $orient $x $y]
-    }
+    set inst [lindex $found 0]
+    lassign [floorplan::origin $x $y $master] left bottom
+    $inst setOrient $orient
+    $inst setLocation [floorplan::dbu $left] [floorplan::dbu $bottom]
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+    puts [format "macros: %-40s %-3s at %9.3f %9.3f" [$inst getName] $orient $left $bottom]
 }
 
-# Every macro has a slot
+# Every macro has a place, inside the core and clear of the others by two halos
+set boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK" && [lsearch -exact $placed $inst] < 0} {
-        error "macros: [$inst getName] ([[$inst getMaster] getName]) has no slot"
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    if {[lsearch -exact $placed $inst] < 0} {
+        error "macros: [$inst getName] ([[$inst getMaster] getName]) has no place in the arrangement"
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] [floorplan::um [$box xMin]] [floorplan::um [$box yMin]] \
+        [floorplan::um [$box xMax]] [floorplan::um [$box yMax]]]
+}
+lassign [floorplan::core] core_left core_bottom core_right core_top
+set clearance [expr {2 * $floorplan::halo}]
+foreach box $boxes {
+    lassign $box name left bottom right top
+    if {$left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top} {
+        error "macros: $name reaches outside the core"
+    }
+    foreach other $boxes {
+        lassign $other other_name other_left other_bottom other_right other_top
+        if {$other_name eq $name} {
+            continue
+        }
+        set dx [expr {max($other_left - $right, $left - $other_right)}]
+        set dy [expr {max($other_bottom - $top, $bottom - $other_top)}]
+        if {max($dx, $dy) < $clearance - 0.01} {
+            error "macros: $name and $other_name are [format %.2f [expr {max($dx, $dy)}]] um apart"
+        }
     }
 }

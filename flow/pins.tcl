@@ -65,51 +65,46 @@ namespace eval pins {
     }
 }
 
-set rows [floorplan::rows]
+floorplan::arrange
 
-# Keep the pins 5 um off the band edges, since the macros may sit up to 3.45 um into a band
-proc pins::inside {span} {
-    lassign $span bottom top
-    return [list [expr {$bottom + 5.0}] [expr {$top - 5.0}]]
+# Span of a side group on the die, 5 um inside the span that the arrangement gives
+proc pins::span {group} {
+    lassign [dict get $floorplan::spans $group] bottom top
+    set offset [lindex [floorplan::core] 1]
+    return [list [expr {$offset + $bottom + 5.0}] [expr {$offset + $top - 5.0}]]
 }
 
-# North edge, centred on the column between the macro pairs of row 1.
-# core_clk stands in the middle, where its trunk starts down the column.
+proc pins::centre {group} {
+    return [expr {[lindex [floorplan::core] 0] + [dict get $floorplan::centres $group]}]
+}
+
+# North edge: core_clk stands in the middle, where its trunk starts
 set north [concat \
     [pins::bus scan_in 7 0] \
     scan_en test_mode \
     core_clk \
     core_rst_n scan_clk \
     [pins::bus scan_out 7 0]]
-lassign [floorplan::column 1] left right
-pins::row_of north $north [expr {($left + $right) / 2.0}] 4
+pins::row_of north $north [pins::centre north] 4
 
-# South edge, centred on the column of row 4, fe_clk between the halves of fe_data
+# South edge: fe_clk between the halves of fe_data
 set south [concat fe_rst_n fe_data\[3\] fe_data\[2\] fe_clk fe_data\[1\] fe_data\[0\]]
-lassign [floorplan::column 4] left right
-pins::row_of south $south [expr {($left + $right) / 2.0}] 8
+pins::row_of south $south [pins::centre south] 8
 
-# West edge, north band: the feedthrough inputs, trk_clk in the middle
+# West edge: the feedthrough inputs with trk_clk in the middle, the result port, the time tag
 set west_north [concat [pins::bus trk_in 143 72] trk_clk [pins::bus trk_in 71 0]]
-pins::column_of west $west_north [pins::inside [dict get $rows band_north]]
+pins::column_of west $west_north [pins::span west_north]
+set west_middle [concat res_valid [pins::bus res_data 63 0] res_ready]
+pins::column_of west $west_middle [pins::span west_middle]
+pins::column_of west [pins::bus tag_time 47 0] [pins::span west_south]
 
-# East edge, north band: the feedthrough outputs, on the tracks of their inputs
+# East edge: the feedthrough outputs on the tracks of their inputs, the register port
 set east_north [concat [pins::bus trk_out 143 72] - [pins::bus trk_out 71 0]]
-pins::column_of east $east_north [pins::inside [dict get $rows band_north]]
-
-# West edge, band B: result port, beside the column where the result port stands
-set west_b [concat res_valid [pins::bus res_data 63 0] res_ready]
-pins::column_of west $west_b [pins::inside [dict get $rows band_B]]
-
-# West edge, band C: time tag, beside the column where the snapshot unit stands
-pins::column_of west [pins::bus tag_time 47 0] [pins::inside [dict get $rows band_C]]
-
-# East edge, the logic slot beside row 3 between the keystream and the ping-pong: register port
-set east_slot [list [expr {[dict get $rows 4] + [floorplan::row_height 4]}] [dict get $rows 2]]
+pins::column_of east $east_north [pins::span east_north]
 set east_reg [concat reg_clk reg_rst_n reg_req reg_we \
     [pins::bus reg_addr 9 0] [pins::bus reg_wdata 31 0] \
     reg_ack [pins::bus reg_rdata 31 0]]
-pins::column_of east $east_reg [pins::inside $east_slot]
+pins::column_of east $east_reg [pins::span east_south]
 
 # Every port has a place
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -6,33 +6,27 @@ import collections
 import glob
 import os
 import re
+import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Utilization of the core less macros, cells without taps, in the placed design. Under the lower bound the
-# core must be the least floorplan, which the macro rows and the least bands set at 3:2.
+# core must be the arrangement's outline, the least at which that arrangement was judged to route.
 UTILIZATION = (0.50, 0.66)
-LEAST_CORE = (3601.80, 2401.76)
 
-# Macro rows from north: instance pattern, master, row, side, DEF orientation and, where the
-# floorplan fixes it, the edge that the port's data pins must face. Row 3 has no east pair.
-MACROS = [
-    (r"gen_lane\\?\[2\\?\][./]u_lane[./]u_bank[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "1", "west", "FS", ("1", "S")),
-    (r"u_chunk[01][./]u_sram", "sky130_sram_1kbyte_1rw1r_32x256_8", "1", "east", "N", ("0", "S")),
-    (r"gen_lane\\?\[1\\?\][./]u_lane[./]u_bank[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "2", "west", "FS", ("1", "S")),
-    (r"u_ks[01][./]u_sram", "sky130_sram_1kbyte_1rw1r_32x256_8", "2", "east", "FS", ("0", "N")),
-    (r"u_spec[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "3", "west", "N", ("1", "N")),
-    (r"gen_lane\\?\[0\\?\][./]u_lane[./]u_bank[01][./]u_sram", "sky130_sram_2kbyte_1rw1r_32x512_8", "4", "west", "N", ("1", "N")),
-    (r"u_pp[01][./]u_sram", "sky130_sram_1kbyte_1rw1r_8x1024_8", "4", "east", "N", None),
-]
-ROWS = "1234"
-INSET = 25.0
-PAIR_GAP = 60.0
-TOLERANCE = 0.5
+# Macro placement: position tolerance in y (the tops snap to a 6.9 um pitch), least clearance between
+# macros (two halos), and the least channel in front of a face that carries a used port's data pins
+SNAP = 6.9
+CLEARANCE = 10.0
+CHANNEL = 20.0
+SIDE_GAP = 60.0
 KEEPOUT = 2.0
 ROW_PIECE = 14.0
 STRIPE_PITCH = 27.14
+ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+KINDS = {"wide": "sky130_sram_2kbyte_1rw1r_32x512_8", "narrow": "sky130_sram_1kbyte_1rw1r_32x256_8",
+         "byte": "sky130_sram_1kbyte_1rw1r_8x1024_8"}
 
 CHAINS = 8
 TREE_FANOUT = 50
@@ -246,6 +240,48 @@ def read_ports(path):
     return ports
 
 
+# The arrangement's macros and pin places, evaluated by tclsh over the placed core's size
+def read_arrangement(path, core, masters):
+    stub = """
+proc w {kind} {global sizes; return [lindex [dict get $sizes $kind] 0]}
+proc h {kind} {global sizes; return [lindex [dict get $sizes $kind] 1]}
+proc outline {width height} {puts "outline\t$width\t$height"}
+proc macro {pattern kind orient x y} {puts "macro\t$pattern\t$kind\t$orient\t$x\t$y"}
+proc pin_span {group from to} {puts "span\t$group\t$from\t$to"}
+proc pin_centre {group x} {puts "centre\t$group\t$x"}
+"""
+    sizes = " ".join(f"{kind} {{{masters[master]['size'][0]} {masters[master]['size'][1]}}}"
+                     for kind, master in KINDS.items())
+    script = (stub + f"set sizes {{{sizes}}}\nset width {core[2] - core[0]}\nset height {core[3] - core[1]}\n"
+              + f"source {{{path}}}\n")
+    try:
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Unreadable(f"arrangement {path}: tclsh did not run: {error}")
+    if result.returncode != 0:
+        raise Unreadable(f"arrangement {path}: {result.stderr.strip()}")
+    arrangement = {"outline": None, "macros": [], "spans": {}, "centres": {}}
+    for line in result.stdout.splitlines():
+        fields = line.split("\t")
+        if fields[0] == "outline" and len(fields) == 3:
+            arrangement["outline"] = (float(fields[1]), float(fields[2]))
+        elif fields[0] == "macro" and len(fields) == 6:
+            if fields[2] not in KINDS or fields[3] not in ORIENT:
+                raise Unreadable(f"arrangement {path}: unknown kind or orientation in {line}")
+            arrangement["macros"].append({"pattern": fields[1], "master": KINDS[fields[2]],
+                                          "orient": ORIENT[fields[3]],
+                                          "x": core[0] + float(fields[4]), "y": core[1] + float(fields[5])})
+        elif fields[0] == "span" and len(fields) == 4:
+            arrangement["spans"][fields[1]] = (core[1] + float(fields[2]), core[1] + float(fields[3]))
+        elif fields[0] == "centre" and len(fields) == 3:
+            arrangement["centres"][fields[1]] = core[0] + float(fields[2])
+        else:
+            raise Unreadable(f"arrangement {path}: unparsed line {line}")
+    if not arrangement["outline"] or not arrangement["macros"]:
+        raise Unreadable(f"arrangement {path} gives no outline or no macro")
+    return arrangement
+
+
 class Report:
     def __init__(self):
         self.failed = []
@@ -301,7 +337,7 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
-def check_utilization(report, design, masters, core, macros):
+def check_utilization(report, design, masters, core, macros, arrangement):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macros.values())
     cells = 0.0
@@ -312,20 +348,21 @@ def check_utilization(report, design, masters, core, macros):
     utilization = cells / (core_area - macro_area)
     low, high = UTILIZATION
     size = (core[2] - core[0], core[3] - core[1])
-    least = all(abs(actual - wanted) <= 0.005 * wanted for actual, wanted in zip(size, LEAST_CORE))
+    outline = arrangement["outline"]
+    least = all(abs(actual - wanted) <= 0.5 for actual, wanted in zip(size, outline))
     detail = f"{100 * utilization:.1f}% of the core less macros"
     problems = []
+    if not least:
+        problems.append(f"core {size[0]:.1f} x {size[1]:.1f} um is not the arrangement's outline "
+                        f"{outline[0]} x {outline[1]} um")
     if utilization > high:
         problems.append(f"{detail}, over {100 * high:.0f}%")
-    elif utilization < low and not least:
-        problems.append(f"{detail}, under {100 * low:.0f}% in a core of {size[0]:.1f} x {size[1]:.1f} um, "
-                        f"larger than the least {LEAST_CORE[0]} x {LEAST_CORE[1]} um")
     elif utilization < low:
-        detail += ", under the target since the least floorplan binds"
+        detail += ", under the target at the arrangement's outline"
     report.item("utilization", problems, detail)
 
 
-def find_macros(report, design, masters):
+def find_macros(report, design, masters, arrangement):
     placed = {}
     slots = {}
     problems = []
@@ -335,67 +372,89 @@ def find_macros(report, design, masters):
                 problems.append(f"{name} is not placed")
                 continue
             placed[name] = box_of(component, masters)
-    for pattern, master, row, side, orient, port in MACROS:
+    for slot in arrangement["macros"]:
         found = [name for name in placed
-                 if re.fullmatch(r"\\?" + pattern, name) and design["components"][name]["master"] == master]
-        if len(found) != 2:
-            problems.append(f"{len(found)} {master} match {pattern}, expected 2")
+                 if re.search(slot["pattern"], name) and design["components"][name]["master"] == slot["master"]]
+        if len(found) != 1:
+            problems.append(f"{len(found)} {slot['master']} match {slot['pattern']}, expected one")
         for name in found:
-            slots[name] = (row, side, orient, port)
+            slots[name] = slot
     for name in placed:
         if name not in slots:
-            problems.append(f"{name} belongs to no row")
-    report.item("macro_slots", problems, f"{len(slots)} macros in their rows")
+            problems.append(f"{name} has no place in the arrangement")
+    report.item("macro_slots", problems, f"{len(slots)} macros in the arrangement")
     return placed, slots
 
 
+# Faces of a placed macro that carry the data pins of each port, and whether port 1 is connected
+def data_faces(design, masters, name):
+    component = design["components"][name]
+    master = masters[component["master"]]
+    connected = {pin for net in design["nets"].values() if len(net) > 1 for comp, pin in net if comp == name}
+    faces = {}
+    for port in ("0", "1"):
+        edges = collections.Counter()
+        used = False
+        for pin_name, pin in master["pins"].items():
+            if re.match(rf"^(din|dout){port}\[", pin_name) and pin["rects"]:
+                edges[pin_edge(pin["rects"][0], master["size"], component["orient"])] += 1
+                used = used or pin_name in connected
+        if edges and used:
+            faces[port] = edges.most_common(1)[0][0]
+    return faces
+
+
+# Clear distance in front of a face of a box, to the next macro or the core edge
+def clear_in_front(box, face, others, core):
+    left, bottom, right, top = box
+    if face == "N":
+        limits = [other[1] for other in others if other[1] >= top and other[0] < right and other[2] > left]
+        return min(limits + [core[3]]) - top
+    if face == "S":
+        limits = [other[3] for other in others if other[3] <= bottom and other[0] < right and other[2] > left]
+        return bottom - max(limits + [core[1]])
+    if face == "E":
+        limits = [other[0] for other in others if other[0] >= right and other[1] < top and other[3] > bottom]
+        return min(limits + [core[2]]) - right
+    limits = [other[2] for other in others if other[2] <= left and other[1] < top and other[3] > bottom]
+    return left - max(limits + [core[0]])
+
+
 def check_macros(report, design, masters, core, placed, slots):
-    # Rows in order from north, sides apart
-    row_span = {}
-    for name, (row, side, orient, port) in slots.items():
+    # Place and orientation as the arrangement gives them
+    problems = []
+    for name, slot in sorted(slots.items()):
         box = placed[name]
-        low, high = row_span.get(row, (box[1], box[3]))
-        row_span[row] = (min(low, box[1]), max(high, box[3]))
-    problems = []
-    if all(row in row_span for row in ROWS):
-        for upper, lower in zip(ROWS, ROWS[1:]):
-            if not row_span[upper][0] > row_span[lower][1]:
-                problems.append(f"rows {upper} and {lower} are not in order from north")
-    else:
-        problems.append(f"a macro row of {', '.join(ROWS)} is empty")
-    for name, (row, side, orient, port) in slots.items():
-        centre = (placed[name][0] + placed[name][2]) / 2
-        if (centre < (core[0] + core[2]) / 2) != (side == "west"):
-            problems.append(f"{name} is not on the {side} side")
-    report.item("macro_rows", problems, f"{len(ROWS)} rows from north, pairs west and east")
-
-    # Insets and pair gaps
-    problems = []
-    for row in ROWS:
-        for side in ("west", "east"):
-            boxes = sorted(placed[name] for name, slot in slots.items() if slot[:2] == (row, side))
-            if len(boxes) != 2:
-                continue
-            inset = boxes[0][0] - core[0] if side == "west" else core[2] - boxes[1][2]
-            gap = boxes[1][0] - boxes[0][2]
-            if abs(inset - INSET) > TOLERANCE:
-                problems.append(f"row {row} {side} inset {inset:.2f} um, not {INSET}")
-            if abs(gap - PAIR_GAP) > TOLERANCE:
-                problems.append(f"row {row} {side} pair {gap:.2f} um apart, not {PAIR_GAP}")
-    report.item("macro_insets", problems, f"{INSET} um insets, pairs {PAIR_GAP} um apart")
-
-    # Orientation, and the side that each fixed port faces by the LEF's pins
-    problems = []
-    for name, (row, side, orient, port) in sorted(slots.items()):
+        if abs(box[0] - slot["x"]) > 0.01 or abs(box[1] - slot["y"]) > SNAP / 2 + 0.01:
+            problems.append(f"{name} at {box[0]:.2f} {box[1]:.2f}, not {slot['x']:.2f} {slot['y']:.2f}")
         actual = design["components"][name]["orient"]
-        if actual != orient:
-            problems.append(f"{name} is {actual}, not {orient}")
-        if port:
-            number, edge = port
-            facing = port_side(masters, design["components"][name]["master"], number, actual)
-            if facing != edge:
-                problems.append(f"{name} port {number} faces {facing}, not {edge}")
-    report.item("macro_orientation", problems, "orientations and port sides as the table gives")
+        if actual != slot["orient"]:
+            problems.append(f"{name} is {actual}, not {slot['orient']}")
+    report.item("macro_places", problems, "places and orientations as the arrangement gives them")
+
+    # Inside the core and clear of each other
+    problems = []
+    for name, box in sorted(placed.items()):
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            problems.append(f"{name} reaches outside the core")
+        for other, other_box in placed.items():
+            if other <= name:
+                continue
+            dx = max(other_box[0] - box[2], box[0] - other_box[2])
+            dy = max(other_box[1] - box[3], box[1] - other_box[3])
+            if max(dx, dy) < CLEARANCE - 0.01:
+                problems.append(f"{name} and {other} are {max(dx, dy):.2f} um apart")
+    report.item("macro_clearance", problems, f"inside the core, {CLEARANCE} um or more apart")
+
+    # A channel in front of the data pins of every port in use
+    problems = []
+    for name, box in sorted(placed.items()):
+        others = [other_box for other, other_box in placed.items() if other != name]
+        for port, face in sorted(data_faces(design, masters, name).items()):
+            clear = clear_in_front(box, face, others, core)
+            if clear < CHANNEL:
+                problems.append(f"{name} port {port} faces {face} with {clear:.1f} um in front")
+    report.item("macro_channels", problems, f"{CHANNEL} um or more in front of each used port's data pins")
 
     # Keep-outs: no row and no cell within the halo of a macro
     problems = []
@@ -413,33 +472,29 @@ def check_macros(report, design, masters, core, placed, slots):
                 if row["count"] * row["step"] < ROW_PIECE]
     report.item("row_pieces", problems, f"no row piece under {ROW_PIECE} um")
 
-    # Soft blockages over the channel of each pair and its inset
+    # Soft blockages over each narrow gap between macros side by side, and the west and east insets
     problems = []
     soft = [blockage["rect"] for blockage in design["blockages"] if blockage["soft"]]
-    for row in ROWS:
-        for side in ("west", "east"):
-            boxes = sorted(placed[name] for name, slot in slots.items() if slot[:2] == (row, side))
-            if len(boxes) != 2:
-                continue
-            spans = [(boxes[0][2], boxes[1][0], boxes[0])]
-            if side == "west":
-                spans.append((core[0], boxes[0][0], boxes[0]))
-            else:
-                spans.append((boxes[1][2], core[2], boxes[1]))
-            for left, right, box in spans:
-                gap = (left, box[1], right, box[3])
-                area = (gap[2] - gap[0]) * (gap[3] - gap[1])
-                covered = sum(overlap(gap, rect) for rect in soft)
-                if area > 0 and covered < 0.9 * area:
-                    problems.append(f"row {row} {side} gap {left:.1f} to {right:.1f} um is "
-                                    f"{100 * covered / area:.0f}% under soft blockages")
-    report.item("soft_blockages", problems, f"{len(soft)} soft blockages over channels and insets")
+    gaps = []
+    for name, box in placed.items():
+        others = [other_box for other, other_box in placed.items() if other != name]
+        east = clear_in_front(box, "E", others, core)
+        if 0 < east < SIDE_GAP:
+            gaps.append((name, "east", (box[2], box[1], box[2] + east, box[3])))
+        if 0 < box[0] - core[0] < SIDE_GAP:
+            gaps.append((name, "west inset", (core[0], box[1], box[0], box[3])))
+    for name, where, gap in gaps:
+        area = (gap[2] - gap[0]) * (gap[3] - gap[1])
+        covered = sum(overlap(gap, rect) for rect in soft)
+        if covered < 0.9 * area:
+            problems.append(f"{where} gap of {name} is {100 * covered / area:.0f}% under soft blockages")
+    report.item("soft_blockages", problems, f"{len(soft)} soft blockages over {len(gaps)} narrow gaps and insets")
 
 
-def check_pins(report, design, ports, placed, core):
+def check_pins(report, design, ports, placed, core, arrangement):
     die = design["die"]
     problems = []
-    side_problems = []
+    centre_problems = []
     band_problems = []
     count = 0
     for port, spec in ports.items():
@@ -456,67 +511,44 @@ def check_pins(report, design, ports, placed, core):
             if edge != spec["edge"]:
                 problems.append(f"{name} is on the {edge} edge, not {spec['edge']}")
                 continue
-            near = [box for box in placed.values()
-                    if (edge == "north" and box[3] > core[3] - 600) or (edge == "south" and box[1] < core[1] + 600)]
             if spec["centre"] and edge in ("north", "south"):
-                west = [box[2] for box in near if box[2] <= x]
-                east = [box[0] for box in near if box[0] >= x]
-                inside = all(box[2] <= x or box[0] >= x for box in near)
-                if not (west and east and inside):
-                    side_problems.append(f"{name} at x {x:.1f} is not in the column between the macro pairs")
+                centre = arrangement["centres"].get(edge)
+                if centre is None or abs(x - centre) > 100.0:
+                    centre_problems.append(f"{name} at x {x:.1f} is over 100 um from the arrangement's centre")
             if edge in ("west", "east"):
                 beside = [box for box in placed.values()
                           if (edge == "west" and box[0] < core[0] + 100) or (edge == "east" and box[2] > core[2] - 100)]
                 for box in beside:
                     if box[1] <= y <= box[3]:
-                        band_problems.append(f"{name} at y {y:.1f} is beside a macro, not in a logic band")
+                        band_problems.append(f"{name} at y {y:.1f} is beside a macro, not beside logic")
                         break
     report.item("pin_sides", problems, f"{count} port pins on their edges")
-    report.item("pin_centre", side_problems, "centre pins between the macro pairs")
-    report.item("pin_bands", band_problems, "side pins in the logic bands")
+    report.item("pin_centre", centre_problems, "centre pins within 100 um of the arrangement's centre")
+    report.item("pin_bands", band_problems, "side pins beside logic")
 
 
-# Logic regions: the bands between the macro rows across the core, and beside each row the column
-# between its pairs, which beside a row without an east pair reaches the east core edge
-def logic_regions(core, placed, slots):
-    spans = {}
-    for name, (row, side, orient, port) in slots.items():
-        box = placed[name]
-        low, high = spans.get(row, (box[1], box[3]))
-        spans[row] = (min(low, box[1]), max(high, box[3]))
-    regions = [("north band", (core[0], spans[ROWS[0]][1], core[2], core[3]))]
-    for upper, lower in zip(ROWS, ROWS[1:]):
-        regions.append((f"band between rows {upper} and {lower}", (core[0], spans[lower][1], core[2], spans[upper][0])))
-    regions.append(("south band", (core[0], core[1], core[2], spans[ROWS[-1]][0])))
-    for row in ROWS:
-        west = [placed[name] for name, slot in slots.items() if slot[:2] == (row, "west")]
-        east = [placed[name] for name, slot in slots.items() if slot[:2] == (row, "east")]
-        left = max(box[2] for box in west) if west else core[0]
-        right = min(box[0] for box in east) if east else core[2]
-        bottom = max(box[1] for box in west + east)
-        top = min(box[3] for box in west + east)
-        name = f"column beside row {row}" + ("" if east else " and the east slot")
-        regions.append((name, (left, bottom, right, top)))
-    return regions
-
-
-# Power grid: met4 stripes of each supply over every logic region, never further apart than two pitches
-def check_grid(report, design, core, placed, slots):
+# Power grid: every standard cell within two pitches of a met4 stripe of each supply that spans its row
+def check_grid(report, design, masters, placed):
     problems = []
-    regions = logic_regions(core, placed, slots)
-    for name, (left, bottom, right, top) in regions:
-        if right - left <= 0 or top - bottom <= 0:
-            problems.append(f"{name} is empty")
+    stripes = {}
+    for net, layer, x0, y0, x1, y1 in design["stripes"]:
+        if layer == "met4" and x0 == x1:
+            stripes.setdefault(net, []).append((x0, min(y0, y1), max(y0, y1)))
+    checked = 0
+    far = collections.Counter()
+    for name, component in design["components"].items():
+        if masters[component["master"]]["class"] != "CORE" or component["x"] is None:
             continue
+        checked += 1
+        x = component["x"] + masters[component["master"]]["size"][0] / 2
+        y = component["y"] + 1.36
         for net in ("VDD", "VSS"):
-            xs = sorted({x0 for stripe_net, layer, x0, y0, x1, y1 in design["stripes"]
-                         if stripe_net == net and layer == "met4" and x0 == x1 and left <= x0 <= right
-                         and min(top, max(y0, y1)) - max(bottom, min(y0, y1)) >= 0.5 * (top - bottom)})
-            edges = [left] + xs + [right]
-            widest = max(b - a for a, b in zip(edges, edges[1:]))
-            if widest > 2 * STRIPE_PITCH:
-                problems.append(f"{name}: {len(xs)} met4 {net} stripes, a gap of {widest:.1f} um")
-    report.item("grid_stripes", problems, f"met4 stripes of VDD and VSS over {len(regions)} logic regions")
+            near = [abs(stripe_x - x) for stripe_x, low, high in stripes.get(net, []) if low <= y <= high]
+            if not near or min(near) > 2 * STRIPE_PITCH:
+                far[net] += 1
+                if far[net] <= 3:
+                    problems.append(f"{name} at {x:.1f} {y:.1f} has no met4 {net} stripe within {2 * STRIPE_PITCH:.1f} um")
+    report.item("grid_stripes", problems, f"met4 stripes of VDD and VSS beside each of {checked} cells")
 
 
 def check_layers(report, design, settings):
@@ -781,6 +813,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", action="append", default=[], help="a LEF file")
     parser.add_argument("--lef-dir", action="append", default=[], help="a folder of LEF files")
+    parser.add_argument("--arrangement", required=True, help="the floorplan's arrangement file")
     parser.add_argument("--interface", default=os.path.join(ROOT, "doc", "interface.rst"))
     args = parser.parse_args()
 
@@ -797,13 +830,15 @@ def main():
             raise Unreadable(f"no LEF for {sorted(unknown)}")
         core = core_box(design)
 
+        arrangement = read_arrangement(args.arrangement, core, masters)
+
         report = Report()
-        placed, slots = find_macros(report, design, masters)
-        check_utilization(report, design, masters, core, placed)
+        placed, slots = find_macros(report, design, masters, arrangement)
+        check_utilization(report, design, masters, core, placed, arrangement)
         check_macros(report, design, masters, core, placed, slots)
-        check_pins(report, design, ports, placed, core)
+        check_pins(report, design, ports, placed, core, arrangement)
         check_layers(report, design, settings)
-        check_grid(report, design, core, placed, slots)
+        check_grid(report, design, masters, placed)
         check_scan(report, design, masters)
     except Unreadable as error:
         print(f"ERROR {error}")
