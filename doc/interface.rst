@@ -169,9 +169,11 @@ Ports
      - 8
      - ``scan_clk``
      - north, centre
-     - chain outputs
+     - chain outputs, 0 while ``test_mode`` is low
 
-Port timing, each against its own clock:
+Port timing, each against its own clock. A budget counts from the mean
+arrival of that clock at the block's registers (for ``fe_data`` from the
+``fe_clk`` pin), and every minimum delay is 0 unless given.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +238,10 @@ TAG_LO and TAG_HI show the tag of the block being searched, from the start
 of its search to its end, with the block's snapshot number in TAG_HI. Since
 the halves swap as soon as a search ends, a host keeps each snapshot's tag
 by its number, reads TAG_HI, TAG_LO and TAG_HI again, and takes the pair
-only if both TAG_HI reads agree.
+only if both TAG_HI reads agree. Between searches the two registers show
+the tag and number last taken in the half that is searched next. That is
+the block waiting or being captured there, or an older block if the half
+has not yet taken a new tag (0 after reset).
 
 Register port
 -------------
@@ -255,7 +260,17 @@ The port is a four-phase handshake on ``reg_clk`` with word addresses.
 A transfer takes about 10 ``reg_clk`` cycles. Reads of an
 unused or write-only address (KEY_COMMIT, KEY_STAGE0 to 3) return 0, and
 writes to an unused or read-only address are acknowledged and have no
-effect. Bits outside a register's fields read as 0.
+effect. Bits outside a register's fields read as 0. The whole 10-bit
+address is decoded, so no register has an alias.
+
+The engine performs a transfer in one ``core_clk`` cycle, its access
+cycle. A write changes its register at the end of that cycle, so logic that
+samples the register on the same edge still takes the old value. A read
+returns the values held during the access cycle, and an event that changes
+a register at the end of that cycle shows only in the next read. No
+register is cleared by a read. ``reg_rdata`` changes only on the
+``reg_clk`` edge at which ``reg_ack`` rises, and after a write it still
+holds the data of the last read.
 
 Register map
 ~~~~~~~~~~~~
@@ -280,9 +295,9 @@ Register map
      - 0 run, 11:8 requantization shift (``qshift``)
    * - 0x002
      - STATUS
-     - R, W1C
+     - R, W1C (bits 1:0)
      - 0
-     - 0 ``fe_lost`` (sticky), 1 ``key_error`` (sticky), 8 capturing, 9 searching, 12 half being searched, 13 half being captured
+     - 0 ``fe_lost`` (sticky), 1 ``key_error`` (sticky), 8 capturing (a half armed or being filled), 9 searching (spectrum transform included), 12 half being searched or searched next, 13 half being captured or captured next
    * - 0x003
      - SAT_ENABLE
      - RW
@@ -307,12 +322,12 @@ Register map
      - KEY_COMMIT
      - W
      -
-     - 3:0 satellite; commits the staged key
+     - 3:0 satellite (31:4 ignored), commits the staged key
    * - 0x008 to 0x00B
      - KEY_STAGE0 to 3
      - W
      -
-     - staged key words, KEY_STAGE0 holding key bits 127:96
+     - staged key words, KEY_STAGE0 holding key bits 127:96, with key byte 0 of FIPS 197 in its bits 31:24
    * - 0x00C
      - SNAPSHOT
      - R
@@ -322,7 +337,7 @@ Register map
      - HYP_CYCLES
      - R
      - 0
-     - 15:0 longest hypothesis in cycles since reset, 31:16 hypotheses run (wraps)
+     - 15:0 longest hypothesis in cycles since reset, 31:16 hypotheses finished since reset (wraps)
    * - 0x00E
      - TAG_LO
      - R
@@ -337,7 +352,7 @@ Register map
      - KEY_STATUS0 to 15
      - R
      - 0
-     - 31 key committed, 30 committed key used, 15:0 first snapshot whose chunk used the last commit
+     - 31 key committed, 30 committed key used, 15:0 first snapshot whose chunk used the last commit (valid while bit 30 is set)
    * - 0x020 to 0x02F
      - DELAY0 to 15
      - RW
@@ -353,28 +368,58 @@ Key staging and commit
 
 A satellite's 128-bit AES key is written as four staged words and committed
 by a fifth write. Each staged word has a valid bit, set when the word is
-written. A write to KEY_COMMIT with all four valid bits set copies the
-staged key into the satellite's key register, sets KEY_STATUS.committed,
-clears KEY_STATUS.used and clears the four valid bits. A commit with any
-valid bit clear leaves the key unchanged, sets STATUS.key_error and clears
-the valid bits. A core reset clears the valid bits and every key register.
+written, and a word written twice keeps the second value. A write to
+KEY_COMMIT with all four valid bits set copies the staged key into the
+satellite's key register, sets KEY_STATUS.committed, clears KEY_STATUS.used
+and clears the four valid bits. A commit with any valid bit clear leaves the
+key unchanged, sets STATUS.key_error and clears the valid bits. Either way
+the staged words keep their values, but the next commit needs four new
+writes. A core reset clears the valid bits, every key register and every
+KEY_STATUS.
 
-The cipher latches a satellite's key once, when it starts that satellite
-for a chunk, so both codes of a chunk use one key. The first chunk that
-latches a committed key sets KEY_STATUS.used and writes its snapshot number
-into KEY_STATUS. A commit that lands while the cipher works on that
-satellite takes effect from the next chunk.
+The cipher latches a satellite's key once, when it takes that satellite's
+job for a chunk, so both codes of a chunk use one key. The key register is
+loaded at the end of the ``core_clk`` cycle after the commit's access
+cycle. A job taken in that cycle or earlier gets the old key, and a job
+taken later gets the new one, so a commit that lands while the cipher works
+on that satellite takes effect from the next chunk. The first job that
+latches a committed key sets KEY_STATUS.used and writes its chunk's
+snapshot number into KEY_STATUS. A job that took the old key never marks
+the new commit as used, even when it is taken in the cycle of the load.
+After a commit, bits 15:0 keep their old value until the new key is used.
 
-Requests that meet:
+Requests that meet
+~~~~~~~~~~~~~~~~~~
 
-* DELAY and SAT_ENABLE are read by the code builder when a block's capture
-  starts, so a change applies from the next block whose capture has not yet
-  started. The search of a block takes the SAT_ENABLE that its chunk
-  was built with, so it never asks for chunk words that were not built. DOPPLER and THRESHOLD are latched by the sequencer when a search
-  starts, so a change applies from the next search.
-* A write to STATUS clears exactly the bits written as 1. A sticky event in
-  the same cycle as the clear sets the bit again.
-* CARRIER_STEP and CTRL.qshift take effect on the next input sample.
+A register write can meet the logic that uses the register, and the outcome
+is then as follows.
+
+* SAT_ENABLE and the sixteen DELAYs are read when the code builder starts
+  a block's chunk. The start comes two ``core_clk`` edges after the edge
+  that takes the block's tag, or later if the builder still works on the
+  other half's chunk. SAT_ENABLE is taken on the start edge and the DELAY
+  of satellite s on the (s + 1)th edge after it, each whole and once a
+  block. A write that lands within these 17 cycles can therefore apply to
+  this block for some satellites and to the next block for the others. The
+  search of a block takes the SAT_ENABLE that its chunk was built with, so
+  it never asks for chunk words that were not built.
+* DOPPLER and THRESHOLD are latched on the edge at which a search starts
+  (STATUS.searching rises), so a change applies from the next search.
+* The phase of input sample n + 1 is that of sample n plus the
+  CARRIER_STEP in force when sample n is read from the FIFO, so a change
+  keeps the phase accumulated so far. CTRL.qshift is applied when a group
+  of four is requantized, four ``core_clk`` cycles after its last sample is
+  read, so a new value can apply to a group whose samples were read before
+  the write.
+* Clearing CTRL.run stops capture at once and discards a partial block
+  without setting fe_lost. A full block still waits and is searched, and a
+  running search goes on to its end. Setting run again arms capture of the
+  half whose turn it is, as soon as that half is free.
+* A write to STATUS clears exactly the bits written as 1. A sticky event
+  in the same cycle as the clear leaves the bit set. An event in the access
+  cycle of a STATUS read is missing from that read and shows in the next.
+* A commit and the cipher's latch of the same key are ordered as given
+  above.
 
 Result port
 -----------
@@ -382,9 +427,13 @@ Result port
 ``res_valid`` and ``res_ready`` form a valid/ready handshake on
 ``core_clk``. A word moves on each edge at which both are high.
 ``res_data`` holds still while ``res_valid`` is high and ``res_ready`` is
-low. The engine keeps a 4-entry queue behind the port, and when the queue is
-full the sequencer holds the lane result that would make a hit until space
-opens, so no hit is lost.
+low, and ``res_ready`` may be high while ``res_valid`` is low. Behind the
+output register the engine keeps a 4-entry queue, so five words can wait in
+all. A hit enters the queue in a cycle in which the queue holds fewer than
+four words. A word that leaves a full queue does not make room in the same
+cycle, so a hit that waits for it enters one cycle later. While a hit
+waits, the sequencer holds it and takes no other lane's result, so every
+lane that finishes waits with its result and no hit is lost.
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +461,12 @@ not be the strongest. Each magnitude field carries the exponent eH of its
 own hypothesis. A satellite can hit in several bins of one snapshot, and
 each such hit is a word of its own.
 
-Hits leave in the order in which their data hypotheses finish. Each word
+Results are judged one at a time. When several lanes have a result
+waiting, the lowest-numbered lane goes first, so hits from different lanes
+need not leave in the order in which their hypotheses finished. Each word
 names its satellite, bin and snapshot, so the order between lanes is free.
+Every hit of a snapshot leaves before any hit of the next, because a search
+ends only after its last hit has entered the queue.
 
 Lag and code phase
 ~~~~~~~~~~~~~~~~~~
@@ -424,6 +477,27 @@ the first 128-chip boundary at or after the transmit time of the block's
 first sample, taken as tag minus DELAYs and rounded up to a whole chip
 (the plan gives the arithmetic). The host converts a lag back to a code
 phase with that segment start.
+
+Lanes and shared ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+When several lanes are free, the lowest-numbered takes the next hypothesis.
+The lanes share two memory ports. Neither changes a result, only the time
+that a hypothesis takes.
+
+* The code chunks are read through one port, one word a cycle. Lanes that
+  fetch their chunk words at the same time are served round robin,
+  starting after the lane served last, and a lane is never served from a
+  chunk that the builder writes in the same cycle.
+* At ``LANES`` = 3, lanes 1 and 2 share port 1 of the spectrum. A lane asks
+  for it in the drain before its stage 10 and keeps it to the end of that
+  stage. When both ask in the same cycle, lane 1 takes it, and a lane that
+  finds it taken waits for the end of the other's stage 10 (at most about
+  525 cycles).
+
+HYP_CYCLES counts from the cycle at which a lane takes a hypothesis to the
+cycle at which it offers its result. It includes these waits but not the
+wait for the sequencer or the result queue.
 
 Resets
 ------
@@ -440,40 +514,52 @@ and every synchronizer, pipeline and handshake that the reset clears.
      - Clears
      - Leaves alone
    * - ``core_rst_n``
-     - every core register and key, the sample FIFO on both sides, the block being captured, the search, the result queue and ``res_valid``, the register handshake on both sides (the ``reg_req`` flop, ``reg_ack`` and the acknowledge synchronizers included)
+     - every core register and key, the capture flops' sample register, the sample FIFO on both sides, the block being captured, the search, the result queue and ``res_valid``, the register handshake on both sides (the ``reg_req`` flop, ``reg_ack`` and the acknowledge synchronizers included)
      - ``reg_rdata``, ``res_data``, ``trk_out``
    * - ``fe_rst_n``
-     - capture flops' sample register, the sample FIFO on both sides, the block being captured (capture restarts with a new tag)
+     - capture flops' sample register, the sample FIFO on both sides, the block being captured (capture of the same half restarts with a new tag, and fe_lost stays clear)
      - the search of a captured block, every register
    * - ``reg_rst_n``
      - the ``reg_req`` flop, the acknowledge synchronizers and ``reg_ack``, the core side of the handshake
      - every register and key, the search, ``reg_rdata``
 
 While its own logic is in reset, a port accepts nothing: ``reg_ack`` and
-``res_valid`` stay low and no sample is written. ``res_valid`` is cleared on
-a ``core_clk`` edge by a reset that is synchronized first, and ``res_data``
-has no reset, so a consumer never takes a half-cleared word. The
-synchronization takes three ``core_clk`` edges after ``core_rst_n`` falls,
-and words may still move on those edges, each of them whole.
+``res_valid`` stay low and no sample is written. The result port takes
+``core_rst_n`` as a synchronous clear. The clear reaches the port as soon
+as ``core_rst_n`` falls and is applied on a ``core_clk`` edge, so
+``res_valid`` is low from the second ``core_clk`` edge after the fall at
+the latest (the RTL clears it on the first). A word that moves before then
+is whole, because ``res_data`` has no reset and changes only on an edge at
+which a word moves or ``res_valid`` is low.
 
 A register transfer that a core reset interrupts is performed after the
-reset ends and is acknowledged only then. A transfer that a register-port
-reset interrupts is dropped, and the host starts it again. The host may
-start a transfer in the first ``reg_clk`` cycle after ``reg_rst_n`` rises.
+reset ends and is acknowledged only then, since the host still holds
+``reg_req`` high. A register-port reset clears the handshake on both sides,
+so the transfer in progress ends without an acknowledge, whether or not it
+was already performed. The host drops ``reg_req`` while ``reg_rst_n`` is
+low and starts the transfer again after the reset. A host that holds
+``reg_req`` high instead has the transfer performed again and acknowledged
+once the reset ends. The host may start a transfer in the first
+``reg_clk`` cycle after ``reg_rst_n`` rises.
+
 Note that a write interrupted by a core reset is performed once after the
 reset, so a KEY_COMMIT then finds its staged words cleared and sets
 STATUS.key_error. A transfer that a register-port reset interrupts may
 already have been performed, so after such a reset the host checks
-KEY_STATUS.committed before it repeats a commit. A commit and the cipher's
-latch of the same satellite's key in one cycle count as the commit first:
-the latch took the old key, so KEY_STATUS.used stays clear.
+KEY_STATUS.committed before it repeats a commit.
 
 Errors
 ------
 
 * No sample for 32 ``core_clk`` cycles while a block is being captured
-  discards the block, sets STATUS.fe_lost and restarts capture with a new
-  tag once samples return.
+  discards the block, sets STATUS.fe_lost and restarts capture of the same
+  half with a new tag once samples return. The watchdog counts only after
+  the block's first sample, so a silent front end sets fe_lost once and
+  capture then waits armed. fe_lost is not set when CTRL.run is clear or
+  ``fe_rst_n`` holds capture in reset in the same cycle.
+* A discard (the watchdog, CTRL.run cleared or ``fe_rst_n``) in the cycle
+  of a block's last sample wins. A discarded block takes no snapshot
+  number and is never searched.
 * A commit with a missing staged word sets STATUS.key_error.
 
 Modes
@@ -497,4 +583,10 @@ Modes
 
 In ``test_mode`` every domain's reset comes from its pin, past the
 synchronizer, and every SRAM chip select is held inactive. The three resets
-are held high while shifting.
+are held high while shifting. ``scan_en`` must be low whenever
+``test_mode`` is low.
+
+The RTL has no scan chains. There ``scan_out`` is tied to 0 and
+``scan_in`` drives nothing. The eight chains are stitched in the layout,
+chain n from ``scan_in[n]`` to ``scan_out[n]``, and each ``scan_out`` then
+leaves through an AND with ``test_mode``.
