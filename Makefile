@@ -39,6 +39,7 @@ $(STAMPS)/%.md5: FORCE
 	@md5sum $* | cmp -s - $@ || md5sum $* > $@
 
 include tools/flow.mk
+include flow/supply.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) \
