@@ -22,7 +22,7 @@ COMPONENTS 19 ;
     - gen_lane\[0\].u_lane.u_bank0.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 20120 102110 ) N ;
     - gen_lane\[0\].u_lane.u_bank1.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 778220 102110 ) N ;
     - u_pp0.u_sram sky130_sram_1kbyte_1rw1r_8x1024_8 + FIXED ( 2548700 99790 ) N ;
-    - u_pp1.u_sram sky130_sram_1kbyte_1rw1r_8x1024_8 + FIXED ( 3064000 99790 ) N ;
+    - u_pp1.u_sram sky130_sram_1kbyte_1rw1r_8x1024_8 + FIXED ( 3064000 20000 ) N ;
     - core_a sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 2000000 600000 ) N ;
     - trk_b sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 2000460 600000 ) N ;
     - plain_c sky130_fd_sc_hd__dfxtp_1 + PLACED ( 2010000 600000 ) N ;
@@ -74,7 +74,7 @@ SPECIALNETS 2 ;
     - VSS ( * VGND )
       + ROUTED met4 1600 + SHAPE STRIPE ( 1513570 2255000 ) ( 1513570 2369120 ) + USE GROUND ;
 END SPECIALNETS
-NETS 8 ;
+NETS 9 ;
     - core_clk ( PIN core_clk ) ( core_a CLK ) + USE SIGNAL ;
     - trk_clk ( PIN trk_clk ) ( trk_b CLK ) ( plain_c CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( core_a SCD ) + USE SIGNAL ;
@@ -83,5 +83,6 @@ NETS 8 ;
     - scan_en ( PIN scan_en ) ( scan_en_buf A ) ( scan_en_inv A ) + USE SIGNAL ;
     - scan_en_1 ( scan_en_buf X ) ( core_a SCE ) + USE SIGNAL ;
     - scan_en_2 ( scan_en_inv Y ) ( trk_b SCE ) + USE SIGNAL ;
+    - capture_write ( plain_c Q ) ( u_pp1.u_sram din0[0] ) + USE SIGNAL ;
 END NETS
 END DESIGN
