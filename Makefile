@@ -272,7 +272,7 @@ check-clocks: $(SRAM_LEFS)
 	    $(CHECK_STA) scripts/clock_tree.tcl > $(CHECKS)/clocks/clock_tree.log 2>&1; status=$$?; \
 	grep -v -E '^\[(INFO|WARNING)' $(CHECKS)/clocks/clock_tree.log; exit $$status
 
-# Capture table of the fe_data lanes at both corners; the copy in runs/ is committed
+# Capture table of the fe_data lanes at both corners; the copy in doc/ is committed, with the run that RUN names
 capture-table: $(SRAM_LEFS)
 	@mkdir -p $(CHECKS)/capture
 	@pids=""; for corner in $(CAPTURE_CORNERS); do \
@@ -282,10 +282,11 @@ capture-table: $(SRAM_LEFS)
 	grep -h -E '^(FAIL|capture_table)' $(foreach corner,$(CAPTURE_CORNERS),$(CHECKS)/capture/$(corner).log); \
 	[ $$status -eq 0 ] || exit 2
 	python3 scripts/capture_table.py $(foreach corner,$(CAPTURE_CORNERS),--corner $(corner) $(CHECKS)/capture/$(corner)/capture.tsv) \
-	    --output $(CHECKS)/capture_table.rst \
-	    --run "$(FINAL_DEF) with sign-off's extracted parasitics at commit $$(git rev-parse --short HEAD)"; status=$$?; \
-	if [ -z "$${ESTIMATE:-}" ] && [ -s $(CHECKS)/capture_table.rst ] && [ $$status -le 1 ]; then \
-	    cp $(CHECKS)/capture_table.rst runs/capture_table.rst; fi; \
+	    --output $(CHECKS)/capture_table.rst --run '$(RUN)' --commit '$(COMMIT)'; status=$$?; \
+	if [ -z '$(RUN)' ] || [ -n "$${ESTIMATE:-}" ]; then \
+	    echo "capture-table: doc/capture_table.rst left as it was, since RUN is not set or ESTIMATE is"; \
+	elif [ -s $(CHECKS)/capture_table.rst ] && [ $$status -le 1 ]; then \
+	    cp $(CHECKS)/capture_table.rst doc/capture_table.rst; echo "capture-table: doc/capture_table.rst written"; fi; \
 	exit $$status
 
 # Two trk_clk stages from every trk_in bit to its trk_out bit
@@ -344,6 +345,8 @@ scan-shift-bad:
 
 # Equivalence of the final netlist with the RTL (tools/README.rst)
 include tools/equiv.mk
+include flow/handoff.mk
+include flow/views.mk
 
 # Whole sign-off from a clean checkout: the flow to GDS, sign-off itself, the own checks and the
 # equivalence check. The checks all run even where one fails, and the target fails at the end if any did.
