@@ -7,7 +7,46 @@ if {[catch {
 
     set table [open $::env(OUT)/capture.tsv w]
     puts $table "# corner $corner, $parasitics, [file tail $::env(DEF)]"
-    puts $table [join {lane edge flop data_late_ns data_early_ns insertion_late_ns insertion_early_ns setup_slack_ns hold_slack_ns} \t]
+    puts $table [join {lane edge flop data_late_ns data_early_ns insertion_late_ns insertion_early_ns setup_slack_ns hold_slack_ns \
+                           window_before_ns window_after_ns} \t]
+
+    # Uncertainty of fe_clk in the constraints, which the slacks are rebuilt with
+    set uncertainty {max 0.37e-9 min 0.05e-9}
+    set clock [get_clocks fe_clk]
+    set period [$clock period]
+    set waveform [$clock waveform]
+
+    # Edge of fe_clk that launches an input path, and its time in the first period
+    proc launch_edge {path} {
+        set tag [[$path start_path] tag]
+        if {![regexp {^(?:\d+ )?\S+ [\^v](?:max|min) (\S+) ([\^v]) } $tag -> name edge] || $name ne "fe_clk"} {
+            fail "capture_table: unparsed launch of [get_full_name [$path pin]]: $tag"
+        }
+        return [lindex $::waveform [expr {$edge eq "^" ? 0 : 1}]]
+    }
+
+    # Capture edge of a check: for setup the first one after the launch, for hold the one a period before that.
+    # Its distance from the data at the pin is the window that the check holds the pin to.
+    proc capture_time {end launch min_max} {
+        set time [[$end target_clk_edge] time]
+        while {$time <= $launch + 1e-13} {
+            set time [expr {$time + $::period}]
+        }
+        if {$min_max eq "min"} {
+            set time [expr {$time - $::period}]
+        }
+        return $time
+    }
+
+    # The slack must follow from that edge, the clock's latency, the flop's setup or hold time and the uncertainty,
+    # so that no exception or other clock stands between the table and the window
+    proc rebuilt_slack {end capture min_max} {
+        set unknown [dict get $::uncertainty $min_max]
+        if {$min_max eq "max"} {
+            return [expr {$capture + [$end target_clk_delay] - $unknown - [$end margin] - [$end data_arrival_time]}]
+        }
+        return [expr {[$end data_arrival_time] - $capture - [$end target_clk_delay] - $unknown - [$end margin]}]
+    }
 
     foreach bit {0 1 2 3} {
         set port [get_ports "fe_data\[$bit\]"]
@@ -39,7 +78,6 @@ if {[catch {
             if {[get_name [$capture clock]] ne "fe_clk"} {
                 fail "capture_table: $flop is captured by [get_name [$capture clock]]"
             }
-            set waveform [[get_clocks fe_clk] waveform]
             if {abs([$capture time] - [lindex $waveform 0]) < 1e-12} {
                 set edge rise
             } elseif {abs([$capture time] - [lindex $waveform 1]) < 1e-12} {
@@ -50,6 +88,11 @@ if {[catch {
             set path [$setup path]
             set data_late [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
             set setup_slack [expr {[$setup slack] * 1e9}]
+            set capture_setup [capture_time $setup [launch_edge $path] max]
+            set window_before [expr {($capture_setup - [[$path start_path] arrival]) * 1e9}]
+            if {abs([rebuilt_slack $setup $capture_setup max] - [$setup slack]) > 1e-12} {
+                fail "capture_table: setup slack at $flop is [format %.4f $setup_slack] ns, not what the window gives"
+            }
 
             set hold [find_timing_paths -from $port -to $data_pin -path_delay min]
             if {[llength $hold] != 1} {
@@ -58,10 +101,15 @@ if {[catch {
             set path [$hold path]
             set data_early [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
             set hold_slack [expr {[$hold slack] * 1e9}]
+            set capture_hold [capture_time $hold [launch_edge $path] min]
+            set window_after [expr {([[$path start_path] arrival] - $capture_hold) * 1e9}]
+            if {abs([rebuilt_slack $hold $capture_hold min] - [$hold slack]) > 1e-12} {
+                fail "capture_table: hold slack at $flop is [format %.4f $hold_slack] ns, not what the window gives"
+            }
 
             # Delay from the pin to D excludes the input delay and the launching edge
             set values [list $data_late $data_early [sink_latency $clock_pin fe_clk max] \
-                            [sink_latency $clock_pin fe_clk min] $setup_slack $hold_slack]
+                            [sink_latency $clock_pin fe_clk min] $setup_slack $hold_slack $window_before $window_after]
             puts $table [join [concat $bit $edge [list $flop] [lmap value $values {format %.4f $value}]] \t]
         }
     }
