@@ -16,7 +16,7 @@ VARIANT ?= base
 BUILD ?= build/ace
 NETLIST = $(BUILD)/synth.v
 CORE ?= flow/core.mk
-ARRANGEMENT ?= flow/arrangements/edge_tiers.tcl
+ARRANGEMENT ?= flow/arrangements/tiers_3300.tcl
 FLOW_WORK = $(ROOT)/build/flow/$(VARIANT)
 RESULTS = $(FLOW_WORK)/results/sky130hd/ace/base
 

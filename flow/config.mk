@@ -40,7 +40,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY ?= 0.62
 # Repairs keep a third of the slew limit for the routed wires, which went 20% over it with a fifth (r13),
 # and a fifth of the capacitance limits (an SRAM output reached 29.6 fF against 27.6 in r15)
 export SLEW_MARGIN = 35

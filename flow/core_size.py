@@ -40,6 +40,12 @@ def outline(path):
     return float(match.group(1)), float(match.group(2))
 
 
+# Placement density that the arrangement asks for, if any
+def place_density(path):
+    match = re.search(r"^place_density\s+([\d.]+)\s*$", open(path).read(), re.M)
+    return match.group(1) if match else None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -79,6 +85,9 @@ def main():
                   f"{rows_count} rows, {100 * utilization:.1f}% of the core less macros before placement\n")
         out.write("export CORE_AREA = " + " ".join(f"{value:.2f}" for value in core) + "\n")
         out.write("export DIE_AREA = " + " ".join(f"{value:.2f}" for value in die) + "\n")
+        density = place_density(args.arrangement)
+        if density:
+            out.write(f"export PLACE_DENSITY = {density}\n")
     print(open(args.output).read(), end="")
 
 

@@ -77,6 +77,10 @@ namespace eval floorplan {
         set outline [list $width $height]
     }
 
+    # Read by the core sizing, which writes it to the flow's settings
+    proc place_density {value} {
+    }
+
     proc macro {pattern kind orient x y} {
         variable macros
         lappend macros [list $pattern [master_of $kind] $orient $x $y]

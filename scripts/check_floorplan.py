@@ -246,6 +246,7 @@ def read_arrangement(path, core, masters):
 proc w {kind} {global sizes; return [lindex [dict get $sizes $kind] 0]}
 proc h {kind} {global sizes; return [lindex [dict get $sizes $kind] 1]}
 proc outline {width height} {puts "outline\t$width\t$height"}
+proc place_density {value} {}
 proc macro {pattern kind orient x y} {puts "macro\t$pattern\t$kind\t$orient\t$x\t$y"}
 proc pin_span {group from to} {puts "span\t$group\t$from\t$to"}
 proc pin_centre {group x} {puts "centre\t$group\t$x"}

@@ -1,0 +1,50 @@
+# Three tiers, sized by shares of the outline: the keystream and code chunks along the north edge with
+# their unused ports outward, lane 1 and lane 2 banks in a tier below them, lane 0 banks and the
+# spectrum along the south edge, and the ping-pong in the middle band between the two lower tiers.
+# The outline line comes from the file that sources this one.
+
+# Height left after the macros, shared out between the south channel, the upper band and the middle band
+set tie_edge 8.0
+set free [expr {$height - $tie_edge - [h narrow] - 2 * [h wide]}]
+set edge_channel [expr {0.08 * $free}]
+set upper_band [expr {0.24 * $free}]
+
+# North row: port 0 faces the band below, port 1 only needs its tie-offs at the edge. A logic column
+# between the keystream and chunk pairs takes the north pins.
+set pair_gap 25.0
+set north [expr {$height - $tie_edge - [h narrow]}]
+macro {^\\?u_ks0[./]u_sram$} narrow R0 20.0 $north
+macro {^\\?u_ks1[./]u_sram$} narrow R0 [expr {20.0 + [w narrow] + $pair_gap}] $north
+macro {^\\?u_chunk0[./]u_sram$} narrow R0 [expr {$width - 20.0 - 2 * [w narrow] - $pair_gap}] $north
+macro {^\\?u_chunk1[./]u_sram$} narrow R0 [expr {$width - 20.0 - [w narrow]}] $north
+
+# Wide tiers: four macros each, read ports facing the middle band, gaps alike
+set tier_gap [expr {($width - 4 * [w wide]) / 5.0}]
+set upper [expr {$north - $upper_band - [h wide]}]
+set lane {^\\?gen_lane\\?\[%d\\?\][./]u_lane[./]u_bank%d[./]u_sram$}
+foreach {slot lane_index bank} {0 1 0  1 1 1  2 2 0  3 2 1} {
+    macro [format $lane $lane_index $bank] wide MX [expr {$tier_gap + $slot * ([w wide] + $tier_gap)}] $upper
+}
+macro [format $lane 0 0] wide R0 $tier_gap $edge_channel
+macro [format $lane 0 1] wide R0 [expr {2 * $tier_gap + [w wide]}] $edge_channel
+macro {^\\?u_spec0[./]u_sram$} wide MX [expr {3 * $tier_gap + 2 * [w wide]}] $edge_channel
+macro {^\\?u_spec1[./]u_sram$} wide MX [expr {4 * $tier_gap + 3 * [w wide]}] $edge_channel
+
+# Ping-pong halves side by side in the middle band, west of the centre above lane 0's banks
+set band_bottom [expr {$edge_channel + [h wide]}]
+set band_top $upper
+set byte_bottom [expr {($band_bottom + $band_top - [h byte]) / 2.0}]
+set byte_gap 40.0
+set byte_left [expr {$width / 2.0 - 2 * [w byte] - $byte_gap}]
+macro {^\\?u_pp0[./]u_sram$} byte R0 $byte_left $byte_bottom
+macro {^\\?u_pp1[./]u_sram$} byte R0 [expr {$byte_left + [w byte] + $byte_gap}] $byte_bottom
+
+# Pins over the middle band on both sides, the centre groups on the north column and the south tier's gap
+set span [expr {$band_top - $band_bottom}]
+pin_span west_north [expr {$band_top - 0.55 * $span}] $band_top
+pin_span west_middle [expr {$band_bottom + 0.2 * $span}] [expr {$band_top - 0.55 * $span}]
+pin_span west_south $band_bottom [expr {$band_bottom + 0.2 * $span}]
+pin_span east_north [expr {$band_top - 0.55 * $span}] $band_top
+pin_span east_south $band_bottom [expr {$band_top - 0.55 * $span}]
+pin_centre north [expr {$width / 2.0}]
+pin_centre south [expr {$width / 2.0}]

@@ -1,0 +1,4 @@
+# Three tiers at an outline of 3200 x 2133 um
+
+outline 3200 2133.33
+source [file join [file dirname [info script]] tiers.tcl]
