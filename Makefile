@@ -51,9 +51,9 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(CORE) $(ARRANGEMENT) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/blockages.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/padding.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/shift.tcl
-ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl flow/clock_tree.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/padding.tcl flow/capture.tcl flow/clock_tree.tcl flow/floorplan.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/shift.tcl flow/capture.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl flow/clock_tree.tcl flow/capture.tcl
 LOGS = $(FLOW_WORK)/logs/sky130hd/ace/base
 FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
@@ -200,7 +200,7 @@ ci-routed: ci-flow
 # The floorplan bad case writes its log into build/flow, which the flow may not have made yet
 ci-bad:
 	@mkdir -p build/flow
-	$(MAKE) --no-print-directory -k check-floorplan-bad check-routed-bad
+	$(MAKE) --no-print-directory -k check-floorplan-bad check-routed-bad capture-check-bad supply-points-bad pin-order-bad
 
 # Sign-off's checks that need neither the GDS nor the gate-level runs, on the routed design
 ci-signoff:
@@ -345,6 +345,9 @@ scan-shift-bad:
 
 # Equivalence of the final netlist with the RTL (tools/README.rst)
 include tools/equiv.mk
+
+# Capture flops beside the fe_data pins
+include flow/capture.mk
 include flow/handoff.mk
 include flow/views.mk
 
@@ -406,7 +409,7 @@ define eco
 	@grep -E '^(eco:|time|worst slack)' $(BUILD)/eco/$(1).log
 endef
 
-$(BUILD)/routed.odb: $(BUILD)/grt.odb $(call stamped,flow/eco.tcl flow/clock_tree.tcl flow/floorplan.tcl constraints/shift.sdc)
+$(BUILD)/routed.odb: $(BUILD)/grt.odb $(call stamped,flow/eco.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/capture.tcl constraints/shift.sdc)
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(LOGS)/5_2_* $(LOGS)/5_3_* $(LOGS)/6_*
 	$(TIME) $(FLOW) do-5_2_route
 	$(call eco,func,$(RESULTS)/5_2_route.odb,$(BUILD)/eco/func.odb,$(ROOT)/$(SDC),0.03)

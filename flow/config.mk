@@ -45,6 +45,8 @@ export PLACE_DENSITY ?= 0.62
 # and a fifth of the capacitance limits (an SRAM output reached 29.6 fF against 27.6 in r15)
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
+# The capture flops stand firm beside the fe_data pins from the start, with their data nets kept from repair
+export PRE_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/capture.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/scan_stitch.tcl
 export ACE_SCAN_CHAINS
 export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
@@ -53,7 +55,7 @@ export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
 
 # Clock trees: muxes at their pins and scan_clk to every mux before the tree builder, which takes
-# fe_clk and trk_clk; our core_clk and reg_clk trees after it, then timing repair on the built trees
+# trk_clk; our core_clk, reg_clk and fe_clk trees after it, then timing repair on the built trees
 # with the constraints read again (ACE_SDC, since SDC_FILE is unset by then)
 export PRE_CTS_TCL = $(ACE_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(ACE_ROOT)/flow/post_cts.tcl

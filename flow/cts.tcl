@@ -3,13 +3,12 @@
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] padding.tcl]
 
-# Muxes beside their pins: core_clk and scan_clk north, fe_clk south, trk_clk west. The register port's
-# logic was placed in band B by the column, far from the reg_clk pin, so that mux stands among its
-# registers, with repeaters from the pin: at the east pin its scan_clk came 1.5 ns after the mean of
-# the shift mode (r12).
+# Muxes beside their pins: core_clk and scan_clk north, trk_clk west. The fe_clk mux has stood above the
+# capture flops since placement. The register port's logic was placed in band B by the column, far from
+# the reg_clk pin, so that mux stands among its registers, with repeaters from the pin: at the east pin
+# its scan_clk came 1.5 ns after the mean of the shift mode (r12).
 set muxes {u_core_clk_mux.u_cell u_fe_clk_mux.u_cell u_trk_clk_mux.u_cell u_reg_clk_mux.u_cell}
 clock_tree::mux_to_pin u_core_clk_mux.u_cell core_clk -4.0 -12.0
-clock_tree::mux_to_pin u_fe_clk_mux.u_cell fe_clk -4.0 8.0
 clock_tree::mux_to_pin u_trk_clk_mux.u_cell trk_clk 12.0 -2.0
 clock_tree::mux_to_loads u_reg_clk_mux.u_cell
 clock_tree::port_chain reg_clk u_reg_clk_mux.u_cell A0
@@ -19,11 +18,12 @@ clock_tree::port_chain reg_clk u_reg_clk_mux.u_cell A0
 # on that mux's scan branch alone moves them toward the mean without touching reg_clk.
 clock_tree::scan_branches $muxes {u_reg_clk_mux.u_cell sky130_fd_sc_hd__clkdlybuf4s50_2}
 
-# fe_clk and trk_clk go to the tree builder. core_clk and reg_clk are left out, because the builder
-# makes them too deep and does not balance their gated branches. Their trees are ours, built in the
-# hook after the builder, since the flow copies clock inverters out to their loads before it.
+# trk_clk goes to the tree builder. core_clk and reg_clk are left out, because the builder makes them
+# too deep and does not balance their gated branches, and fe_clk, because it made three buffer levels
+# to the capture flops (1.53 ns at ss_100C_1v60 in r23). Their trees are ours, built in the hook after
+# the builder, since the flow copies clock inverters out to their loads before it.
 set others {}
-foreach mux {u_fe_clk_mux.u_cell u_trk_clk_mux.u_cell} {
+foreach mux {u_trk_clk_mux.u_cell} {
     set net [clock_tree::output_net $mux X]
     lappend others [$net getName]
     foreach iterm [$net getITerms] {

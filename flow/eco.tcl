@@ -11,6 +11,7 @@ read_db $::env(DB)
 remove_fillers
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] capture.tcl]
 source $::env(PARASITICS)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)

@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] capture.tcl]
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 

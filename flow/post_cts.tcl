@@ -1,13 +1,17 @@
-# After the tree builder: our core_clk and reg_clk trees, then timing repair on the built trees
+# After the tree builder: our core_clk, reg_clk and fe_clk trees, then timing repair on the built trees
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] capture.tcl]
 
 # core_clk from the mux at the north pin down the column, and reg_clk from the east pin. The trunk
 # buffer is common to every sink, so it adds insertion but no skew.
 set clock_tree::count 0
 set core [clock_tree::own_tree u_core_clk_mux.u_cell core_clk]
 set register [clock_tree::own_tree u_reg_clk_mux.u_cell reg_clk]
+
+# fe_clk local to the capture flops
+capture::tree
 detailed_placement
 
 # Early branches delayed toward the latest register of each tree. The clock is propagated from here

@@ -10,6 +10,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(DB)
 source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] capture.tcl]
 source $::env(PARASITICS)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)

@@ -9,6 +9,8 @@ import re
 import subprocess
 import sys
 
+from check_capture import check_capture
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Utilization of the core less macros, cells without taps, in the placed design. Under the lower bound the
@@ -841,6 +843,7 @@ def main():
         check_layers(report, design, settings)
         check_grid(report, design, masters, placed)
         check_scan(report, design, masters)
+        check_capture(report, design, masters)
     except Unreadable as error:
         print(f"ERROR {error}")
         return 2
