@@ -6,7 +6,8 @@ and got only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second reading of
 the plan and the requirements added DR12 to DR16. The change to three lanes
 and its floorplan (plan, "Size" and "Floorplan") was reviewed the same way
-and added DR17 to DR31. Each row gives the
+and added DR17 to DR31, and a reading of the interface against the RTL added
+DR32. Each row gives the
 failing case, its severity, the fix now in the plan and the interface, and
 the test or run that covers it.
 
@@ -166,9 +167,20 @@ the test or run that covers it.
      - Sequencer unit test and model test with an all-zero block.
    * - DR18
      - serious
-     - The 55% starting utilization cannot be met: 14 macros hold 3.45 mm2 against 0.67 mm2 of cells, and a 3:2 core at 55% (4.66 mm2) leaves 97 um of height for five bands under four macro rows.
-     - None in the design: the outline follows the macro rows and the least bands, and the miss stands as an open item with its measured figure.
-     - Floorplan check in CI (utilization), run records.
+     - The 55% starting utilization cannot be met. The cells of the frozen
+       design after routing (1.021 mm2) and the 14 SRAMs (3.446 mm2) ask for
+       a core of about 2,820 x 1,880 um, but no wire crosses an SRAM below
+       met5, and ten macros use both ports, so each needs a channel on its
+       north and south faces. Their widths add up to 8,295 um, so at that
+       outline one tier holds four 32x512 macros 17.5 um apart. Three
+       arrangements there (r27 to r29) left 30 to 39% of the die over the
+       router's capacity, and at 3,200 x 2,133 um 4% still was (r30).
+     - The outline is 3,300 x 2,200 um (die 3,320.28 x 2,222.24 um), the
+       least tried that routes (r31), with three tiers of macros and logic
+       bands between them. The miss stands as an open item at about 26% of
+       the core less the macros after placement.
+     - Run record r27 to r31; floorplan check in CI (utilization at the
+       arrangement's outline, channels in front of every used port).
    * - DR19
      - minor
      - Stage 10 needs two Doppler products a cycle, so a lane with one complex multiplier would take 1,036 cycles there and miss 12,000 cycles at three lanes.
@@ -234,6 +246,19 @@ the test or run that covers it.
      - Stale figures: the size table, hypotheses a second and the length of a register transfer.
      - Figures corrected in the plan and interface.
      - Run record r01.
+   * - DR32
+     - minor
+     - A reading of the interface against the RTL: the result port's clear
+       comes from a reset synchronizer that asserts asynchronously, so when
+       ``core_rst_n`` falls the clear reaches the D inputs of ``res_valid``
+       and the queue pointers at any point of the cycle, and ``res_valid``
+       can be metastable for one edge before it goes low.
+     - Open. The fix is a clear that also asserts on a ``core_clk`` edge (two
+       flops without an asynchronous clear), which changes the frozen RTL and
+       waits for the next RTL release. The interface states the bound that
+       holds now: ``res_valid`` is low from the second edge.
+     - Bench assertion in ``core_reset`` (low from the fourth edge, looser
+       than the bound).
 
 The readers also worked through these and found them sound: decimation to
 10.23 MSa/s and two samples a chip, Doppler as a spectrum index shift with

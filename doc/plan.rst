@@ -590,69 +590,75 @@ so the planned size is corrected to about 63,000 cells and 14 macros.
 Floorplan
 ---------
 
-Three lanes bring two more 512 x 32 banks, so the west field holds four
-macro rows and the east field three. Each lane's banks face their read
-port (port 1) toward the band that holds the lane's datapath, and the
-spectrum sits between lanes 1 and 0, with port 1 up toward lane 1 and lane
-2 and port 0 down toward lane 0.
+The macros stand in three tiers with logic bands between them, as the file
+``flow/arrangements/tiers.tcl`` places them over the outline that
+``tiers_3300.tcl`` gives. Each lane's banks face their read port (port 1)
+toward the middle band, where the lanes' datapaths sit, and their write
+port (port 0) toward the outer band or channel, where the write registers
+sit.
 
 .. list-table::
    :header-rows: 1
 
    * - From north
-     - West field
-     - Central column
-     - East field
-   * - north band
-     - feedthrough stage 1 near the west pins, lane 2 write side
-     - ``core_clk``, reset and scan pins
-     - feedthrough stage 2 near the east pins
-   * - row 1
-     - lane 2 banks (FS, port 1 down)
-     - lane 2
-     - code chunks (R0, port 0 down)
-   * - band A
-     - lane 2 datapath, lane 1 write side
-     - lane 2, cipher
-     - cipher, code builder
-   * - row 2
-     - lane 1 banks (FS, port 1 down)
-     - lane 1
-     - keystream (FS, port 0 up)
-   * - band B
-     - lane 1 datapath, spectrum port 1
-     - sequencer, result port
-     - register port, key store (the east row 3 slot is logic)
-   * - row 3
-     - spectrum (R0)
-     - lane 0
-     - register port, key store
-   * - band C
-     - lane 0 datapath, spectrum port 0
-     - lane 0, carrier, snapshot
-     - ping-pong port side
-   * - row 4
-     - lane 0 banks (R0, port 1 up)
-     - sample FIFO, carrier
-     - ping-pong (R0)
-   * - south band
-     - lane 0 write side
-     - ``fe_clk`` pins and capture flops
-     -
+     - Height (um)
+     - Contents
+   * - north row
+     - 397.5, 8 um from the edge
+     - keystream pair in the west, code chunk pair in the east, all R0 with
+       port 0 down and the unused port 1 to the edge; a 1,291 um logic column
+       between the pairs holds the north pins and the ``core_clk`` root
+   * - upper band
+     - 230.7
+     - cipher, code builder, register side of the keystream and chunks,
+       the write registers of lanes 1 and 2, the feedthrough from its west
+       pins to its east pins
+   * - upper tier
+     - 416.5
+     - lane 1 banks in the west half, lane 2 banks in the east half, MX with
+       port 1 down
+   * - middle band
+     - 653.8
+     - the three lanes' datapaths, sequencer, result port, snapshot,
+       carrier; the ping-pong pair side by side west of the centre; result,
+       tag and register pins on the sides
+   * - south tier
+     - 416.5
+     - lane 0 banks (R0, port 1 up) in the west, the spectrum pair (MX,
+       port 0 up to lane 0, port 1 down) in the east
+   * - south channel
+     - 76.9
+     - lane 0 write registers, spectrum port 1, ``fe_clk`` pins and the
+       capture flops
 
-Row 2 is FS, so the write ports of lane 1's banks and two of their read
-address bits face band A, and lane 1's write registers sit there. Together
-with the 64 spectrum bits that lane 2 reads from port 1 in band B, about
-130 nets pass around row 2 through its pair gap and the central column,
-which sets the least width of both.
+The sizes follow from the outline. Of the core's 2,200 um height, the three
+rows take 1,230.6 um and the north row's tie-off margin 8 um, which leaves
+961.4 um. The south channel takes 8% of it, the upper band 24% and the
+middle band the rest. Both wide tiers hold four 683.1 um macros with five
+equal gaps of 113.5 um, which also carry the W and E face pins (address,
+clock and select) of their neighbours. The ping-pong halves stand 40 um
+apart with their right edge 40 um west of the centre, and are centred in
+the middle band's height, so 103.7 um channels lie above and below them.
+Soft blockages keep the placer out of gaps under 60 um wide beside a
+macro.
 
-Rows are set in 25 um from the west and east core edges, since the outer
-macros have clock, select and address pins on those faces, and pairs are
-60 um apart. The channels between macros and the insets are kept for
-routing by soft blockages. The core keeps the 3:2 ratio, and its size
-follows from the four west rows and the least band heights. That leaves the
-cells far below 55% of the core less the macros, because the macros hold
-about 3.45 mm2 against about 0.67 mm2 of synthesized cells.
+We tried the outline that the specification's 55% asks for (2,820 x 1,880
+um) with three arrangements and two larger outlines before this one (run
+record r27 to r31). The channel traffic of the ten dual-port macros, not
+the cell area, sets the outline: at 2,820 um one tier must hold four 32x512
+macros 17.5 um apart, and each of those arrangements left 30 to 39% of the
+die over the router's capacity. 3,300 x 2,200 um is the least outline tried
+that routes, which leaves the cells at about 26% of the core less the
+macros after placement (review DR18). Placement therefore aims at a density
+of 0.38, since at 0.62 the cells packed into the centre and crowded its
+channels.
+
+Pins follow the tiers. The feedthrough enters and leaves in the upper band,
+the result port, time tag and register port sit on the middle band's
+sides, the ``core_clk``, reset and scan pins in the middle of the north
+column, and ``fe_clk`` with ``fe_data`` in the middle of the south edge,
+where the capture flops are placed beside them in the south channel.
+The pin order document gives the order on every edge.
 
 Power grid
 ----------

@@ -39,12 +39,15 @@ set byte_left [expr {$width / 2.0 - 2 * [w byte] - $byte_gap}]
 macro {^\\?u_pp0[./]u_sram$} byte R0 $byte_left $byte_bottom
 macro {^\\?u_pp1[./]u_sram$} byte R0 [expr {$byte_left + [w byte] + $byte_gap}] $byte_bottom
 
-# Pins over the middle band on both sides, the centre groups on the north column and the south tier's gap
+# Pins: the feedthrough on both sides of the upper band, so that its 144 wires cross there; the
+# result port, time tag and register port over the middle band. With the feedthrough pins in the
+# middle band too, 1,340 nets crossed into its west end beside lane 0 and lane 1 banks (r32).
+set upper_bottom [expr {$upper + [h wide]}]
+pin_span west_north $upper_bottom $north
+pin_span east_north $upper_bottom $north
 set span [expr {$band_top - $band_bottom}]
-pin_span west_north [expr {$band_top - 0.55 * $span}] $band_top
-pin_span west_middle [expr {$band_bottom + 0.2 * $span}] [expr {$band_top - 0.55 * $span}]
-pin_span west_south $band_bottom [expr {$band_bottom + 0.2 * $span}]
-pin_span east_north [expr {$band_top - 0.55 * $span}] $band_top
-pin_span east_south $band_bottom [expr {$band_top - 0.55 * $span}]
+pin_span west_middle [expr {$band_bottom + 0.4 * $span}] $band_top
+pin_span west_south $band_bottom [expr {$band_bottom + 0.4 * $span}]
+pin_span east_south $band_bottom $band_top
 pin_centre north [expr {$width / 2.0}]
 pin_centre south [expr {$width / 2.0}]
