@@ -530,7 +530,9 @@ def check_pins(report, design, ports, placed, core, arrangement):
     report.item("pin_bands", band_problems, "side pins beside logic")
 
 
-# Power grid: every standard cell within two pitches of a met4 stripe of each supply that spans its row
+# Power grid: every standard cell within two pitches of a met4 stripe of each supply that reaches the
+# cell's own rail of that supply. The grid generator trims each stripe to its last via, so beside a
+# macro a stripe ends on its rail at the far side of the nearest row.
 def check_grid(report, design, masters, placed):
     problems = []
     stripes = {}
@@ -543,9 +545,13 @@ def check_grid(report, design, masters, placed):
         if masters[component["master"]]["class"] != "CORE" or component["x"] is None:
             continue
         checked += 1
-        x = component["x"] + masters[component["master"]]["size"][0] / 2
-        y = component["y"] + 1.36
+        width, height = masters[component["master"]]["size"]
+        x = component["x"] + width / 2
+        flipped = component["orient"] in ("S", "FS")
+        rails = {"VSS": component["y"] + (height if flipped else 0.0),
+                 "VDD": component["y"] + (0.0 if flipped else height)}
         for net in ("VDD", "VSS"):
+            y = rails[net]
             near = [abs(stripe_x - x) for stripe_x, low, high in stripes.get(net, []) if low <= y <= high]
             if not near or min(near) > 2 * STRIPE_PITCH:
                 far[net] += 1
