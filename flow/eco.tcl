@@ -146,6 +146,7 @@ proc split_tree_nets {limit} {
     set strong {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
     set slow {}
     set single {}
+    set leaves {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $strong} {
             continue
@@ -180,7 +181,15 @@ proc split_tree_nets {limit} {
             }
             continue
         }
-        if {$worst > $limit && [llength $loads] > 1} {
+        set registers [expr {[llength $loads] > 0}]
+        foreach load $loads {
+            if {[[[lindex $load 2] getMTerm] getName] ne "CLK"} {
+                set registers 0
+            }
+        }
+        if {$worst > $::env(ECO_CLOCK_SLEW) && $worst <= $limit && $registers} {
+            lappend leaves [list $inst $net $loads $worst]
+        } elseif {$worst > $limit && [llength $loads] > 1} {
             lappend slow [list $inst $net $loads $worst]
         } elseif {$worst > $limit && [llength $loads] == 1} {
             lappend single [list $inst $net [lindex $loads 0] $worst]
@@ -190,6 +199,25 @@ proc split_tree_nets {limit} {
     foreach entry $single {
         lassign $entry inst net load worst
         meet_half_way $inst $net $load $worst
+    }
+
+    # A leaf of registers far from the buffer beside its gate moves that buffer half way to them, so
+    # that the gate's wire and the buffer's share the length. Sign-off holds clock pins to 150 ps at
+    # the typical corner, and five registers 1 mm from such a buffer reached 188 ps (r32).
+    set leaf_moves 0
+    foreach entry $leaves {
+        lassign $entry inst net loads worst
+        lassign [clock_tree::centre $inst] x0 y0
+        set x1 [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+        set y1 [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$length < 200.0} {
+            continue
+        }
+        $inst setLocation [floorplan::dbu [expr {($x0 + $x1) / 2.0}]] [floorplan::dbu [expr {($y0 + $y1) / 2.0}]]
+        lappend ::moved [$inst getName]
+        incr leaf_moves
+        puts "eco: [$net getName] at [format %.3f $worst] ns, [$inst getName] moved half of [format %.0f $length] um to its registers"
     }
 
     foreach entry $slow {
@@ -237,7 +265,7 @@ proc split_tree_nets {limit} {
             meet_half_way $clone $split [lindex $far 0] $worst
         }
     }
-    return [expr {[llength $slow] + [llength $single]}]
+    return [expr {[llength $slow] + [llength $single] + $leaf_moves}]
 }
 
 report "before the repairs ($mode)"
