@@ -1,8 +1,7 @@
 # After global routing: antenna diodes with a margin on the ratio, since the router's later wires
-# differ from the global route, then a whole new global route. Diodes only, as in the repair stage
-# after routing.
+# differ from the global route, then a whole new global route
 
-repair_antennas -iterations 5 -ratio_margin 30 -diode_only
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # The incremental routes after the repairs left gcell edges over their tracks (127 in one run), which

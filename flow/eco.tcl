@@ -378,13 +378,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # New long wires can break the antenna rules again. The repair runs with a margin even when the
     # router's own check finds nothing, because sign-off judged a met3 ratio of 400.00 against 400 a
-    # miss that this check had passed (r21). Diodes only: a load gate or a repeater counts for the
-    # router's check of the whole net, but sign-off counts each piece of wire for the gates that it
-    # reaches, and found a met3 piece at an SRAM address pin 957 times its gate area (r32).
+    # miss that this check had passed (r21). Diodes alone could not reach the wires beside the
+    # macros, where no rows are, and metal bridges left spacing faults that the router did not clear
+    # in 20 minutes (r35, r36), so the repair keeps its load gates (see signoff/pending).
     set repairs 0
     while {$repairs < 3} {
         set diodes [diode_count]
-        repair_antennas -ratio_margin 10 -diode_only
+        repair_antennas -ratio_margin 10
         detailed_route {*}$route_args
         incr repairs
         if {[diode_count] == $diodes} {

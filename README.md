@@ -11,36 +11,40 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The design is routed at full size with its
-scan chains, own clock trees, repairs on the extracted layout and a GDS.
-`make signoff` has run from a clean checkout to the end (run r21, commit
-6049382, `runs/r21_clean_checkout.rst`). The last whole sign-off, in both
-modes at three corners (run r23, a clean checkout of commit c8025dd,
-`runs/r22_tree_net_split.rst`), passed 27 checks, DRC and LVS among
-them, and left only the slew check open, with 2 clock-tree pins at 0.51 ns
-against the 0.5 ns limit. Run r26 (commit 136205b) balances the clock
-tree again on the extracted layout. The `core_clk` insertion and skew
-targets and the starting utilization are missed. Every miss stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** The block is routed at full size on a new
+outline of 3,300 x 2,200 um, with its scan chains, own clock trees, capture
+flops placed beside their pins, repairs on the extracted layout and a GDS.
+The outline that the specification's 55% utilization asks for (2,820 x
+1,880 um) was tried with three arrangements and does not route (run record
+r27 to r31). On r32, the first layout of the new outline, sign-off's timing
+and layout checks passed setup, hold, the clock-tree slew that had stayed
+open on the old outline, and the IR drop; the misses that it found there are
+mended in the flow (run record r32 to r35). The `core_clk` insertion and
+skew targets, the starting utilization and the die-area goal are missed.
+Every miss stands in `signoff/pending` with its figure. The last whole
+sign-off is r23, on the old outline (commit c8025dd): 27 checks passed, the
+slew check open.
 
-## RTL freeze
+## RTL freeze and outline
 
 The RTL is frozen at commit a81f7d4, the last change to `rtl/`. From here
 on, an RTL change needs a reason from a report, a review row or a failing
-test, named in its commit. The frozen outline:
+test, named in its commit. The outline is fixed again by
+`flow/arrangements/tiers_3300.tcl`, and the plan derives it:
 
 | Item | Width x height | Area |
 |---|---|---|
-| Die | 3,622.04 x 2,423.52 um | 8.78 mm2 |
-| Core (3:2) | 3,601.80 x 2,401.76 um | 8.65 mm2 |
-| Macros | 14 SRAMs in four west rows and three east rows | 3.45 mm2 |
-| Cells after routing (r23, taps and fill apart) | | 1.02 mm2, 19.6% of the core less the macros |
+| Die | 3,320.28 x 2,222.24 um | 7.38 mm2 (goal: at most 5.41 mm2) |
+| Core (3:2) | 3,300.04 x 2,200.48 um | 7.26 mm2 |
+| Macros | 14 SRAMs in three tiers | 3.45 mm2 |
+| Cells after placement (r32) | | about 26% of the core less the macros |
 
-At 55% of the core less the macros, the cells of r23 would set a 3:2 core
-of about 2,822 x 1,881 um (5.31 mm2). That core cannot hold the four west
-macro rows (1,666 um of SRAM height) with the five routing bands that they
-need, so the outline follows the macro rows and the least band heights
-(review DR18), and the utilization after placement is 18.9% (r23).
+At 55% of the core less the macros, the cells of the frozen design after
+routing (1.021 mm2, r23) set a core of about 2,820 x 1,880 um. There, one
+tier must hold four 32x512 macros 17.5 um apart, and no wire crosses an
+SRAM below met5, so each arrangement left 30 to 39% of the die over the
+router's capacity. 3,300 x 2,200 um is the least outline tried that routes
+(review DR18).
 
 ## Targets and results
 
