@@ -357,22 +357,22 @@ present it holds the following rows.
    * - Item
      - Measured
      - Target
-   * - Electrical (slew)
-     - 2 clock-tree pins over the limit at ss_100C_1v60, worst 0.5098 ns (r23), 0.5114 ns on r26. No data net is over.
-     - 0.5 ns
    * - ``core_clk`` insertion
-     - 5.10 ns at the latest register (r23, slow corner, sign-off's extraction), 5.12 ns on r26
+     - 5.36 ns at the latest register (r32, slow corner, sign-off's extraction)
      - 4.0 ns
    * - ``core_clk`` skew
-     - 1.22 ns (r23), 0.86 ns on r26
+     - 0.89 ns (r32)
      - 0.6 ns
    * - Utilization
-     - 19.6% of the core less the macros after routing (r23)
+     - about 26% of the core less the macros after placement (r31, r32)
      - 55%
+   * - Die area
+     - 7.38 mm2 (3,320.28 x 2,222.24 um)
+     - at most 5.41 mm2
 
-The slew misses are the loads of one branch inverter whose net the router
-took round the macros. The insertion is limited by about 1.3 ns of clock
-multiplexer, trunk and hub buffer ahead of the branches and by the two
-stages of the clock gates, across a 3.6 x 2.4 mm core. The utilization
-stays low because the fourteen macros set a 3:2 core that the cells do not
-fill (design review, DR18).
+The insertion is limited by about 1.3 ns of clock multiplexer, trunk and
+hub buffer ahead of the branches and by the two stages of the clock gates,
+and the tree has not yet been planned for the present outline. The outline
+is the least that routed among those tried: at the 2,820 x 1,880 um core
+that 55% asks for, the channels of the ten dual-port SRAMs could not carry
+their wires (design review, DR18).

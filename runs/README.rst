@@ -248,6 +248,62 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 98,867 cells, 1.02 mm2
+   * - r27
+     - edge tiers at 2,820 x 1,880 um, placement and global-route estimate
+     - +0.096 (placement)
+     - 0
+     - -
+     - 39% of the die over 100%, 117,633 tracks short
+     - -
+     - 54.6% of the core less macros
+   * - r28
+     - three tiers at 2,820 x 1,880 um, as r27
+     - +0.306 (placement)
+     - 0
+     - -
+     - 30% over 100%, 78,282 tracks short
+     - -
+     - 53.6%
+   * - r29
+     - split stacks at 2,820 x 1,880 um, as r27
+     - -0.363 (placement)
+     - -2.026
+     - -
+     - 38% over 100%, 108,971 tracks short
+     - -
+     - 55.2%
+   * - r30
+     - three tiers at 3,000 x 2,000 and 3,200 x 2,133 um, densities 0.62 to 0.36, and the spectrum band at 3,200 um
+     - -0.006 to +0.500 (placement)
+     - 0 or -0.006
+     - -
+     - 4% to 15% over 100%, at best 6,434 tracks short
+     - -
+     - 28.7% to 39.0%
+   * - r31
+     - three tiers at 3,300 x 2,200 um, density 0.38, placement, then routed to GDS
+     - +0.363 (placement)
+     - 0
+     - -
+     - will route, 3% over 100%, 867 tracks short
+     - -
+     - 25.8%
+   * - r32
+     - r31 with the capture placement and the feedthrough pins in the upper band, GDS, sign-off timing and layout groups
+     - +0.136 (flow's extraction)
+     - 0
+     - +0.098 (flow's extraction); slack group passes at sign-off
+     - 0
+     - 0
+     - about 26%
+   * - r34 to r36
+     - port buffers, antenna repair by diodes alone (r34, r35) or bridges first (r36), stopped in the repair stage's reroutes
+     - -
+     - -
+     - -
+     - -
+     - 15 to 29 left after 20 minutes
+     - -
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -257,8 +313,11 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 (r13 and r14), ``r15_reg_clk_and_trunk.rst``, ``r16_final.rst`` and
 ``r17_current_rtl.rst``, ``r18_eco_after_route.rst`` and
 ``r19_whole_signoff.rst`` (r19 and r20, with ``r19_signoff_excerpt.txt``),
-``r21_clean_checkout.rst`` (with ``r21_signoff_excerpt.txt``) and
-``r22_tree_net_split.rst`` (r22 to r26, with ``r23_signoff_excerpt.txt``).
+``r21_clean_checkout.rst`` (with ``r21_signoff_excerpt.txt``),
+``r22_tree_net_split.rst`` (r22 to r26, with ``r23_signoff_excerpt.txt``),
+``r27_outline_attempts.rst`` (r27 to r31, with the density and congestion
+pictures of each attempt) and ``r32_chosen_outline.rst`` (r32 to r37).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
-the routed layout of r23 (``flow/images.tcl``, as ``make run-images`` runs
-it), and ``signoff.csv`` holds the main figures of r23's whole sign-off.
+the routed layout of r32 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r23's whole sign-off, the
+last one, on the old outline.
