@@ -8,9 +8,6 @@ namespace eval capture {
     variable rise_cell sky130_fd_sc_hd__clkbuf_8
     variable fall_cell sky130_fd_sc_hd__clkinv_8
     variable branch_cell sky130_fd_sc_hd__clkbuf_16
-    # Sign-off wants a buffer at every switching port, so each pin drives its two flops through one
-    # buffer of the same kind, placed with them
-    variable port_cell sky130_fd_sc_hd__buf_2
 
     proc block {} {
         return [ord::get_db_block]
@@ -59,26 +56,15 @@ namespace eval capture {
         error "capture: no clock source within 32 cells of [$net getName]"
     }
 
-    # Capture flops of each port, the flops whose D the port drives through its port buffer alone (or
-    # straight, before the buffer is in), as {port rise fall buffer} in the order of the ports
+    # Capture flops of each port, the flops whose D the port drives with nothing between, as
+    # {port rise fall} in the order of the ports
     proc flops {} {
-        variable port_cell
         set lanes {}
         foreach port [ports] {
             set rise ""
             set fall ""
-            set buffer ""
-            set net [$port getNet]
-            set iterms [$net getITerms]
-            if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getMaster] eq [[ord::get_db] findMaster $port_cell]} {
-                set buffer [[lindex $iterms 0] getInst]
-                set iterms [[[$buffer findITerm X] getNet] getITerms]
-            }
-            foreach iterm $iterms {
+            foreach iterm [[$port getNet] getITerms] {
                 set inst [$iterm getInst]
-                if {$inst eq $buffer} {
-                    continue
-                }
                 if {![regexp {__s?e?df[a-z]*_[0-9]+$} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
                     error "capture: [$port getName] reaches [$inst getName]/[[$iterm getMTerm] getName], which is no flop's D"
                 }
@@ -91,44 +77,17 @@ namespace eval capture {
             if {$rise eq "" || $fall eq ""} {
                 error "capture: [$port getName] lacks a flop on one edge"
             }
-            lappend lanes [list $port $rise $fall $buffer]
+            lappend lanes [list $port $rise $fall]
         }
         return $lanes
-    }
-
-    # A port buffer between each pin and its flops
-    proc buffer_ports {} {
-        variable port_cell
-        set master [[ord::get_db] findMaster $port_cell]
-        foreach lane [flops] {
-            lassign $lane port rise fall buffer
-            if {$buffer ne ""} {
-                continue
-            }
-            set name [string map {[ _ ] {}} [$port getName]]
-            set buffer [odb::dbInst_create [block] $master capture_${name}_buffer]
-            set inner [odb::dbNet_create [block] capture_${name}]
-            foreach flop [list $rise $fall] {
-                set iterm [$flop findITerm D]
-                $iterm disconnect
-                $iterm connect $inner
-            }
-            [$buffer findITerm A] connect [$port getNet]
-            [$buffer findITerm X] connect $inner
-        }
-        global_connect
     }
 
     # The router's repairs leave the nets from pin to D as they are
     proc protect {} {
         set names {}
         foreach lane [flops] {
-            lassign $lane port rise fall buffer
-            [$port getNet] setDoNotTouch 1
-            if {$buffer ne ""} {
-                [[$buffer findITerm X] getNet] setDoNotTouch 1
-            }
-            lappend names [$port getName]
+            [[lindex $lane 0] getNet] setDoNotTouch 1
+            lappend names [[lindex $lane 0] getName]
         }
         puts "capture: nets of $names kept from repair"
     }
@@ -237,17 +196,17 @@ namespace eval capture {
     }
 
     # Before global placement: the rising-edge flops in the first row inside the pins, the falling-edge
-    # flops in the second, the port buffers in the third, each in the order of their pins across the
-    # edge, and the clock mux in the fourth, all about the centre and firm
+    # flops in the second, both in the order of their pins across the edge, and the clock mux in the
+    # third, all about the centre and firm
     proc place {} {
         set sorted [lsort -integer -index 1 [lmap lane [flops] {
             list $lane [lindex [box_centre [[lindex $lane 0] getBBox]] 0]
         }]]
         set lanes [lmap item $sorted {lindex $item 0}]
         set centre [centre]
-        set rows [lrange [rows_inwards $centre] 0 3]
-        if {[llength $rows] < 4} {
-            error "capture: fewer than four rows cover x = [floorplan::um $centre] um"
+        set rows [lrange [rows_inwards $centre] 0 2]
+        if {[llength $rows] < 3} {
+            error "capture: fewer than three rows cover x = [floorplan::um $centre] um"
         }
         set spans [occupied $rows 1]
         set middle [expr {([llength $lanes] - 1) / 2.0}]
@@ -258,7 +217,7 @@ namespace eval capture {
             lappend order [list $position [expr {abs($position - $middle)}]]
         }
         set order [lsort -real -index 1 $order]
-        foreach row [lrange $rows 0 2] index {1 2 3} {
+        foreach row [lrange $rows 0 1] index {1 2} {
             set row_spans [dict get $spans $row]
             foreach item $order {
                 set position [lindex $item 0]
@@ -272,13 +231,13 @@ namespace eval capture {
         lassign [source_of [[[lindex $lanes 0 1] findITerm CLK] getNet]] kind mux
         if {$kind eq "cell"} {
             set inst [$mux getInst]
-            put $inst [lindex $rows 3] [dict get $spans [lindex $rows 3]] $centre $centre FIRM
+            put $inst [lindex $rows 2] [dict get $spans [lindex $rows 2]] $centre $centre FIRM
             puts [format "capture: %s at (%.2f, %.2f) um" [$inst getName] \
                       {*}[lmap value [$inst getLocation] {floorplan::um $value}]]
         }
         foreach lane $lanes {
             lassign [box_centre [[lindex $lane 0] getBBox]] px py
-            foreach inst [lrange $lane 1 3] {
+            foreach inst [lrange $lane 1 2] {
                 lassign [box_centre [$inst getBBox]] x y
                 puts [format "capture: %s at (%.2f, %.2f) um, %.1f um from %s" [$inst getName] \
                           {*}[lmap value [$inst getLocation] {floorplan::um $value}] \
@@ -376,10 +335,9 @@ namespace eval capture {
     }
 }
 
-# As the hook before global placement the port buffers go in and the flops, buffers and mux are placed;
-# a later stage that sources this file finds them firm and checks and keeps the nets alone
+# As the hook before global placement the flops and the mux are placed; a later stage that sources this
+# file finds them firm and checks and keeps the nets alone
 if {[[lindex [capture::flops] 0 1] getPlacementStatus] in {NONE UNPLACED}} {
-    capture::buffer_ports
     capture::place
 }
 capture::protect

@@ -311,7 +311,7 @@ namespace eval clock_tree {
 
     # scan_clk from its north pin to the A1 pin of each mux, a repeater every scan_spacing along
     # the way (down, then across), in place of the data buffers of placement. A mux named in delays
-    # gets those delay cells in front of its pin.
+    # gets that delay cell in front of its pin.
     proc scan_branches {muxes {delays {}}} {
         variable scan_cell
         variable scan_spacing
@@ -356,11 +356,9 @@ namespace eval clock_tree {
                 set net [[$buffer findITerm X] getNet]
             }
             if {[dict exists $delays $mux]} {
-                foreach master [dict get $delays $mux] {
-                    set delay [new_buffer $master $x1 $y1 scan_clk_tree]
-                    [$delay findITerm A] connect $net
-                    set net [[$delay findITerm X] getNet]
-                }
+                set delay [new_buffer [dict get $delays $mux] $x1 $y1 scan_clk_tree]
+                [$delay findITerm A] connect $net
+                set net [[$delay findITerm X] getNet]
             }
             $pin connect $net
             puts "clock_tree: scan_clk to $mux over [format %.0f $length] um, [expr {$stages + 1}] repeaters"

@@ -14,11 +14,9 @@ clock_tree::mux_to_loads u_reg_clk_mux.u_cell
 clock_tree::port_chain reg_clk u_reg_clk_mux.u_cell A0
 
 # In the shift mode every register runs on scan_clk, and the register port's short tree put its
-# registers 1.30 ns ahead of the mean arrival at the ports, against 1.2 ns allowed (r17). Delay cells
-# on that mux's scan branch alone move them toward the mean without touching reg_clk. With one cell
-# they were still 1.73 ns ahead on the 3,300 um outline, whose core_clk tree is later (r32).
-set delay sky130_fd_sc_hd__clkdlybuf4s50_2
-clock_tree::scan_branches $muxes [list u_reg_clk_mux.u_cell [list $delay $delay $delay]]
+# registers 1.30 ns ahead of the mean arrival at the ports, against 1.2 ns allowed (r17). A delay cell
+# on that mux's scan branch alone moves them toward the mean without touching reg_clk.
+clock_tree::scan_branches $muxes {u_reg_clk_mux.u_cell sky130_fd_sc_hd__clkdlybuf4s50_2}
 
 # trk_clk goes to the tree builder. core_clk and reg_clk are left out, because the builder makes them
 # too deep and does not balance their gated branches, and fe_clk, because it made three buffer levels

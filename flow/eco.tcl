@@ -146,7 +146,6 @@ proc split_tree_nets {limit} {
     set strong {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
     set slow {}
     set single {}
-    set leaves {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $strong} {
             continue
@@ -181,15 +180,7 @@ proc split_tree_nets {limit} {
             }
             continue
         }
-        set registers [expr {[llength $loads] > 0}]
-        foreach load $loads {
-            if {[[[lindex $load 2] getMTerm] getName] ne "CLK"} {
-                set registers 0
-            }
-        }
-        if {$worst > $::env(ECO_CLOCK_SLEW) && $worst <= $limit && $registers} {
-            lappend leaves [list $inst $net $loads $worst]
-        } elseif {$worst > $limit && [llength $loads] > 1} {
+        if {$worst > $limit && [llength $loads] > 1} {
             lappend slow [list $inst $net $loads $worst]
         } elseif {$worst > $limit && [llength $loads] == 1} {
             lappend single [list $inst $net [lindex $loads 0] $worst]
@@ -199,25 +190,6 @@ proc split_tree_nets {limit} {
     foreach entry $single {
         lassign $entry inst net load worst
         meet_half_way $inst $net $load $worst
-    }
-
-    # A leaf of registers far from the buffer beside its gate moves that buffer half way to them, so
-    # that the gate's wire and the buffer's share the length. Sign-off holds clock pins to 150 ps at
-    # the typical corner, and five registers 1 mm from such a buffer reached 188 ps (r32).
-    set leaf_moves 0
-    foreach entry $leaves {
-        lassign $entry inst net loads worst
-        lassign [clock_tree::centre $inst] x0 y0
-        set x1 [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
-        set y1 [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$length < 200.0} {
-            continue
-        }
-        $inst setLocation [floorplan::dbu [expr {($x0 + $x1) / 2.0}]] [floorplan::dbu [expr {($y0 + $y1) / 2.0}]]
-        lappend ::moved [$inst getName]
-        incr leaf_moves
-        puts "eco: [$net getName] at [format %.3f $worst] ns, [$inst getName] moved half of [format %.0f $length] um to its registers"
     }
 
     foreach entry $slow {
@@ -265,7 +237,7 @@ proc split_tree_nets {limit} {
             meet_half_way $clone $split [lindex $far 0] $worst
         }
     }
-    return [expr {[llength $slow] + [llength $single] + $leaf_moves}]
+    return [expr {[llength $slow] + [llength $single]}]
 }
 
 report "before the repairs ($mode)"
@@ -378,9 +350,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # New long wires can break the antenna rules again. The repair runs with a margin even when the
     # router's own check finds nothing, because sign-off judged a met3 ratio of 400.00 against 400 a
-    # miss that this check had passed (r21). Diodes alone could not reach the wires beside the
-    # macros, where no rows are, and metal bridges left spacing faults that the router did not clear
-    # in 20 minutes (r35, r36), so the repair keeps its load gates (see signoff/pending).
+    # miss that this check had passed (r21).
     set repairs 0
     while {$repairs < 3} {
         set diodes [diode_count]

@@ -15,7 +15,6 @@ CAPTURE_REACH = 50.0
 
 PORT = re.compile(r"^fe_data\[\d+\]$")
 FLOP = re.compile(r"__s?e?df[a-z]*_\d+$")
-PORT_BUFFER = re.compile(r"__buf_\d+$")
 PASS_CELL = re.compile(r"__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|bufbuf)_\d+$")
 INVERT_CELL = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 
@@ -102,38 +101,25 @@ def check_capture(report, design, masters):
     connections = Connections(design, masters)
     ports = sorted(name for name in design["pins"] if PORT.match(name))
 
-    # Each fe_data pin drives one port buffer, the same cell in every lane, and that buffer the D pins of
-    # two flops, one on each edge, with nothing else on either net
+    # Nothing between each fe_data pin and the D pins of its two flops, one on each edge
     problems = [] if ports else ["the DEF has no fe_data port"]
     capture = {}
-    buffers = {}
     for port in ports:
         net = design["pins"][port][0]["net"]
-        loads = [(comp, pin) for comp, pin in connections.loads.get(net, []) if comp != "PIN"]
-        if len(loads) != 1 or not PORT_BUFFER.search(connections.master(loads[0][0])) or loads[0][1] != "A":
-            shown = ", ".join(f"{comp}/{pin} ({connections.master(comp)})" for comp, pin in loads) or "nothing"
-            problems.append(f"{port} reaches {shown}, not one port buffer")
-            capture[port] = connections.flops_behind(net)
-            continue
-        buffer = loads[0][0]
-        buffers[port] = connections.master(buffer)
-        inner = connections.net_of.get((buffer, connections.output(buffer)))
         flops = []
-        for comp, pin in connections.loads.get(inner, []):
+        for comp, pin in connections.loads.get(net, []):
             master = "port" if comp == "PIN" else connections.master(comp)
             if comp != "PIN" and FLOP.search(master) and pin == "D":
                 flops.append(comp)
             else:
-                problems.append(f"{port}'s buffer {buffer} reaches {comp}/{pin} ({master})")
+                problems.append(f"{port} reaches {comp}/{pin} ({master})")
         edges = sorted(connections.edge(flop) for flop in flops)
         if edges != ["fall", "rise"]:
             problems.append(f"the flops on {port} take edges {', '.join(edges) or 'none'}, "
                             f"not one rising and one falling")
         capture[port] = connections.flops_behind(net)
-    if len(set(buffers.values())) > 1:
-        problems.append(f"the lanes' port buffers differ: {sorted(set(buffers.values()))}")
-    report.item("capture_nets", problems, f"{len(ports)} fe_data pins, each through one port buffer to the D pins "
-                                          f"of one rising-edge and one falling-edge flop alone")
+    report.item("capture_nets", problems, f"{len(ports)} fe_data nets, each to the D pins of one rising-edge "
+                                          f"and one falling-edge flop alone")
 
     # Each capture flop, behind buffers if need be, within reach of its pin
     problems = [] if ports else ["the DEF has no fe_data port"]
