@@ -1,5 +1,5 @@
-r32 to r35: the 3,300 x 2,200 um outline routed, and what sign-off found on it
-===========================================================================
+r32 to r37: the 3,300 x 2,200 um outline routed, and what sign-off found on it
+==============================================================================
 
 r32 is the first full flow on the outline that r31 chose (commit 03ddde1),
 with the capture flops placed by script beside the fe pins. Its first global
@@ -29,31 +29,45 @@ Sign-off's timing and layout groups on r32 (``signoff run signoff/ace.toml
             fail port_skew/shift/ss_100C_1v60/scan_clk: 1.725 ns (at most 1.2), u_regs.u_handshake.reg_ack$_DFF_PP0_/CLK at 2.895, mean 4.62; 43 of 551 port registers over
 
 The clock-tree slew at ss that stayed open on r23 and r26 is gone on the new
-outline: no pin is over 0.5 ns. The misses and their fixes:
+outline: no pin is over 0.5 ns. For the misses we tried these fixes:
 
 - Antenna. The router's repair had answered a long met3 wire into an SRAM
   address pin with a load gate, which its own check counts for the whole
   net. Sign-off counts each piece of wire for the gates that it reaches, and
-  the met3 piece at the pin reaches only the pin. The repairs after global
-  and detailed routing now use diodes alone (r34).
+  the met3 piece at the pin reaches only the pin. Diodes alone (r34, r35)
+  could not reach the wires beside the macros, where there are no rows, and
+  metal bridges first (r36) left spacing faults in the repair stage's
+  reroute.
 - Port buffers. With the capture flops straight on their pins, sign-off's
-  electrical check finds no buffer at the four ``fe_data`` ports. Each pin
-  now drives its two flops through one ``buf_2``, the same cell in every
-  lane, placed in the third row above the pins with them (r34), and the
-  floorplan check holds exactly that.
+  electrical check finds no buffer at the four ``fe_data`` ports. r34 gave
+  each pin one ``buf_2`` ahead of its two flops, the same in every lane.
 - fe_clk port skew. The capture flops take fe_clk at 0.72 ns through their
   own buffer and inverter, while the FIFO write side's tree brings the mean
   to 1.9 ns. ``fe_data`` is timed against the fe_clk pin, not the mean, so
-  the eight flops are listed in the sign-off configuration as registers
+  the eight flops are now listed in the sign-off configuration as registers
   clocked apart for pin timing, with that reason.
 - Clock-pin slew at tt. One ``clkbuf_16`` beside a clock gate of the
-  register file drove five registers about 1 mm away. The repair stage now
-  moves such a buffer half way to its registers when a leaf of registers is
-  over 0.2 ns at ss (r35).
+  register file drove five registers about 1 mm away. r35 moved such a
+  buffer half way to its registers in the repair stage.
 - Scan-clock port skew. The register port's registers take scan_clk through
   the reg_clk mux at 2.9 ns against a mean of 4.6 ns, since the core_clk
-  tree is later on this outline. The mux's scan branch now has three delay
-  cells in place of one (r35).
+  tree is later on this outline. r35 put three delay cells on the mux's scan
+  branch in place of one.
+
+None of these runs closed. The port buffers changed the placement, and on
+that placement the repair stage's first reroute kept 15 to 42 spacing
+faults for more than ten minutes in each of r35, r36 and r37 (r37 with the
+antenna repair of r32), where r32's whole repair stage took six minutes.
+We stopped them. The flow went back to the scripts that built r32, and
+r32's misses stand in signoff/pending. The configuration keeps the listing
+of the capture flops. Before the port buffers return, the repair stage's
+reroutes on that placement need a cause: its first round split 18 clock
+nets against r32's 10, and the clones stand where their drivers stand.
+
+r32's final report after the fill also gives -0.001 ns of hold at one
+output port (``res_data[46]``, against the mean clock arrival), where the
+repair stage's own extraction gave +0.098 ns and sign-off's slack check
+passed. It is listed too, so that the routed-layout check in CI names it.
 
 Own checks on r32 with sign-off's parasitics (``make check-clocks``):
 

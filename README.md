@@ -19,9 +19,11 @@ The outline that the specification's 55% utilization asks for (2,820 x
 r27 to r31). On r32, the first layout of the new outline, sign-off's timing
 and layout checks passed setup, hold, the clock-tree slew that had stayed
 open on the old outline, and the IR drop; the misses that it found there are
-mended in the flow (run record r32 to r35). The `core_clk` insertion and
+listed in `signoff/pending` (run record r32 to r37). The `core_clk` insertion and
 skew targets, the starting utilization and the die-area goal are missed.
-Every miss stands in `signoff/pending` with its figure. The last whole
+Every miss stands in `signoff/pending` with its figure. A port buffer at each
+`fe_data` pin was tried (r34 to r37), but the repair stage's reroutes did not
+converge on the placement that it gave, so the flow is r32's. The last whole
 sign-off is r23, on the old outline (commit c8025dd): 27 checks passed, the
 slew check open.
 
@@ -48,26 +50,35 @@ router's capacity. 3,300 x 2,200 um is the least outline tried that routes
 
 ## Targets and results
 
+Figures of r32 are on the 3,300 x 2,200 um outline (commit 03ddde1, sign-off's
+clocks, electrical, slack, antenna, routing and grid groups, excerpt in
+`runs/r32_signoff_excerpt.txt`). Figures of r23 are from the last whole
+sign-off, on the old 3,600 x 2,400 um outline, and have not been measured on
+the new one yet.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | bench run workload (`FIGURE hypothesis_cycles`) |
-| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.305 ns (r23), +0.268 ns (r26), sign-off's extraction | r23 whole sign-off, r26 timing checks |
-| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.097 ns (r23), +0.106 ns (r26) | as above |
-| Slew at ss_100C_1v60 | at most 0.5 ns | 2 clock-tree pins at 0.51 ns, no data net over (open; 9 pins up to 0.56 ns on r20) | r23, r26 |
-| Clock-pin edge at tt_025C_1v80 | at most 150 ps | within | r23, r26 |
-| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.10 ns and 1.22 ns (r23), 5.12 ns and 0.86 ns (r26) (open; best 4.47 and 0.675 in r12) | own check, r23, r26 |
-| trk_clk skew | 0.6 ns | 0.028 ns | own check, r23 |
-| fe_clk insertion at the capture flops | 2.0 ns | 1.72 ns at most | capture table, r23 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.018 ns (rise), 0.050 ns (fall) at ss | `runs/capture_table.rst`, r23 |
-| Capture table slack, ss and ff | positive | every lane and edge within its window | `runs/capture_table.rst`, r23 |
-| Power and static IR drop | 3% a rail | 255 mW on the workload; IR drop 0.59% at most | r23 whole sign-off |
-| DRC, LVS, routing, antennas | clean | pass | r23 whole sign-off |
-| Router DRC, overflow | 0 | 0, 0 | r23, r26 |
-| Starting utilization | 55% of the core less macros | 18.9% after placement (open, review DR18) | r23 |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.190 ns, sign-off's extraction | r32 |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.096 ns, sign-off's extraction (-0.001 ns at one output port by the flow's own final report, listed) | r32 |
+| Slew at ss_100C_1v60 | at most 0.5 ns | no pin over | r32 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 187.6 ps on five registers (open) | r32 |
+| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.36 ns and 0.89 ns (open; best 4.47 and 0.675 in r12 on the old outline) | own check, r32 |
+| trk_clk skew | 0.6 ns | 0.029 ns | own check, r32 |
+| fe_clk insertion at the capture flops | 2.0 ns | 0.77 ns at most | own check, r32 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.018 ns (rise), 0.050 ns (fall) at ss | capture table, r23 |
+| Capture table slack, ss and ff | positive | every lane and edge within its window | capture table, r23 |
+| Port buffers | one at every switching port | none at the four `fe_data` pins (open) | r32 |
+| Power and static IR drop | 3% a rail | 255 mW on the workload; IR drop 0.59% at most (grid check passes on r32, drop not measured there) | r23 |
+| DRC, LVS | clean | pass | r23 |
+| Antennas | clean | one met3 piece at an SRAM address pin (open) | r32 |
+| Router DRC, overflow | 0 | 0, 0 | r32 |
+| Starting utilization | 55% of the core less macros | about 26% after placement (open, review DR18) | r31, r32 |
+| Die area (goal) | at most 5.41 mm2 | 7.38 mm2 (open, review DR18) | r31 |
 | Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r23 |
 | Scan shift, every chain | length exact | all eight chains | own check, r23 |
 | Equivalence, final netlist against RTL | proved | proved, scan held off | sign-off's equiv and rtl checks and `make equiv`, r23; `make equiv` in CI |
-| Cells | 82,000 planned | 63,304 synthesized at `LANES` = 3, 23% under (planned size corrected) | r01 |
+| Cells | 82,000 planned | 62,399 synthesized at `LANES` = 3, 24% under (planned size corrected) | r23 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r23 whole sign-off |
 
 ## Layout of the repository
@@ -113,6 +124,21 @@ the whole sign-off, the own checks and the equivalence check, in about two
 hours (124 minutes on r21, `signoff/README.rst`). Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
 own-checks`, `make equiv`.
+
+## Hand-off
+
+`make views` writes the hand-off views of `ace` into `build/ace/views`
+(`VIEWS_DIR`) once `make signoff` has built the final layout and sign-off's
+parasitics. It never starts the flow, and it fails when an input or a view is
+missing or empty. The folder holds the merged GDS, a LEF abstract, the final
+netlist and one with supply pins for LVS, a timing model in `func` at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, sign-off's SPEF at each corner,
+and stand-alone `func` and `shift` constraints with every exception's reason.
+The SRAMs have a typical view only, so the models away from tt are estimates.
+`make views-bad` plants a miss in each kind of view and expects exactly those
+to fail. The target was run on r23's layout only. The chip team's notes are in
+`doc/integration.rst`, the front end's page in `doc/front_end.rst`, with the
+capture table (r23) and the pin order of every edge (r32).
 
 ## Open items
 
