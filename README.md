@@ -66,8 +66,8 @@ the new one yet.
 | core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.36 ns and 0.89 ns (open; best 4.47 and 0.675 in r12 on the old outline) | own check, r32 |
 | trk_clk skew | 0.6 ns | 0.029 ns | own check, r32 |
 | fe_clk insertion at the capture flops | 2.0 ns | 0.77 ns at most | own check, r32 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.018 ns (rise), 0.050 ns (fall) at ss | capture table, r23 |
-| Capture table slack, ss and ff | positive | every lane and edge within its window | capture table, r23 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.008 ns (rise), 0.009 ns (fall) at ss, 0.003 ns at ff | capture table, r32 |
+| Capture table slack, ss and ff | positive | every lane and edge within its window, at least 2.23 ns setup and 1.87 ns hold | capture table, r32 |
 | Port buffers | one at every switching port | none at the four `fe_data` pins (open) | r32 |
 | Power and static IR drop | 3% a rail | 255 mW on the workload; IR drop 0.59% at most (grid check passes on r32, drop not measured there) | r23 |
 | DRC, LVS | clean | pass | r23 |
@@ -138,7 +138,7 @@ The SRAMs have a typical view only, so the models away from tt are estimates.
 `make views-bad` plants a miss in each kind of view and expects exactly those
 to fail. The target was run on r23's layout only. The chip team's notes are in
 `doc/integration.rst`, the front end's page in `doc/front_end.rst`, with the
-capture table (r23) and the pin order of every edge (r32).
+capture table and the pin order of every edge (both r32).
 
 ## Open items
 
