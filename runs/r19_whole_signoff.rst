@@ -74,7 +74,8 @@ take its scripts by content stamp, found no stamps there and rebuilt r19
 from synthesis while the sign-off ran, which left its DEF newer than the
 extraction. The rebuild reproduced the detailed route exactly (5,283,867
 um, 764,420 vias) and every repair-stage count, and r20's folder was left
-alone. The capture table in ``capture_table.rst`` is r20's.
+alone. The capture table of r20 is no longer kept; the front end's page
+holds the current one.
 
 A whole sign-off of r20 was started and stopped after a few minutes, to keep
 the time for CI, so r20 has only the timing checks above.
