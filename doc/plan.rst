@@ -491,19 +491,19 @@ Clocks and modes
    * - ``core_clk``
      - 9.775 ns
      - 0.294 ns
-     - north pin, trunk down the central column, SRAM clock pins on the same tree
+     - north pin in the north column, a trunk to a hub buffer, SRAM clock pins on the same tree
    * - ``fe_clk``
      - 24.438 ns
      - 0.37 ns a half period
-     - local to the capture flops and the FIFO write side
+     - a buffer and an inverter beside the pins to the capture flops, and a branch of its own to the FIFO write side
    * - ``trk_clk``
      - 12.219 ns
      - 0.367 ns
-     - west pin along the north band to both stages
+     - west pin along the upper band to both stages
    * - ``reg_clk``
      - 20.000 ns
      - 0.600 ns
-     - from the east pin to a mux among the register port's flops, which stand by the central column
+     - from the east pin to a mux among the register port's flops
    * - ``scan_clk``
      - 40.000 ns
      - 1.200 ns
@@ -664,7 +664,7 @@ Power grid
 ----------
 
 The grid uses met1 rails, met4 stripes over every standard-cell region
-(the bands, the central column and the east row 3 slot), met5 straps across
+(the bands, the channels and the north column), met5 straps across
 the die and a macro grid that joins met5 to each SRAM's met4 rings. The
 supplies enter as met5 pins where the straps meet the west and east edges,
 and static IR drop is judged from those points with the workload's logic
