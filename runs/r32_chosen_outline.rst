@@ -98,3 +98,10 @@ Own checks on r32 with sign-off's parasitics (``make check-clocks``):
 The core_clk tree is the tree builder of r26 run on the new floorplan. It has
 not been planned for this outline yet, so its misses stand in
 signoff/pending with these figures.
+
+r38 is the CI build of commit 8f1a944 on a clean clone, whose flow is r32's
+and reproduced its figures. Sign-off's ``power``, ``ir``, ``lvs``, ``drc``,
+``placement`` and ``macros`` groups on it all passed (excerpt in
+``r38_signoff_excerpt.txt``): 261 mW on the workload, static drop 0.73%
+(13.1 mV) at most, DRC in 4,727 s and LVS clean. A whole sign-off of the new
+outline in one run has not been made yet.

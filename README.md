@@ -69,8 +69,8 @@ the new one yet.
 | Lane offset against fe_clk | within 0.4 ns | spread 0.008 ns (rise), 0.009 ns (fall) at ss, 0.003 ns at ff | capture table, r32 |
 | Capture table slack, ss and ff | positive | every lane and edge within its window, at least 2.23 ns setup and 1.87 ns hold | capture table, r32 |
 | Port buffers | one at every switching port | none at the four `fe_data` pins (open) | r32 |
-| Power and static IR drop | 3% a rail | 255 mW on the workload; IR drop 0.59% at most (grid check passes on r32, drop not measured there) | r23 |
-| DRC, LVS | clean | pass | r23 |
+| Power and static IR drop | 3% a rail | 261 mW on the workload; IR drop 0.73% (13.1 mV) at most | r38 (CI build of 8f1a944, the flow of r32) |
+| DRC, LVS | clean | pass (SRAMs black boxes, as the kit gives them) | r38 |
 | Antennas | clean | one met3 piece at an SRAM address pin (open) | r32 |
 | Router DRC, overflow | 0 | 0, 0 | r32 |
 | Starting utilization | 55% of the core less macros | about 26% after placement (open, review DR18) | r31, r32 |
