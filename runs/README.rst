@@ -304,6 +304,22 @@ The r02 lines are the two-lane netlist.
      - -
      - 15 to 29 left after 20 minutes
      - -
+   * - r37
+     - r34's placement with r32's antenna repair, stopped in the repair stage's first reroute
+     - +0.169 before repair (flow's extraction)
+     - 0
+     - +0.097 before repair
+     - 0
+     - 25 to 42 left after 10 minutes
+     - -
+   * - r38
+     - CI build of 8f1a944 (r32's flow) on a clean clone, sign-off's power, IR, DRC, LVS, placement and macros groups
+     - +0.136 (flow's extraction)
+     - 0
+     - +0.098 (flow's extraction)
+     - 0
+     - 0
+     - 1.05 mm2 of cells; 261 mW, IR drop 0.73%
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -316,7 +332,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r21_clean_checkout.rst`` (with ``r21_signoff_excerpt.txt``),
 ``r22_tree_net_split.rst`` (r22 to r26, with ``r23_signoff_excerpt.txt``),
 ``r27_outline_attempts.rst`` (r27 to r31, with the density and congestion
-pictures of each attempt) and ``r32_chosen_outline.rst`` (r32 to r37).
+pictures of each attempt) and ``r32_chosen_outline.rst`` (r32 to r38, with ``r32_signoff_excerpt.txt`` and
+``r38_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r32 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r23's whole sign-off, the

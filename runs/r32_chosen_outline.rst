@@ -1,4 +1,4 @@
-r32 to r37: the 3,300 x 2,200 um outline routed, and what sign-off found on it
+r32 to r38: the 3,300 x 2,200 um outline routed, and what sign-off found on it
 ==============================================================================
 
 r32 is the first full flow on the outline that r31 chose (commit 03ddde1),

@@ -19,7 +19,7 @@ The outline that the specification's 55% utilization asks for (2,820 x
 r27 to r31). On r32, the first layout of the new outline, sign-off's timing
 and layout checks passed setup, hold, the clock-tree slew that had stayed
 open on the old outline, and the IR drop; the misses that it found there are
-listed in `signoff/pending` (run record r32 to r37). The `core_clk` insertion and
+listed in `signoff/pending` (run record r32 to r38). The `core_clk` insertion and
 skew targets, the starting utilization and the die-area goal are missed.
 Every miss stands in `signoff/pending` with its figure. A port buffer at each
 `fe_data` pin was tried (r34 to r37), but the repair stage's reroutes did not
@@ -53,12 +53,14 @@ router's capacity. 3,300 x 2,200 um is the least outline tried that routes
 Figures of r32 are on the 3,300 x 2,200 um outline (commit 03ddde1, sign-off's
 clocks, electrical, slack, antenna, routing and grid groups, excerpt in
 `runs/r32_signoff_excerpt.txt`). Figures of r23 are from the last whole
-sign-off, on the old 3,600 x 2,400 um outline, and have not been measured on
-the new one yet.
+sign-off, on the old 3,600 x 2,400 um outline (a clean checkout of commit
+c8025dd), and have not been measured on the new one yet. r31 is a placement
+of commit 5ee1bfd, and r38 the CI build of commit 8f1a944, whose flow is
+r32's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | bench run workload (`FIGURE hypothesis_cycles`) |
+| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | bench run workload (`FIGURE hypothesis_cycles`), CI of 8f1a944 |
 | Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.190 ns, sign-off's extraction | r32 |
 | Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.096 ns, sign-off's extraction (-0.001 ns at one output port by the flow's own final report, listed) | r32 |
 | Slew at ss_100C_1v60 | at most 0.5 ns | no pin over | r32 |
