@@ -320,6 +320,30 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 1.05 mm2 of cells; 261 mW, IR drop 0.73%
+   * - r39
+     - repair stage; core_clk tree with a gate and its buffer as two stages
+     - +0.052 (flow's extraction)
+     - 0
+     - +0.103 (flow's extraction)
+     - 0
+     - 0
+     - core_clk 5.34 ns insertion, 0.84 ns skew (repair-stage extraction)
+   * - r40
+     - repair stage; core_clk branches over 400 um on clkbuf_16
+     - -0.430 (flow's extraction)
+     - -
+     - -0.181 (flow's extraction)
+     - 0
+     - 0
+     - core_clk 6.15 ns insertion, 1.47 ns skew (repair-stage extraction)
+   * - r41
+     - global route; the tree builder on core_clk (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - core_clk trees 4.03 ns apart by the builder
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -333,7 +357,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r22_tree_net_split.rst`` (r22 to r26, with ``r23_signoff_excerpt.txt``),
 ``r27_outline_attempts.rst`` (r27 to r31, with the density and congestion
 pictures of each attempt) and ``r32_chosen_outline.rst`` (r32 to r38, with ``r32_signoff_excerpt.txt`` and
-``r38_signoff_excerpt.txt``).
+``r38_signoff_excerpt.txt``) and ``r39_clock_tree_attempts.rst`` (r39 to r41).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r32 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r23's whole sign-off, the

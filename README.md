@@ -65,7 +65,7 @@ r32's.
 | Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.096 ns, sign-off's extraction (-0.001 ns at one output port by the flow's own final report, listed) | r32 |
 | Slew at ss_100C_1v60 | at most 0.5 ns | no pin over | r32 |
 | Clock-pin edge at tt_025C_1v80 | at most 150 ps | 187.6 ps on five registers (open) | r32 |
-| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.36 ns and 0.89 ns (open; best 4.47 and 0.675 in r12 on the old outline) | own check, r32 |
+| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.36 ns and 0.89 ns (open; three tree attempts on this outline, r39 to r41, did no better; best 4.47 and 0.675 in r12 on the old outline) | own check, r32 |
 | trk_clk skew | 0.6 ns | 0.029 ns | own check, r32 |
 | fe_clk insertion at the capture flops | 2.0 ns | 0.77 ns at most | own check, r32 |
 | Lane offset against fe_clk | within 0.4 ns | spread 0.008 ns (rise), 0.009 ns (fall) at ss, 0.003 ns at ff | capture table, r32 |
