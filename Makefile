@@ -353,11 +353,13 @@ include flow/views.mk
 
 # Whole sign-off from a clean checkout: the flow to GDS, sign-off itself, the own checks and the
 # equivalence check. The checks all run even where one fails, and the target fails at the end if any did.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -j1 synth place cts grt route finish gds
 	@failed=""; \
-	signoff run signoff/ace.toml || failed="$$failed sign-off"; \
+	signoff run signoff/ace.toml $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory -j1 -k own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory -j1 equiv || failed="$$failed equiv"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -123,7 +123,9 @@ beside up to five other parts.
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
 the whole sign-off, the own checks and the equivalence check, in about two
-hours (124 minutes on r21, `signoff/README.rst`). Other targets: `make synth`, `make
+hours (124 minutes on r21, `signoff/README.rst`). With
+`SIGNOFF_ARGS=--record` sign-off writes the run's figures to
+`runs/signoff.csv`, which its record check compares with later runs. Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
 own-checks`, `make equiv`.
 
