@@ -344,6 +344,14 @@ The r02 lines are the two-lane netlist.
      - -
      - -
      - core_clk trees 4.03 ns apart by the builder
+   * - r42
+     - repair stage; r32's tree, the placement's delay cells out before the balance on global-route wires (stopped)
+     - -0.136 (flow's extraction)
+     - -
+     - +0.100 (flow's extraction)
+     - 0
+     - -
+     - core_clk balanced toward 5.055 ns against 5.073 on r32
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -357,7 +365,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r22_tree_net_split.rst`` (r22 to r26, with ``r23_signoff_excerpt.txt``),
 ``r27_outline_attempts.rst`` (r27 to r31, with the density and congestion
 pictures of each attempt) and ``r32_chosen_outline.rst`` (r32 to r38, with ``r32_signoff_excerpt.txt`` and
-``r38_signoff_excerpt.txt``) and ``r39_clock_tree_attempts.rst`` (r39 to r41).
+``r38_signoff_excerpt.txt``) and ``r39_clock_tree_attempts.rst`` (r39 to r42).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r32 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r23's whole sign-off, the

@@ -1,5 +1,5 @@
-r39 to r41: three core_clk tree attempts on the 3,300 x 2,200 um outline
-=========================================================================
+r39 to r42: core_clk tree attempts on the 3,300 x 2,200 um outline
+===============================================================
 
 On r32 the core_clk tree reached its latest register after 5.36 ns at
 ss_100C_1v60 with sign-off's extraction, against 4.0 ns, with 0.89 ns of skew
@@ -143,6 +143,13 @@ Figures
      - 5.305
      - 6.146
      - 1.469
+
+A last trial, r42, took out only the placement's delay cells before the
+balance on global-route wires, on r32's tree. The latest register on
+global-route wires came to 4.784 ns against 4.812, and the repair stage
+balanced toward 5.055 ns against 5.073. The gain was within the noise, and the
+repair stage ended at setup -0.136 ns after a hold round that added 1,082
+cells, so the change was not kept.
 
 Insertion and skew are from the repair stage's extraction at
 ss_100C_1v60. No attempt improved on r32, so the flow keeps r32's tree and
