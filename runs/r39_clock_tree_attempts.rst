@@ -1,5 +1,5 @@
 r39 to r42: core_clk tree attempts on the 3,300 x 2,200 um outline
-===============================================================
+==================================================================
 
 On r32 the core_clk tree reached its latest register after 5.36 ns at
 ss_100C_1v60 with sign-off's extraction, against 4.0 ns, with 0.89 ns of skew
