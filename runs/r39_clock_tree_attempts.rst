@@ -157,7 +157,12 @@ both targets stay in signoff/pending. All three attempts ran into the same
 limit. Every register has the same count of stages from a hub at the centre
 of a 3.3 mm die, and the registers of each lane lie across 2.5 mm behind one
 gate. With the stage count fixed by the furthest ones, insertion comes from
-wire, not from logic. The next step is a tree built from the top down. It
+wire, not from logic. Even the lanes' own paths, the shortest kind, take
+3.38 ns early and 3.74 ns late from the core_clk pin to a register of lane 0
+without their delay cells, on sign-off's extraction of r32. A tree that
+brought every other register to that figure would still end near 3.7 ns
+before the skew that routing adds, so reaching 4.0 ns needs faster lane
+paths as well. The next step is a tree built from the top down. It
 would use buffered trunks of equal length to the middle of each region, a
 copy of each lane gate in every region that holds its registers, and a local
 tree below each copy, balanced by delay rather than by a count of stages.
