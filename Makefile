@@ -255,7 +255,7 @@ CAPTURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
 .PHONY: own-checks check-clocks capture-table check-feedthrough check-util four-state scan-shift \
         own-checks-bad check-clocks-bad capture-table-bad check-feedthrough-bad check-util-bad four-state-bad scan-shift-bad
 
-own-checks: check-clocks capture-table check-feedthrough check-util four-state scan-shift
+own-checks: check-clocks capture-table capture-check-final check-feedthrough check-util four-state scan-shift
 
 # Netlist of the final layout, written afresh each time. No check names a layout file as a prerequisite,
 # so that a check never starts the flow; a missing file fails the check instead.

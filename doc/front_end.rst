@@ -7,7 +7,8 @@ with the data, so the lanes are timed against it and never against
 ``core_clk``. Lane k carries bit k of I, which the rising edge captures,
 and then bit k of Q, which the following falling edge captures. Both words
 are two's complement. The capture flops stand in the south band right
-behind the pins. At the next rising edge the pair is written into the
+behind the pins, each lane's pair behind one ``buf_4`` port buffer beside
+its pin, the same cell on every lane. At the next rising edge the pair is written into the
 sample register as {I[3:0], Q[3:0]} and from there into the sample FIFO,
 which the core reads on ``core_clk``.
 

@@ -1,4 +1,4 @@
-# fe_data capture flops beside their pins, their data nets kept from repair, and the local fe_clk tree
+# fe_data capture flops and port buffers beside their pins, their data nets kept from repair, and the local fe_clk tree
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 
@@ -8,6 +8,10 @@ namespace eval capture {
     variable rise_cell sky130_fd_sc_hd__clkbuf_8
     variable fall_cell sky130_fd_sc_hd__clkinv_8
     variable branch_cell sky130_fd_sc_hd__clkbuf_16
+    # Sign-off wants a buffer at every switching port. One buffer a lane, the same cell in each, drives
+    # the two D pins and a few um of wire with edges far inside the slew limit, and its delay hardly
+    # depends on where the lane's flops stand, so the lanes stay matched.
+    variable port_cell sky130_fd_sc_hd__buf_4
 
     proc block {} {
         return [ord::get_db_block]
@@ -56,15 +60,35 @@ namespace eval capture {
         error "capture: no clock source within 32 cells of [$net getName]"
     }
 
-    # Capture flops of each port, the flops whose D the port drives with nothing between, as
-    # {port rise fall} in the order of the ports
+    # Port buffer of a port: the one cell of port_cell that its net drives, or "" while there is none
+    proc port_buffer {port} {
+        variable port_cell
+        set iterms [[$port getNet] getITerms]
+        if {[llength $iterms] != 1} {
+            return ""
+        }
+        set iterm [lindex $iterms 0]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $port_cell || [[$iterm getMTerm] getName] ne "A"} {
+            return ""
+        }
+        return $inst
+    }
+
+    # Capture flops of each port, the flops whose D the port drives with nothing between or through
+    # its port buffer alone, as {port rise fall buffer} in the order of the ports
     proc flops {} {
         set lanes {}
         foreach port [ports] {
             set rise ""
             set fall ""
-            foreach iterm [[$port getNet] getITerms] {
+            set buffer [port_buffer $port]
+            set net [expr {$buffer eq "" ? [$port getNet] : [[$buffer findITerm X] getNet]}]
+            foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
+                if {$inst eq $buffer} {
+                    continue
+                }
                 if {![regexp {__s?e?df[a-z]*_[0-9]+$} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
                     error "capture: [$port getName] reaches [$inst getName]/[[$iterm getMTerm] getName], which is no flop's D"
                 }
@@ -77,17 +101,26 @@ namespace eval capture {
             if {$rise eq "" || $fall eq ""} {
                 error "capture: [$port getName] lacks a flop on one edge"
             }
-            lappend lanes [list $port $rise $fall]
+            lappend lanes [list $port $rise $fall $buffer]
+        }
+        set buffered [llength [lsearch -all -not -exact [lmap lane $lanes {lindex $lane 3}] ""]]
+        if {$buffered != 0 && $buffered != [llength $lanes]} {
+            error "capture: $buffered of [llength $lanes] fe_data pins have a port buffer"
         }
         return $lanes
     }
 
-    # The router's repairs leave the nets from pin to D as they are
+    # The router's repairs leave the nets from pin to D and the port buffers as they are
     proc protect {} {
         set names {}
         foreach lane [flops] {
-            [[lindex $lane 0] getNet] setDoNotTouch 1
-            lappend names [[lindex $lane 0] getName]
+            lassign $lane port rise fall buffer
+            [$port getNet] setDoNotTouch 1
+            if {$buffer ne ""} {
+                $buffer setDoNotTouch 1
+                [[$buffer findITerm X] getNet] setDoNotTouch 1
+            }
+            lappend names [$port getName]
         }
         puts "capture: nets of $names kept from repair"
     }
@@ -246,6 +279,107 @@ namespace eval capture {
         }
     }
 
+    # Free place for a cell nearest a point, over a few rows: {row x distance} in dbu, or {} if none
+    # lies within reach
+    proc nearest {inst rows spans x y} {
+        variable reach
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set limit [floorplan::dbu $reach]
+        set best {}
+        foreach row $rows {
+            set box [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set distance_y [expr {abs([$box yMin] + $height / 2.0 - $y)}]
+            set wanted [expr {round(($x - $width / 2.0 - [$box xMin]) / double($site))}]
+            for {set step 0} {$step * $site + $distance_y <= $limit} {incr step} {
+                set found ""
+                foreach sign {-1 1} {
+                    set left [expr {[$box xMin] + ($wanted + $sign * $step) * $site}]
+                    if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+                        continue
+                    }
+                    set free 1
+                    foreach span [dict get $spans $row] {
+                        if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        set found $left
+                        break
+                    }
+                }
+                if {$found ne ""} {
+                    set distance [expr {abs($found + $width / 2.0 - $x) + $distance_y}]
+                    if {$best eq "" || $distance < [lindex $best 2]} {
+                        set best [list $row $found $distance]
+                    }
+                    break
+                }
+            }
+        }
+        return $best
+    }
+
+    # After the tree: a port buffer between each pin and its two flops, on the free place nearest the pin
+    # in the first four rows, firm. The buffers go in only now, because buffers placed with the flops
+    # before global placement moved the placement, and the repair stage's reroutes then stopped
+    # converging (r34 to r37).
+    proc buffer_ports {} {
+        variable port_cell
+        variable reach
+        set master [[ord::get_db] findMaster $port_cell]
+        set lanes [flops]
+        if {[lindex $lanes 0 3] ne ""} {
+            return
+        }
+        set rows [lrange [rows_inwards [centre]] 0 3]
+        set spans [occupied $rows 0]
+
+        # Inner lanes first, as for the flops
+        set sorted [lsort -integer -index 1 [lmap lane $lanes {
+            list $lane [lindex [box_centre [[lindex $lane 0] getBBox]] 0]
+        }]]
+        set lanes [lmap item $sorted {lindex $item 0}]
+        set middle [expr {([llength $lanes] - 1) / 2.0}]
+        set order {}
+        for {set position 0} {$position < [llength $lanes]} {incr position} {
+            lappend order [list $position [expr {abs($position - $middle)}]]
+        }
+
+        foreach item [lsort -real -index 1 $order] {
+            lassign [lindex $lanes [lindex $item 0]] port rise fall
+            set name [string map {[ _ ] {}} [$port getName]]
+            set buffer [odb::dbInst_create [block] $master ${name}_buffer]
+            set inner [odb::dbNet_create [block] ${name}_buffered]
+            # The router refuses to edit a dont-touch net, so the pin's net is freed and kept again below
+            [$port getNet] setDoNotTouch 0
+            foreach flop [list $rise $fall] {
+                set iterm [$flop findITerm D]
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect [$port getNet]
+            [$buffer findITerm X] connect $inner
+
+            lassign [box_centre [$port getBBox]] px py
+            set place [nearest $buffer $rows $spans $px $py]
+            if {$place eq ""} {
+                error "capture: no free place for [$buffer getName] within $reach um of [$port getName]"
+            }
+            lassign $place row x distance
+            $buffer setOrient [$row getOrient]
+            $buffer setLocation $x [[$row getBBox] yMin]
+            $buffer setPlacementStatus FIRM
+            dict lappend spans $row [list $x [expr {$x + [$master getWidth]}]]
+            puts [format "capture: %s at (%.2f, %.2f) um, %.1f um from %s" [$buffer getName] \
+                      {*}[lmap value [$buffer getLocation] {floorplan::um $value}] [floorplan::um $distance] [$port getName]]
+        }
+        protect
+    }
+
     # After the tree builder: fe_clk from its mux to the rising-edge flops through one buffer and to the
     # falling-edge flops through one inverter, both set about the centre beside the mux, and the rest of
     # its sinks on a branch of their own. The builder's cells and the inverters that the flow copied out
@@ -336,7 +470,7 @@ namespace eval capture {
 }
 
 # As the hook before global placement the flops and the mux are placed; a later stage that sources this
-# file finds them firm and checks and keeps the nets alone
+# file finds them firm and checks and keeps the nets alone. The port buffers go in after the tree.
 if {[[lindex [capture::flops] 0 1] getPlacementStatus] in {NONE UNPLACED}} {
     capture::place
 }

@@ -10,8 +10,9 @@ set clock_tree::count 0
 set core [clock_tree::own_tree u_core_clk_mux.u_cell core_clk]
 set register [clock_tree::own_tree u_reg_clk_mux.u_cell reg_clk]
 
-# fe_clk local to the capture flops
+# fe_clk local to the capture flops, and a port buffer ahead of each lane's pair
 capture::tree
+capture::buffer_ports
 detailed_placement
 
 # Early branches delayed toward the latest register of each tree. The clock is propagated from here

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Checks the fe_data capture flops of a placed ace DEF against their pins."""
+"""Checks the fe_data capture flops and port buffers of a placed ace DEF against their pins."""
 
 import argparse
 import glob
 import re
 import sys
 
-# Each capture flop stands within this distance of its pin, centre to centre along x and y, in um.
+# Each capture flop and port buffer stands within this distance of its pin, centre to centre along x
+# and y, in um.
 # Two rows of four flops above the pins put the outer lanes about 28 um from theirs (r23's netlist with
 # the capture placement), since the flops are 9.66 um wide and taps cut the first row every 13.8 um.
 # The limit leaves room for another pin pitch. At 0.2 fF/um, 50 um of wire adds about 10 fF to the
@@ -15,6 +16,7 @@ CAPTURE_REACH = 50.0
 
 PORT = re.compile(r"^fe_data\[\d+\]$")
 FLOP = re.compile(r"__s?e?df[a-z]*_\d+$")
+PORT_BUFFER = re.compile(r"__buf_\d+$")
 PASS_CELL = re.compile(r"__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|bufbuf)_\d+$")
 INVERT_CELL = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 
@@ -101,16 +103,27 @@ def check_capture(report, design, masters):
     connections = Connections(design, masters)
     ports = sorted(name for name in design["pins"] if PORT.match(name))
 
-    # Nothing between each fe_data pin and the D pins of its two flops, one on each edge
+    # Each fe_data pin drives the D pins of its two flops, one on each edge, either straight or through
+    # one port buffer that is the pin's only load. Every lane is built alike, so either all have a
+    # buffer, of the same cell, or none has.
     problems = [] if ports else ["the DEF has no fe_data port"]
     capture = {}
+    buffers = {}
     for port in ports:
         net = design["pins"][port][0]["net"]
+        loads = connections.loads.get(net, [])
+        if len(loads) == 1 and loads[0][0] != "PIN" and loads[0][1] == "A" \
+                and PORT_BUFFER.search(connections.master(loads[0][0])):
+            buffers[port] = loads[0][0]
+            inner = connections.net_of.get((loads[0][0], connections.output(loads[0][0])))
+            loads = connections.loads.get(inner, [])
         flops = []
-        for comp, pin in connections.loads.get(net, []):
+        for comp, pin in loads:
             master = "port" if comp == "PIN" else connections.master(comp)
             if comp != "PIN" and FLOP.search(master) and pin == "D":
                 flops.append(comp)
+            elif port in buffers:
+                problems.append(f"{port}'s buffer {buffers[port]} reaches {comp}/{pin} ({master})")
             else:
                 problems.append(f"{port} reaches {comp}/{pin} ({master})")
         edges = sorted(connections.edge(flop) for flop in flops)
@@ -118,29 +131,36 @@ def check_capture(report, design, masters):
             problems.append(f"the flops on {port} take edges {', '.join(edges) or 'none'}, "
                             f"not one rising and one falling")
         capture[port] = connections.flops_behind(net)
-    report.item("capture_nets", problems, f"{len(ports)} fe_data nets, each to the D pins of one rising-edge "
-                                          f"and one falling-edge flop alone")
+    if buffers and len(buffers) != len(ports):
+        problems.append(f"{len(buffers)} of {len(ports)} fe_data pins have a port buffer: "
+                        f"{', '.join(sorted(buffers))}")
+    masters_used = sorted({connections.master(buffer) for buffer in buffers.values()})
+    if len(masters_used) > 1:
+        problems.append(f"the port buffers differ: {', '.join(masters_used)}")
+    shape = f"through one {masters_used[0]}" if len(masters_used) == 1 else "straight"
+    report.item("capture_nets", problems, f"{len(ports)} fe_data pins, each {shape} to the D pins of one "
+                                          f"rising-edge and one falling-edge flop alone")
 
-    # Each capture flop, behind buffers if need be, within reach of its pin
+    # Each capture flop, behind buffers if need be, and each port buffer within reach of its pin
     problems = [] if ports else ["the DEF has no fe_data port"]
     farthest = 0.0
     for port in ports:
         px, py = pin_centre(design["pins"][port][0])
         if not capture[port]:
             problems.append(f"{port} reaches no flop")
-        for flop in capture[port]:
-            component = design["components"][flop]
+        for comp in capture[port] + ([buffers[port]] if port in buffers else []):
+            component = design["components"][comp]
             if component["x"] is None:
-                problems.append(f"{flop} is not placed")
+                problems.append(f"{comp} is not placed")
                 continue
             x, y = component_centre(component, masters)
             distance = abs(x - px) + abs(y - py)
             farthest = max(farthest, distance)
             if distance > CAPTURE_REACH:
-                problems.append(f"{flop} is {distance:.1f} um from {port}, over {CAPTURE_REACH:.0f} um")
+                problems.append(f"{comp} is {distance:.1f} um from {port}, over {CAPTURE_REACH:.0f} um")
     count = sum(len(flops) for flops in capture.values())
-    report.item("capture_distance", problems, f"{count} flops within {farthest:.1f} um of their pins "
-                                              f"(at most {CAPTURE_REACH:.0f} um)")
+    report.item("capture_distance", problems, f"{count} flops and {len(buffers)} port buffers within {farthest:.1f} um "
+                                              f"of their pins (at most {CAPTURE_REACH:.0f} um)")
 
 
 def main():

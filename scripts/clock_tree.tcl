@@ -73,7 +73,7 @@ if {[catch {
         if {$verdict eq "FAIL"} { incr misses }
     }
 
-    # fe_clk at the flops that take fe_data straight from the pins
+    # fe_clk at the flops that take fe_data from the pins
     set capture {}
     foreach bit {0 1 2 3} {
         foreach end [find_timing_paths -from [get_ports "fe_data\[$bit\]"] -path_delay max \
