@@ -88,10 +88,10 @@ proc touched {before after} {
     return [dict keys $nets]
 }
 
-# Slew violations in the func mode, test_mode lifted
+# Slew violations, in the func mode with test_mode lifted
 proc slew_misses {} {
     if {$::mode ne "func"} {
-        return 0
+        return [sta::max_slew_violation_count]
     }
     unset_case_analysis [get_ports test_mode]
     set count [sta::max_slew_violation_count]
@@ -247,8 +247,9 @@ report "before the repairs ($mode)"
 # edge after one round on r17), so the repair runs again on the new extraction. On r17 the misses
 # went from 73 to 10, 6 and then 8, each round detouring a few new wires. Up to five rounds are run,
 # the last with no change of the clock tree, and a round that changed the tree is always followed by
-# one that repairs hold.
-set rounds [expr {$mode eq "func" ? 5 : 1}]
+# one that repairs hold. In shift a second round runs only where the first left a slew miss: its hold
+# repair had put a buf_1 230 um from the trk_out[33] pin, a 0.85 ns edge at ss_100C_1v60 (r43).
+set rounds [expr {$mode eq "func" ? 5 : 2}]
 set balanced 0
 for {set round 1} {$round <= $rounds} {incr round} {
     set before [instances]
@@ -307,6 +308,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
         unset_case_analysis [get_ports test_mode]
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
         set_case_analysis 0 [get_ports test_mode]
+    } elseif {$round > 1} {
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     }
 
     # Hold at both corners, the fast one binding. After a change of the tree the new clock nets have
