@@ -107,14 +107,21 @@ def read_summary(path, corner):
     return rows
 
 
-def read_pending(path, design):
-    """Items of the slack check that the pending list holds, as patterns."""
+PENDING_KEY = "flow_report"
+
+
+def read_pending(path):
+    """Items of the flow's final report that the pending list holds, as patterns.
+
+    Their rows carry the project's own key flow_report:slack:ITEM, apart from sign-off's rows, since
+    sign-off's slack check judges its own extraction and asks for a row to go once nothing fails
+    under it."""
     patterns = []
     for line in read_lines(path):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         parts = line.split()[0].split(":")
-        if len(parts) >= 2 and fnmatch.fnmatchcase(design, parts[0]) and parts[1] == "slack":
+        if len(parts) >= 2 and parts[0] == PENDING_KEY and parts[1] == "slack":
             patterns.append(":".join(parts[2:]) or "*")
     return patterns
 
@@ -129,7 +136,6 @@ def main():
     parser.add_argument("--slow", required=True, help="final summary at the slow corner")
     parser.add_argument("--fast", required=True, help="final summary at the fast corner")
     parser.add_argument("--pending", required=True)
-    parser.add_argument("--design", default="ace")
     arguments = parser.parse_args()
     if not arguments.route_log:
         parser.error("give at least one --route-log")
@@ -168,7 +174,7 @@ def main():
             print(f"PASS unrouted nets: every one of {seen} nets with two pins or more has wires in {arguments.def_file}")
 
         # Slack at the flow's final report, against the pending list
-        pending = read_pending(arguments.pending, arguments.design)
+        pending = read_pending(arguments.pending)
         for corner, path in (("slow", arguments.slow), ("fast", arguments.fast)):
             corner_name, check, asynchronous = CORNERS[corner]
             for group, worst, total, failing, ends in read_summary(path, corner):
@@ -180,7 +186,7 @@ def main():
                     continue
                 detail = f"{worst:+.3f} ns, {failing} of {ends} ends, total {total:.3f} ns ({path})"
                 if any(fnmatch.fnmatchcase(item, pattern) for pattern in pending):
-                    print(f"PENDING slack: {label} {detail}, listed as {arguments.design}:slack in {arguments.pending}")
+                    print(f"PENDING slack: {label} {detail}, listed as {PENDING_KEY}:slack in {arguments.pending}")
                 else:
                     print(f"FAIL slack: {label} {detail}, not in {arguments.pending}")
                     misses += 1
