@@ -352,6 +352,38 @@ The r02 lines are the two-lane netlist.
      - 0
      - -
      - core_clk balanced toward 5.055 ns against 5.073 on r32
+   * - r43
+     - sign-off's antenna, electrical, clocks, slack and routing groups; cut blocks under SRAM inputs, port buffers
+     - +0.105 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 0
+     - 0
+     - antenna and port buffers pass; 0.85 ns edge at two trk_out ports
+   * - r44
+     - sign-off's electrical and antenna groups; a second shift repair round
+     - +0.298 (flow's extraction)
+     - 0
+     - +0.099 (flow's extraction)
+     - 0
+     - 0
+     - electrical and antenna pass
+   * - r45
+     - repair stage; clock gates among their registers, scan delays kept, trk_clk hop repeater
+     - +0.162 (flow's extraction)
+     - -
+     - +0.105 (flow's extraction)
+     - 0
+     - 0
+     - core_clk 7.85 ns insertion (repair-stage extraction); not kept
+   * - r46
+     - repair stage; as r45 without the hop repeater
+     - +0.054 (flow's extraction)
+     - -
+     - +0.105 (flow's extraction)
+     - 0
+     - 0
+     - core_clk never balanced, 3 slew misses left; not kept
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -365,7 +397,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r22_tree_net_split.rst`` (r22 to r26, with ``r23_signoff_excerpt.txt``),
 ``r27_outline_attempts.rst`` (r27 to r31, with the density and congestion
 pictures of each attempt) and ``r32_chosen_outline.rst`` (r32 to r38, with ``r32_signoff_excerpt.txt`` and
-``r38_signoff_excerpt.txt``) and ``r39_clock_tree_attempts.rst`` (r39 to r42).
+``r38_signoff_excerpt.txt``), ``r39_clock_tree_attempts.rst`` (r39 to r42) and ``r43_closing_fixes.rst`` (r43 to r46).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r32 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r23's whole sign-off, the
