@@ -384,6 +384,14 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - core_clk never balanced, 3 slew misses left; not kept
+   * - r47
+     - make signoff on a clean checkout of 9b1bd8c: SIGNOFF OPEN, 27 passed, clocks and goals open
+     - +0.105 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 0
+     - 0
+     - 1.06 mm2 of cells; 261.6 mW, IR drop 0.73%; core_clk 5.28 ns insertion, 0.85 ns skew
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -396,9 +404,10 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r21_clean_checkout.rst`` (with ``r21_signoff_excerpt.txt``),
 ``r22_tree_net_split.rst`` (r22 to r26, with ``r23_signoff_excerpt.txt``),
 ``r27_outline_attempts.rst`` (r27 to r31, with the density and congestion
-pictures of each attempt) and ``r32_chosen_outline.rst`` (r32 to r38, with ``r32_signoff_excerpt.txt`` and
-``r38_signoff_excerpt.txt``), ``r39_clock_tree_attempts.rst`` (r39 to r42) and ``r43_closing_fixes.rst`` (r43 to r46).
+pictures of each attempt), ``r32_chosen_outline.rst`` (r32 to r38, with
+``r32_signoff_excerpt.txt`` and ``r38_signoff_excerpt.txt``),
+``r39_clock_tree_attempts.rst`` (r39 to r42), ``r43_closing_fixes.rst``
+(r43 to r46) and ``r47_release.rst`` (with ``r47_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
-the routed layout of r32 (``flow/images.tcl``, as ``make run-images`` runs
-it), and ``signoff.csv`` holds the main figures of r23's whole sign-off, the
-last one, on the old outline.
+the routed layout of r47 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r47's whole sign-off.
