@@ -11,21 +11,28 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The block is routed at full size on a new
-outline of 3,300 x 2,200 um, with its scan chains, own clock trees, capture
-flops placed beside their pins, repairs on the extracted layout and a GDS.
-The outline that the specification's 55% utilization asks for (2,820 x
-1,880 um) was tried with three arrangements and does not route (run record
-r27 to r31). On r32, the first layout of the new outline, sign-off's timing
-and layout checks passed setup, hold, the clock-tree slew that had stayed
-open on the old outline, and the IR drop; the misses that it found there are
-listed in `signoff/pending` (run record r32 to r38). The `core_clk` insertion and
-skew targets, the starting utilization and the die-area goal are missed.
-Every miss stands in `signoff/pending` with its figure. A port buffer at each
-`fe_data` pin was tried (r34 to r37), but the repair stage's reroutes did not
-converge on the placement that it gave, so the flow is r32's. The last whole
-sign-off is r23, on the old outline (commit c8025dd): 27 checks passed, the
-slew check open.
+**Status: not signed off.** Release 1.0 is commit 9b1bd8c. `make signoff`
+on a clean checkout of it (run r47) gave **SIGNOFF OPEN**: 27 of sign-off's
+checks passed, among them setup and hold in both modes, slew, capacitance
+and port buffers, antennas, DRC, LVS, power, IR drop, equivalence, the bench,
+coverage and mutants. Two groups are open and listed in `signoff/pending`:
+clocks (clock-pin slew at tt_025C_1v80 on five registers, and `scan_clk`
+port skew in `shift`) and the die-area goal. The own checks miss the
+`core_clk` insertion and skew targets. The outline is 3,300 x 2,200 um,
+because the 2,820 x 1,880 um outline that the specification's 55%
+utilization asks for did not route with any of three arrangements (run
+record r27 to r31).
+
+### Open
+
+| Item | Measured (r47) | Target | Attempts |
+|---|---|---|---|
+| `core_clk` insertion | 5.28 ns | 4.0 ns | three tree designs on this outline, none better (r39 to r42) |
+| `core_clk` skew | 0.85 ns | 0.6 ns | as above |
+| Clock-pin slew at tt_025C_1v80 | 201.8 ps on five registers of `u_regs` | 150 ps | a fix passed alone but broke the repair stage's balance in the whole flow (r45, r46) |
+| `scan_clk` port skew in `shift` | 1.668 ns at the register port | 1.2 ns | as above |
+| Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29) |
+| Starting utilization | 25.7% of the core less macros | 55% | as above |
 
 ## RTL freeze and outline
 
@@ -39,7 +46,7 @@ test, named in its commit. The outline is fixed again by
 | Die | 3,320.28 x 2,222.24 um | 7.38 mm2 (goal: at most 5.41 mm2) |
 | Core (3:2) | 3,300.04 x 2,200.48 um | 7.26 mm2 |
 | Macros | 14 SRAMs in three tiers | 3.45 mm2 |
-| Cells after placement (r32) | | about 26% of the core less the macros |
+| Cells after placement (r47) | | 25.7% of the core less the macros |
 
 At 55% of the core less the macros, the cells of the frozen design after
 routing (1.021 mm2, r23) set a core of about 2,820 x 1,880 um. There, one
@@ -50,38 +57,48 @@ router's capacity. 3,300 x 2,200 um is the least outline tried that routes
 
 ## Targets and results
 
-Figures of r32 are on the 3,300 x 2,200 um outline (commit 03ddde1, sign-off's
-clocks, electrical, slack, antenna, routing and grid groups, excerpt in
-`runs/r32_signoff_excerpt.txt`). Figures of r23 are from the last whole
-sign-off, on the old 3,600 x 2,400 um outline (a clean checkout of commit
-c8025dd), and have not been measured on the new one yet. r31 is a placement
-of commit 5ee1bfd, and r38 the CI build of commit 8f1a944, whose flow is
-r32's.
+Every figure below comes from r47, `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of commit 9b1bd8c (excerpt in `runs/r47_signoff_excerpt.txt`,
+record in `runs/r47_release.rst`), unless the run column says otherwise.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | bench run workload (`FIGURE hypothesis_cycles`), CI of 8f1a944 |
-| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.190 ns, sign-off's extraction | r32 |
-| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.096 ns, sign-off's extraction (-0.001 ns at one output port by the flow's own final report, listed) | r32 |
-| Slew at ss_100C_1v60 | at most 0.5 ns | no pin over | r32 |
-| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 187.6 ps on five registers (open) | r32 |
-| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.36 ns and 0.89 ns (open; three tree attempts on this outline, r39 to r41, did no better; best 4.47 and 0.675 in r12 on the old outline) | own check, r32 |
-| trk_clk skew | 0.6 ns | 0.029 ns | own check, r32 |
-| fe_clk insertion at the capture flops | 2.0 ns | 0.77 ns at most | own check, r32 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.008 ns (rise), 0.009 ns (fall) at ss, 0.003 ns at ff | capture table, r32 |
-| Capture table slack, ss and ff | positive | every lane and edge within its window, at least 2.23 ns setup and 1.87 ns hold | capture table, r32 |
-| Port buffers | one at every switching port | none at the four `fe_data` pins (open) | r32 |
-| Power and static IR drop | 3% a rail | 261 mW on the workload; IR drop 0.73% (13.1 mV) at most | r38 (CI build of 8f1a944, the flow of r32) |
-| DRC, LVS | clean | pass (SRAMs black boxes, as the kit gives them) | r38 |
-| Antennas | clean | one met3 piece at an SRAM address pin (open) | r32 |
-| Router DRC, overflow | 0 | 0, 0 | r32 |
-| Starting utilization | 55% of the core less macros | about 26% after placement (open, review DR18) | r31, r32 |
-| Die area (goal) | at most 5.41 mm2 | 7.38 mm2 (open, review DR18) | r31 |
-| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r23 |
-| Scan shift, every chain | length exact | all eight chains | own check, r23 |
-| Equivalence, final netlist against RTL | proved | proved, scan held off | sign-off's equiv and rtl checks and `make equiv`, r23; `make equiv` in CI |
-| Cells | 82,000 planned | 62,399 synthesized at `LANES` = 3, 24% under (planned size corrected) | r23 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r23 whole sign-off |
+| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r47 |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.105 ns | sign-off, r47 |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.093 ns | sign-off, r47 |
+| Slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, r47 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 201.8 ps on five registers (open) | sign-off, r47 |
+| `scan_clk` port skew in `shift` | at most 1.2 ns | 1.668 ns at the register port (open) | sign-off, r47 |
+| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.28 ns and 0.85 ns (open) | own check, r47 |
+| trk_clk skew | 0.6 ns | 0.033 ns | own check, r47 |
+| fe_clk insertion at the capture flops | 2.0 ns | 0.764 ns at most | own check, r47 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.009 ns (rise), 0.008 ns (fall) at ss, 0.003 ns at ff | capture table, r47 |
+| Capture table slack, ss and ff | positive | at least 2.103 ns setup and 2.033 ns hold | capture table, r47 |
+| Power and static IR drop | 3% a rail | 261.6 mW on the workload; IR drop 0.73% (13.1 mV) at most | sign-off, r47 |
+| DRC, LVS, antennas | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r47 |
+| Router DRC, overflow | 0 | 0, 0 | flow, r47 |
+| Starting utilization | 55% of the core less macros | 25.7% after placement (open, review DR18) | own check, r47 |
+| Die area (goal) | at most 5.41 mm2 | 7.38 mm2 (open, review DR18) | sign-off, r47 |
+| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r47 |
+| Scan shift, every chain | length exact | all eight chains | own check, r47 |
+| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r47 |
+| Equivalence, final netlist against RTL | proved | proved at 1,205 compare points, scan held off | sign-off's equiv and rtl checks and `make equiv`, r47 |
+| Cells | 82,000 planned | 62,399 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r47 |
+| Mutants caught | at least 85%, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | sign-off, r47 |
+
+The own utilization check holds the placement under a 66% ceiling, which
+it passes, and prints the distance from the 55% start value (-29.3 points),
+which stays listed as a miss.
+
+## Release 1.0
+
+Release 1.0 is commit 9b1bd8c. Its `make signoff` is run r47: SIGNOFF OPEN,
+so sign-off was not run with `--release`, which fails while any item is
+open. `make views` on r47 built every hand-off view into `build/ace/views`.
+The views are the merged GDS, the LEF abstract, two netlists, Liberty and
+SPEF at three corners, and stand-alone `func` and `shift` constraints, each
+listed with its size in the run record. The capture table and the pin order
+in `doc/` were generated from r47.
 
 ## Layout of the repository
 
@@ -140,9 +157,9 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, sign-off's SPEF at each corner,
 and stand-alone `func` and `shift` constraints with every exception's reason.
 The SRAMs have a typical view only, so the models away from tt are estimates.
 `make views-bad` plants a miss in each kind of view and expects exactly those
-to fail. The target was run on r23's layout only. The chip team's notes are in
+to fail. The views of release 1.0 come from r47. The chip team's notes are in
 `doc/integration.rst`, the front end's page in `doc/front_end.rst`, with the
-capture table and the pin order of every edge (both r32).
+capture table and the pin order of every edge (both r47).
 
 ## Open items
 
