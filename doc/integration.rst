@@ -163,7 +163,7 @@ latch on the way back to a rising edge keeps the count exact. The tester
 drives ``scan_in`` and reads ``scan_out`` within the 16 ns budgets below.
 ``scripts/scan_shift.sh`` simulates the final netlist with the resets held
 high and passes 0s, 1s and alternating bits through each chain in exactly
-its length (passed on r21 and r23).
+its length (passed on r21, r23 and r47).
 
 Of the test modes, sign-off times ``shift`` only. A capture cycle (``test_mode``
 high, ``scan_en`` low) has no timing mode, and the SRAMs are deselected in
@@ -179,9 +179,9 @@ the die and a macro grid that joins met5 to the met4 rings of each SRAM.
 ``VDD`` and ``VSS`` are pins on met5 where the straps meet the west and
 east die edges, so the chip feeds the block from both sides. The grid and
 the pin positions follow the floorplan script, and the LEF abstract gives
-them for each build. Sign-off measured 255 mW and at most 0.59% static IR
-drop from these pins (r23), with the workload's logic power plus 8 mW on
-every SRAM.
+them for each build. Sign-off measured 261.6 mW and at most 0.73% static IR
+drop (13.1 mV) from these pins (r47), with the workload's logic power plus
+8 mW on every SRAM.
 
 Port budgets
 ------------
@@ -273,7 +273,7 @@ both in the north band. The own check ``scripts/feedthrough_stages.py``
 proves the count on the final netlist. It traces each ``trk_out`` bit back
 to its own ``trk_in`` bit through exactly two rising-edge flops clocked
 from ``trk_clk``, with only buffers and inverter pairs between them, and it
-passed on r21 and r23 (288 flops). In ``test_mode`` the stages run on ``scan_clk``
+passed on r21, r23 and r47 (288 flops). In ``test_mode`` the stages run on ``scan_clk``
 as scan chain 7, so ``trk_out`` carries chain data until two ``trk_clk``
 edges after the return to ``func``. After power-up it is unknown for two
 ``trk_clk`` cycles.
@@ -347,32 +347,44 @@ which is generated from the layout. The south edge, with ``fe_clk``,
 What is not signed off
 ----------------------
 
-The block is not signed off yet. The open items stand in
-``signoff/pending``, and the final list follows the release run. At
-present it holds the following rows.
+Release 1.0 (commit 9b1bd8c) is not signed off. Its ``make signoff`` on a
+clean checkout, run r47, gave SIGNOFF OPEN with 27 checks passed. The open
+items stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Measured
+     - Measured (r47)
      - Target
    * - ``core_clk`` insertion
-     - 5.36 ns at the latest register (r32, slow corner, sign-off's extraction)
+     - 5.28 ns at the latest register (slow corner, sign-off's extraction)
      - 4.0 ns
    * - ``core_clk`` skew
-     - 0.89 ns (r32)
+     - 0.85 ns
      - 0.6 ns
+   * - Clock-pin slew at tt_025C_1v80
+     - 201.8 ps on five registers of ``u_regs``
+     - 150 ps
+   * - ``scan_clk`` port skew in ``shift``
+     - 1.668 ns at the register port
+     - 1.2 ns
    * - Utilization
-     - about 26% of the core less the macros after placement (r31, r32)
+     - 25.7% of the core less the macros after placement
      - 55%
    * - Die area
      - 7.38 mm2 (3,320.28 x 2,222.24 um)
      - at most 5.41 mm2
 
-The insertion is limited by about 1.3 ns of clock multiplexer, trunk and
-hub buffer ahead of the branches and by the two stages of the clock gates,
-and the tree has not yet been planned for the present outline. The outline
-is the least that routed among those tried: at the 2,820 x 1,880 um core
-that 55% asks for, the channels of the ten dual-port SRAMs could not carry
-their wires (design review, DR18).
+The ``core_clk`` tree gives every register the same count of stages from a
+hub at the centre of the die, and each lane's registers lie 2.5 mm apart
+behind one clock gate, so insertion comes from wire. Three tree designs on
+this outline did no better (run record r39 to r42). The top level should
+allow for the insertion and skew above when it times paths into and out of
+the block. The two clock items in sign-off's clocks group have a known
+cause, a clock gate placed far from its registers and a scan branch that
+the repair rebuilt without its delay cell. The fix for them upset the
+repair stage's balance of ``core_clk`` in the whole flow (run record r43
+to r46). The outline is the least that routed among those tried: at the
+2,820 x 1,880 um core that 55% asks for, the channels of the ten dual-port
+SRAMs could not carry their wires (design review, DR18).
