@@ -92,7 +92,7 @@ which stays listed as a miss.
 
 ## Release 1.0
 
-Release 1.0 is commit 9b1bd8c. Its `make signoff` is run r47: SIGNOFF OPEN,
+Release 1.0 is commit 9b1bd8c, tagged `v1.0`. Its `make signoff` is run r47: SIGNOFF OPEN,
 so sign-off was not run with `--release`, which fails while any item is
 open. `make views` on r47 built every hand-off view into `build/ace/views`.
 The views are the merged GDS, the LEF abstract, two netlists, Liberty and
