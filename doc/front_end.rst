@@ -91,7 +91,9 @@ the data delay and the insertion. At ss_100C_1v60 in run r23 it was
 0.03 ns on every lane and 0.06 ns on ``fe_clk``, so it shifts the offsets
 of all lanes alike. It also makes the setup slacks about 0.03 ns larger and
 the hold slacks about 0.03 ns smaller than a count from the pins themselves
-would.
+would. The port buffer adds about 0.23 ns of data delay at ss_100C_1v60 on
+every lane alike (0.255 to 0.263 ns in r47 against 0.024 to 0.032 ns in r32
+without it).
 
 South-edge pins
 ---------------
