@@ -383,8 +383,7 @@ this outline did no better (run record r39 to r42). The top level should
 allow for the insertion and skew above when it times paths into and out of
 the block. The two clock items in sign-off's clocks group have a known
 cause, a clock gate placed far from its registers and a scan branch that
-the repair rebuilt without its delay cell. The fix for them upset the
-repair stage's balance of ``core_clk`` in the whole flow (run record r43
-to r46). The outline is the least that routed among those tried: at the
+the repair rebuilt without its delay cell. The fix for them, and each half of it, upset the
+repair stage in the whole flow (run record r43 to r49). The outline is the least that routed among those tried: at the
 2,820 x 1,880 um core that 55% asks for, the channels of the ten dual-port
 SRAMs could not carry their wires (design review, DR18).

@@ -392,6 +392,22 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 1.06 mm2 of cells; 261.6 mW, IR drop 0.73%; core_clk 5.28 ns insertion, 0.85 ns skew
+   * - r48
+     - repair stage; clock gates among their registers only (after r47)
+     - +0.204 (flow's extraction)
+     - -
+     - +0.106 (flow's extraction)
+     - 0
+     - 0
+     - shift setup -0.369 ns, 2 func slew misses left; not kept
+   * - r49
+     - repair stage; scan-branch delay cells kept from repair only (after r47)
+     - +0.593 (flow's extraction)
+     - -
+     - +0.127 (flow's extraction)
+     - 0
+     - 0
+     - core_clk never balanced, 3 slew misses left in each mode; not kept
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -407,7 +423,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 pictures of each attempt), ``r32_chosen_outline.rst`` (r32 to r38, with
 ``r32_signoff_excerpt.txt`` and ``r38_signoff_excerpt.txt``),
 ``r39_clock_tree_attempts.rst`` (r39 to r42), ``r43_closing_fixes.rst``
-(r43 to r46) and ``r47_release.rst`` (with ``r47_signoff_excerpt.txt``).
+(r43 to r46, r48 and r49) and ``r47_release.rst`` (with ``r47_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r47 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r47's whole sign-off.

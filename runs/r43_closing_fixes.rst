@@ -1,4 +1,4 @@
-r43 to r46: the antenna, port buffer, slew and clock misses of r32
+r43 to r49: the antenna, port buffer, slew and clock misses of r32
 ===================================================================
 
 r32 left four kinds of miss in sign-off's timing and layout groups: one
@@ -6,7 +6,7 @@ antenna piece at an SRAM pin, no buffer at the four ``fe_data`` ports,
 clock-pin slew at tt_025C_1v80 on five registers, and ``scan_clk`` port skew
 in ``shift``. Each fix was first tried alone on r32's placement or clock
 trees, with sign-off's groups on the result, and then the fixes were taken
-into one flow (r43 to r46).
+into one flow (r43 to r46). r48 and r49 came after the release run r47.
 
 Antenna at ``u_spec1`` ``addr0[7]``
 -------------------------------------
@@ -173,3 +173,37 @@ of the changes started that. Both clock items stay in signoff/pending with
 r43's figures, and the flow is r44's.
 
 The flow at the commit of this record is r44's.
+
+r48 and r49: each half of the clock fix alone
+---------------------------------------------
+
+After the release run r47 the two halves of the clock fix were tried
+apart on r47's placement (4 threads), to find which of them upset the
+repair stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change on r47
+     - Repair stage, ``func``
+     - Repair stage, ``shift``
+   * - r47
+     - none (release)
+     - balanced toward 5.067 ns, 0 slew misses, setup +0.298 ns
+     - setup +0.312 ns, hold +0.114 ns, 0 slew misses
+   * - r48
+     - clock gates among their registers only
+     - balanced toward 5.199 ns, 2 slew misses left after five rounds, setup +0.204 ns
+     - setup -0.369 ns (already -0.371 ns before the ``shift`` repairs), hold +0.115 ns
+   * - r49
+     - scan-branch delay cells kept from repair only
+     - tree nets split in every round, never balanced, 3 slew misses left, setup +0.593 ns
+     - 3 slew misses left, hold +0.130 ns
+
+Neither half holds alone. Each small change to the clock trees moves the
+repair stage's reroutes and tree splits enough to give a different result,
+so the clock items stay open with r47's figures. Counting r45 and r46 as
+one attempt, three attempts have missed them. A repair stage that converges
+from any start, rather than a narrower fix, is the next step. r48 and r49
+were not taken to sign-off.

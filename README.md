@@ -29,7 +29,7 @@ record r27 to r31).
 |---|---|---|---|
 | `core_clk` insertion | 5.28 ns | 4.0 ns | three tree designs on this outline, none better (r39 to r42) |
 | `core_clk` skew | 0.85 ns | 0.6 ns | as above |
-| Clock-pin slew at tt_025C_1v80 | 201.8 ps on five registers of `u_regs` | 150 ps | a fix passed alone but broke the repair stage's balance in the whole flow (r45, r46) |
+| Clock-pin slew at tt_025C_1v80 | 201.8 ps on five registers of `u_regs` | 150 ps | three attempts: a fix that passed alone broke the repair stage in the whole flow, and so did each half of it (r45, r46, r48, r49) |
 | `scan_clk` port skew in `shift` | 1.668 ns at the register port | 1.2 ns | as above |
 | Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29) |
 | Starting utilization | 25.7% of the core less macros | 55% | as above |
