@@ -80,12 +80,10 @@ The tree builder's help says that it balances branches behind clock gates
 against the rest of a tree, and copies gates whose registers lie apart. We
 gave it core_clk's mux output and every net behind its gates, with a skew
 bound of 0.35 ns and gate copies allowed. It built one tree a net and did
-not balance them against each other::
-
-    [INFO CTS-0010]  Clock net "_000836_" has 1876 sinks.
-    [INFO CTS-0901]  Latency 3337.6 - 3678.3 ps, skew 340.7 ps, largest slew at a register 181.5 ps, wire 46816 um
-    [INFO CTS-0901]  Latency 2891.7 - 3180.5 ps, skew 288.8 ps, largest slew at a register 170.4 ps, wire 41935 um
-    [WARNING CTS-0928] By the timer the registers of core_clk lie 4034.9 ps apart, over all ways and edges, derates included.
+not balance them against each other. Its report for the ungated net gave
+1,876 sinks at 3.34 to 3.68 ns of latency, for lane 0's gated net 2,365
+sinks at 2.89 to 3.18 ns, and it put the registers of ``core_clk`` 4.03 ns
+apart over all paths.
 
 Behind a lane gate alone its tree took 2.9 to 3.2 ns over eight buffer
 levels, against 2.1 ns for our gate, buffer and six stages. Our balance on
