@@ -139,8 +139,8 @@ cases. CI starts from an empty `build/` and runs the flow with 8 threads
 beside up to five other parts.
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
-the whole sign-off, the own checks and the equivalence check, in about two
-hours (124 minutes on r21, `signoff/README.rst`). With
+the whole sign-off, the own checks and the equivalence check, in one and a
+half to two hours (96 minutes on r47, 124 on r21). With
 `SIGNOFF_ARGS=--record` sign-off writes the run's figures to
 `runs/signoff.csv`, which its record check compares with later runs. Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
