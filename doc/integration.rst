@@ -378,7 +378,7 @@ items stand in ``signoff/pending``.
 
 The ``core_clk`` tree gives every register the same count of stages from a
 hub at the centre of the die, and each lane's registers lie 2.5 mm apart
-behind one clock gate, so insertion comes from wire. Three tree designs on
+behind one clock gate, so insertion comes from wire. Four tree designs on
 this outline did no better (run record r39 to r42). The top level should
 allow for the insertion and skew above when it times paths into and out of
 the block. The two clock items in sign-off's clocks group have a known

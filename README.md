@@ -27,7 +27,7 @@ record r27 to r31).
 
 | Item | Measured (r47) | Target | Attempts |
 |---|---|---|---|
-| `core_clk` insertion | 5.28 ns | 4.0 ns | three tree designs on this outline, none better (r39 to r42) |
+| `core_clk` insertion | 5.28 ns | 4.0 ns | four tree designs on this outline, none better (r39 to r42) |
 | `core_clk` skew | 0.85 ns | 0.6 ns | as above |
 | Clock-pin slew at tt_025C_1v80 | 201.8 ps on five registers of `u_regs` | 150 ps | three attempts: a fix that passed alone broke the repair stage in the whole flow, and so did each half of it (r45, r46, r48, r49) |
 | `scan_clk` port skew in `shift` | 1.668 ns at the register port | 1.2 ns | as above |
