@@ -101,3 +101,9 @@ this run.
    * - Notes on the views
      - ``README.txt``
      - 1,781
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of f4d0a3c, which
+differs from 9b1bd8c in records, documents, the pending rows and the sign-off
+figures only, passed in 755 s. Its flow repeated r47's figures, and the
+routed-design check listed the flow's final-report setup figure of
+-0.054 ns at one ``core_clk`` end as pending under ``flow_report:slack``.
