@@ -240,6 +240,55 @@ proc split_tree_nets {limit} {
     return [expr {[llength $slow] + [llength $single]}]
 }
 
+# Only new and resized cells move: the rest stay where they were routed. The nets whose pins changed
+# or moved lose their wires and are routed again, and new long wires get their antenna repair.
+proc settle {before mode label tag} {
+    set block [ord::get_db_block]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::moved} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set after [instances]
+    set rerouted 0
+    set nets [touched $before $after]
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    set added [expr {[dict size $after] - [dict size $before]}]
+    puts "eco: $mode $label, $added cells added, [llength $nets] nets touched, $rerouted more wires taken up"
+
+    global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_$tag.rpt
+    set route_args [list -output_drc $::env(OUT_DIR)/drc_$tag.rpt -verbose 1]
+    detailed_route {*}$route_args
+
+    # New long wires can break the antenna rules again. The repair runs with a margin even when the
+    # router's own check finds nothing, because sign-off judged a met3 ratio of 400.00 against 400 a
+    # miss that this check had passed (r21).
+    set repairs 0
+    while {$repairs < 3} {
+        set diodes [diode_count]
+        repair_antennas -ratio_margin 10
+        detailed_route {*}$route_args
+        incr repairs
+        if {[diode_count] == $diodes} {
+            break
+        }
+    }
+}
+
 report "before the repairs ($mode)"
 
 # Rounds of repair and route. Repairs place their buffers on the straight line between pins, and
@@ -320,51 +369,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     }
 
-    # Only new and resized cells move: the rest stay where they were routed
-    set fixed {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::moved} {
-            $inst setPlacementStatus LOCKED
-            lappend fixed $inst
-        }
-    }
-    detailed_placement
-    foreach inst $fixed {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    set after [instances]
-    set rerouted 0
-    set nets [touched $before $after]
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    set added [expr {[dict size $after] - [dict size $before]}]
-    puts "eco: $mode round $round, $added cells added, [llength $nets] nets touched, $rerouted more wires taken up"
-
-    global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_$round.rpt
-    set route_args [list -output_drc $::env(OUT_DIR)/drc_$round.rpt -verbose 1]
-    detailed_route {*}$route_args
-
-    # New long wires can break the antenna rules again. The repair runs with a margin even when the
-    # router's own check finds nothing, because sign-off judged a met3 ratio of 400.00 against 400 a
-    # miss that this check had passed (r21).
-    set repairs 0
-    while {$repairs < 3} {
-        set diodes [diode_count]
-        repair_antennas -ratio_margin 10
-        detailed_route {*}$route_args
-        incr repairs
-        if {[diode_count] == $diodes} {
-            break
-        }
-    }
-
+    settle $before $mode "round $round" $round
     extract round$round
     set misses [slew_misses]
     puts "eco: $mode round $round leaves $misses slew misses"
@@ -372,6 +377,180 @@ for {set round 1} {$round <= $rounds} {incr round} {
         break
     }
 }
+
+# Last changes of the clock trees, after the rounds, so that no later repair or balance undoes them or
+# works round them. On r45 to r49 the same changes made before the rounds upset the tree's balance.
+#
+# func: where a register clock pin's edge at the slow corner is still over ECO_LEAF_SLEW, the cell that
+# drives it moves toward the centre of its loads: all the way when they are within half of
+# ECO_TREE_REACH, half way when they are farther, so that its input wire takes the other half. Sign-off
+# holds register clock pins to 150 ps at tt_025C_1v80; 0.283 ns at the slow corner came to 201.8 ps
+# there and 0.201 ns to 143 ps (r47). On r47 the five registers of u_regs behind u_gate_ctrl had the
+# clkbuf_16 beside their gate 600 um away. Moving the buffer half way gave 125.9 ps at tt and delayed
+# them by about 0.34 ns (r51); a second clkbuf_16 among them delayed them as much and left less setup
+# slack (r50), and moving the gate with its buffer put 1.57 ns edges on the gate, whose clock came from a
+# delay cell of the balance (r52).
+proc leaf_moves {limit} {
+    set block [ord::get_db_block]
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $limit} {
+            continue
+        }
+        dict lappend slow [[$iterm getNet] getName] [get_property $pin slew_max]
+    }
+    set count 0
+    dict for {name slews} $slow {
+        set net [$block findNet $name]
+        set driver ""
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lassign [clock_tree::pin_xy $iterm] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {$driver eq ""} {
+            puts "eco: $name has no cell driver and stays"
+            continue
+        }
+        lassign [clock_tree::centre $driver] x0 y0
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        set fraction [expr {$distance <= $::env(ECO_TREE_REACH) / 2.0 ? 1.0 : 0.5}]
+        $driver setPlacementStatus PLACED
+        $driver setLocation [floorplan::dbu [expr {$x0 + $fraction * ($x - $x0)}]] \
+                            [floorplan::dbu [expr {$y0 + $fraction * ($y - $y0)}]]
+        lappend ::moved [$driver getName]
+        puts [format "eco: %s: %d register clock pins up to %.3f ns, %s moved %.0f um toward its %d loads %.0f um away" \
+                  $name [llength $slews] [tcl::mathfunc::max {*}$slews] [$driver getName] \
+                  [expr {$fraction * $distance}] [llength $xs] $distance]
+        incr count
+    }
+    return $count
+}
+
+# shift: every register runs on scan_clk, and the register port's short tree leaves its registers
+# 1.67 ns ahead of the mean arrival at the ports against 1.2 ns allowed (r47). Delay cells in front
+# of the scan input of that port's clock mux move them toward the mean. The repair after the trees
+# takes that branch for a data net, since scan_clk is no clock in func, and rebuilt it without the
+# delay cell that the trees had put there (r43), so the cells go in here, after every repair of func.
+# The mean of every other register stands in for sign-off's mean over the registers at ports (4.648 ns
+# at ss_100C_1v60 on r47, with the register port's 35 among them).
+# Clock pins below a net, through buffers, inverters, delay cells and clock gates
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[clock_tree::tree_cell $inst] || [regexp {__(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            set sinks [concat $sinks [tree_sinks [[clock_tree::output_of $inst] getNet]]]
+        } else {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc scan_branch_delay {mux} {
+    set block [ord::get_db_block]
+    set pin [[$block findInst $mux] findITerm A1]
+    set own [tree_sinks [[[$block findInst $mux] findITerm X] getNet]]
+    set own_sum 0.0
+    set own_count 0
+    set other_sum 0.0
+    set other_count 0
+    foreach clock_pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $own} {
+            set own_sum [expr {$own_sum + $arrival}]
+            incr own_count
+        } else {
+            set other_sum [expr {$other_sum + $arrival}]
+            incr other_count
+        }
+    }
+    if {$own_count == 0 || $other_count == 0} {
+        error "eco: no registers found behind $mux ($own_count) or elsewhere ($other_count)"
+    }
+    set early [expr {$other_sum / $other_count - $own_sum / $own_count}]
+    puts [format "eco: %d registers behind %s arrive %.3f ns before the mean of the other %d" \
+              $own_count $mux $early $other_count]
+    lassign [clock_tree::centre [$pin getInst]] x y
+    set net [$pin getNet]
+    set added 0.0
+    set count 0
+    foreach {master step} $clock_tree::delay_cells {
+        while {$added + $step <= $early + 0.25} {
+            set cell [clock_tree::new_buffer $master $x $y scan_clk_delay]
+            [$cell findITerm A] connect $net
+            set net [[$cell findITerm X] getNet]
+            set added [expr {$added + $step}]
+            incr count
+        }
+    }
+    if {$count > 0} {
+        $pin disconnect
+        $pin connect $net
+    }
+    puts [format "eco: %d delay cells of about %.2f ns in front of %s/A1" $count $added $mux]
+    return $count
+}
+
+set before [instances]
+set moved {}
+global_route -start_incremental
+if {$mode eq "func"} {
+    set changes [leaf_moves $::env(ECO_LEAF_SLEW)]
+} else {
+    set changes [scan_branch_delay u_reg_clk_mux.u_cell]
+}
+if {$changes > 0} {
+    settle $before $mode "clock changes" clocks
+    extract clocks
+
+    # The moved clock edges can leave hold misses, and the hold buffers slew misses (three on a trial
+    # of r47 in r50), so hold and then slew are repaired on the new wires, each routed before the next
+    foreach pass {hold slew} {
+        if {$pass eq "slew" && [slew_misses] == 0} {
+            break
+        }
+        set before [instances]
+        set moved {}
+        global_route -start_incremental
+        if {$pass eq "hold"} {
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+        } elseif {$mode eq "func"} {
+            unset_case_analysis [get_ports test_mode]
+            repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+            set_case_analysis 0 [get_ports test_mode]
+        } else {
+            repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+        }
+        if {[llength [touched $before [instances]]] > 0} {
+            settle $before $mode "$pass repair after the clock changes" clocks_$pass
+            extract clocks_$pass
+        } else {
+            global_route -end_incremental
+        }
+    }
+    puts "eco: $mode clock changes leave [slew_misses] slew misses"
+} else {
+    global_route -end_incremental
+}
+
 check_antennas -report_file $::env(OUT_DIR)/antennas.log
 
 # Every net with two pins or more has wires
