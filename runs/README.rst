@@ -408,6 +408,30 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - core_clk never balanced, 3 slew misses left in each mode; not kept
+   * - r50
+     - sign-off's clocks, electrical and slack groups; a clkbuf_16 among each slow leaf's registers and two delay cells on the register port's scan branch, after the repair stage's rounds (on r47's global route)
+     - +0.110
+     - -
+     - +0.090
+     - 0
+     - 0
+     - clocks passed (tt clock-pin slew 132.9 ps, ``scan_clk`` port skew 0.450 ns); flow's report -0.049 ns; not kept
+   * - r51
+     - the same groups; the slow leaf's driver moved toward its registers, and delay cells for the port's 38 registers (on r47's global route)
+     - +0.267
+     - -
+     - +0.094
+     - 0
+     - 0
+     - clocks passed (125.9 ps, 0.384 ns); core_clk insertion 5.494 ns and skew 1.061 ns on the own check; kept
+   * - r52
+     - repair stage; the clock gate moved with its buffer (on r47's global route)
+     - +0.208 (flow's extraction)
+     - -
+     - +0.099 (flow's extraction)
+     - 0
+     - 0
+     - 1.57 ns edge at ``u_gate_ctrl``'s clock pin, 4 slew misses left; not kept
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -423,7 +447,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 pictures of each attempt), ``r32_chosen_outline.rst`` (r32 to r38, with
 ``r32_signoff_excerpt.txt`` and ``r38_signoff_excerpt.txt``),
 ``r39_clock_tree_attempts.rst`` (r39 to r42), ``r43_closing_fixes.rst``
-(r43 to r46, r48 and r49) and ``r47_release.rst`` (with ``r47_signoff_excerpt.txt``).
+(r43 to r46, r48 and r49), ``r47_release.rst`` (with ``r47_signoff_excerpt.txt``)
+and ``r50_clock_eco.rst`` (r50 to r52).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r47 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r47's whole sign-off.
