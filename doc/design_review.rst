@@ -253,12 +253,17 @@ the test or run that covers it.
        ``core_rst_n`` falls the clear reaches the D inputs of ``res_valid``
        and the queue pointers at any point of the cycle, and ``res_valid``
        can be metastable for one edge before it goes low.
-     - Open. The fix is a clear that also asserts on a ``core_clk`` edge (two
-       flops without an asynchronous clear), which changes the frozen RTL and
-       waits for the next RTL release. The interface states the bound that
-       holds now: ``res_valid`` is low from the second edge.
-     - Bench assertion in ``core_reset`` (low from the fourth edge, looser
-       than the bound).
+     - Fixed. The clear now comes from a two-flop ``core_clk`` synchronizer
+       that samples the core reset and has its own asynchronous clear tied
+       off, so it asserts and releases only on a clock edge. In
+       ``test_mode`` it comes from the pin, as every other reset does.
+       ``res_valid`` is low from the third edge after the fall, and the
+       interface allows the fourth for a fall that the first flop misses.
+     - Bench assertion in every run that ``res_valid`` does not fall without
+       a transfer at the first two edges after ``core_rst_n`` falls between
+       edges, with a word waiting through such a fall in ``core_reset``.
+       It fails on the former clear at the first edge. The check that
+       ``res_valid`` is low from the fourth edge stays.
 
 The readers also worked through these and found them sound: decimation to
 10.23 MSa/s and two samples a chip, Doppler as a spectrum index shift with

@@ -525,12 +525,15 @@ and every synchronizer, pipeline and handshake that the reset clears.
 
 While its own logic is in reset, a port accepts nothing: ``reg_ack`` and
 ``res_valid`` stay low and no sample is written. The result port takes
-``core_rst_n`` as a synchronous clear. The clear reaches the port as soon
-as ``core_rst_n`` falls and is applied on a ``core_clk`` edge, so
-``res_valid`` is low from the second ``core_clk`` edge after the fall at
-the latest (the RTL clears it on the first). A word that moves before then
-is whole, because ``res_data`` has no reset and changes only on an edge at
-which a word moves or ``res_valid`` is low.
+``core_rst_n`` through two ``core_clk`` flops as a synchronous clear, which
+changes only right after a ``core_clk`` edge. After ``core_rst_n`` falls,
+the port still works normally at the first two edges, and ``res_valid`` is
+low from the third (as the testbench's ``core_reset`` run shows). A fall
+too close to an edge for the first flop to take it cleanly can cost one
+more edge, so the host must count on ``res_valid`` being low only from the
+fourth edge after the fall. A word that moves before then is whole, because
+``res_data`` has no reset and changes only on an edge at which a word moves
+or ``res_valid`` is low.
 
 A register transfer that a core reset interrupts is performed after the
 reset ends and is acknowledged only then, since the host still holds

@@ -123,14 +123,20 @@ module ace #(
 
   assign fe_in_reset = ~fe_seen_rst_n;
 
-  // The result port takes the core reset through two more flops as a synchronous clear,
-  // so res_valid and the queue pointers only ever change on a clock edge.
-  reset_sync u_result_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (result_srst_n)
+  // The result port takes the core reset through two more flops as a synchronous clear.
+  // The synchronizer's own clear is tied off, so the clear asserts on a clock edge as well as
+  // releasing on one, and res_valid and the queue pointers never see it move within a cycle.
+  logic result_sync_n;
+
+  sync_bit u_result_reset (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (result_sync_n)
   );
+
+  // test_mode takes the clear from the pin, like every other reset
+  assign result_srst_n = test_mode ? rst_n : result_sync_n;
 
   // capture and sample FIFO
   logic       sample_valid;

@@ -498,14 +498,14 @@ module ace_tb;
   int  fe_reset_samples = 0;
 
   // A gate-level run starts from random flop values, and a whole word of that state may still move
-  // on the three edges that the reset's synchronization takes, so results count only after them
+  // on the four edges that the reset takes to reach res_valid, so results count only after them
   bit  core_reset_acted = 1'b0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_reset_edges++;
       core_release_edges = 0;
-      if (core_reset_edges >= 3) begin
+      if (core_reset_edges >= 4) begin
         core_reset_acted = 1'b1;
       end
     end else begin
@@ -560,8 +560,26 @@ module ace_tb;
   // res_valid leaves reset through flops, so it moves only at rising edges
   real core_rise_time = 0.0;
 
+  // Edges since core_rst_n last fell. The result port's clear comes from two core_clk flops that
+  // sample the core reset, so a fall between two edges can't clear res_valid before the third
+  // edge after it. A fall at an edge may be taken at that edge, so only the next one is judged.
+  real core_fall_time = -1.0;
+  int  core_fall_edges = 100;
+  bit  core_fall_at_edge = 1'b0;
+
   always @(posedge core_clk) begin
     core_rise_time = $realtime;
+    if ($realtime == core_fall_time) begin
+      core_fall_at_edge = 1'b1;
+    end else if (core_fall_edges < 100) begin
+      core_fall_edges++;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+    core_fall_edges = 0;
+    core_fall_at_edge = $realtime == core_rise_time;
   end
 
   always @(res_valid) begin
@@ -585,6 +603,10 @@ module ace_tb;
       end
       if (sampled_valid !== 1'b1 && core_rst_n && core_release_edges > 4) begin
         fail($sformatf("res_valid fell without a transfer, word 0x%016h lost", previous_data));
+      end
+      if (sampled_valid !== 1'b1 && core_fall_edges >= 1 && core_fall_edges <= (core_fall_at_edge ? 1 : 2)) begin
+        fail($sformatf("res_valid cleared at core_clk edge %0d after core_rst_n fell at %0.3f ns, before two edges had sampled the reset",
+                       core_fall_edges, core_fall_time));
       end
     end
     if (sampled_valid === 1'b1 && sampled_ready === 1'b1 && !core_reset_acted) begin
@@ -1705,18 +1727,28 @@ module ace_tb;
       reg_write(ADDR_KEY_STAGE + 10'(w), 32'hC0DE_0000 + w);
     end
 
-    // Mid-traffic, a result waits against res_ready low. The consumer
-    // raises res_ready for the first edge after the reset, which may take
-    // the waiting word whole or find res_valid cleared.
+    // Mid-traffic, a result waits against res_ready low, and the core
+    // reset falls between two edges. The word must still wait at the first
+    // two edges after the fall. The consumer raises res_ready for the
+    // third, which may take the waiting word whole or find res_valid cleared.
     while (valid_high_cycles < 20) begin
       poll_search(status);
     end
-    @(negedge core_clk);
-    ready_mode = READY_ALWAYS;
     @(posedge core_clk);
     #(3.7);
+    checks++;
+    if (res_valid !== 1'b1 || res_ready !== 1'b0) begin
+      fail("no result waits against res_ready low when the core reset falls");
+    end
     core_rst_n = 1'b0;
-    wait_ns(280.0);
+    @(negedge core_clk);
+    @(negedge core_clk);
+    ready_mode = READY_ALWAYS;
+    @(negedge core_clk);
+    if (res_valid === 1'b1) begin
+      pass("the waiting word held at the first two edges after the core reset fell");
+    end
+    wait_until(core_fall_time + 280.0);
     core_rst_n = 1'b1;
     wait_core(2);
     check_epoch(0, 1'b0);

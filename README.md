@@ -36,9 +36,12 @@ record r27 to r31).
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit a81f7d4, the last change to `rtl/`. From here
-on, an RTL change needs a reason from a report, a review row or a failing
-test, named in its commit. The outline is fixed again by
+The RTL was frozen at commit a81f7d4. From there on, an RTL change needs a
+reason from a report, a review row or a failing test, named in its commit.
+One change has come since, for review DR32: the result port's clear now
+comes from two `core_clk` flops without a clear of their own, so it asserts
+on a clock edge (run record r53, with the testbench rule that failed on the
+former clear). The outline is fixed again by
 `flow/arrangements/tiers_3300.tcl`, and the plan derives it:
 
 | Item | Width x height | Area |
