@@ -438,7 +438,10 @@ namespace eval clock_tree {
         error "clock_tree: [$inst getName] has no output"
     }
 
-    # Latest clock arrival at the registers below each tree cell's input, in a dict by instance name
+    # Latest clock arrival at the registers below each tree cell's input, in a dict by instance name.
+    # Antenna diodes on tree nets are no registers: on a net of the inverted clock the timer's rising
+    # arrival at a diode comes from the falling edge, half a period late, and one such diode set the
+    # balance's target at 8.47 ns where the latest register came near 5 ns (r53).
     proc latest_below {net latest} {
         upvar $latest found
         set worst -1e9
@@ -447,6 +450,9 @@ namespace eval clock_tree {
                 continue
             }
             set inst [$iterm getInst]
+            if {[regexp {__diode_[0-9]+$} [[$inst getMaster] getName]]} {
+                continue
+            }
             if {[tree_cell $inst]} {
                 set value [latest_below [[output_of $inst] getNet] found]
                 dict set found [$inst getName] $value
