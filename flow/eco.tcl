@@ -436,13 +436,6 @@ proc leaf_moves {limit} {
     return $count
 }
 
-# shift: every register runs on scan_clk, and the register port's short tree leaves its registers
-# 1.67 ns ahead of the mean arrival at the ports against 1.2 ns allowed (r47). Delay cells in front
-# of the scan input of that port's clock mux move them toward the mean. The repair after the trees
-# takes that branch for a data net, since scan_clk is no clock in func, and rebuilt it without the
-# delay cell that the trees had put there (r43), so the cells go in here, after every repair of func.
-# The mean of every other register stands in for sign-off's mean over the registers at ports (4.648 ns
-# at ss_100C_1v60 on r47, with the register port's 35 among them).
 # Clock pins below a net, through buffers, inverters, delay cells and clock gates
 proc tree_sinks {net} {
     set sinks {}
@@ -460,10 +453,24 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-proc scan_branch_delay {mux} {
+# shift: every register runs on scan_clk, and each clock mux takes it at its scan input. Delay cells
+# in front of that input move the registers behind a mux toward a place against the mean arrival of
+# every other register, which stands in for sign-off's mean over the registers at ports (4.648 ns at
+# ss_100C_1v60 on r47). The repair after the trees takes these branches for data nets, since scan_clk
+# is no clock in func, and rebuilt them without the delay cells that the trees had put there (r43), so
+# the cells go in here, after every repair of func.
+# - The register port's short tree left its registers 1.67 ns ahead of the mean against 1.2 ns allowed
+#   (r47); they go to the mean.
+# - The capture flops take fe_data, timed from the mean with 16 ns of input delay. The falling-edge
+#   flops have half the 40 ns period, 1.2 ns of uncertainty and 0.45 ns of setup, and the pins reach
+#   them in 0.26 ns, so their clock may come at most 2.1 ns before the mean; the rising-edge flops
+#   hold their data only while their clock comes less than about 0.2 ns after it. With the core tree
+#   0.34 ns later than on r47 they came 2.7 ns before the mean and missed setup by 0.63 ns (r53b), so
+#   they go to 0.9 ns before it, the middle of that window.
+proc scan_branch_delay {mux pattern lead} {
     set block [ord::get_db_block]
     set pin [[$block findInst $mux] findITerm A1]
-    set own [tree_sinks [[[$block findInst $mux] findITerm X] getNet]]
+    set behind [tree_sinks [[[$block findInst $mux] findITerm X] getNet]]
     set own_sum 0.0
     set own_count 0
     set other_sum 0.0
@@ -474,20 +481,21 @@ proc scan_branch_delay {mux} {
             continue
         }
         set arrival [get_property $clock_pin arrival_max_rise]
-        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $own} {
-            set own_sum [expr {$own_sum + $arrival}]
-            incr own_count
-        } else {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$name ni $behind} {
             set other_sum [expr {$other_sum + $arrival}]
             incr other_count
+        } elseif {[string match $pattern [[$iterm getInst] getName]]} {
+            set own_sum [expr {$own_sum + $arrival}]
+            incr own_count
         }
     }
     if {$own_count == 0 || $other_count == 0} {
         error "eco: no registers found behind $mux ($own_count) or elsewhere ($other_count)"
     }
-    set early [expr {$other_sum / $other_count - $own_sum / $own_count}]
-    puts [format "eco: %d registers behind %s arrive %.3f ns before the mean of the other %d" \
-              $own_count $mux $early $other_count]
+    set early [expr {$other_sum / $other_count - $lead - $own_sum / $own_count}]
+    puts [format "eco: %d registers behind %s arrive %.3f ns before %.1f ns ahead of the mean of the other %d" \
+              $own_count $mux $early $lead $other_count]
     lassign [clock_tree::centre [$pin getInst]] x y
     set net [$pin getNet]
     set added 0.0
@@ -515,7 +523,10 @@ global_route -start_incremental
 if {$mode eq "func"} {
     set changes [leaf_moves $::env(ECO_LEAF_SLEW)]
 } else {
-    set changes [scan_branch_delay u_reg_clk_mux.u_cell]
+    set changes [scan_branch_delay u_reg_clk_mux.u_cell * 0.0]
+    # The rising-edge capture flops stand for all eight: the timer gives the falling-edge ones the
+    # rising arrival of their inverted clock, half a period later
+    incr changes [scan_branch_delay u_fe_clk_mux.u_cell {u_fe_capture.i_capture*} 0.9]
 }
 if {$changes > 0} {
     settle $before $mode "clock changes" clocks

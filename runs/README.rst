@@ -432,6 +432,30 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 1.57 ns edge at ``u_gate_ctrl``'s clock pin, 4 slew misses left; not kept
+   * - r53
+     - repair stage; the netlist of review DR32 (62,148 cells) through the whole flow of 9218360
+     - -5.597 (flow's extraction)
+     - -40.607
+     - +0.096 (flow's extraction)
+     - 0
+     - 0
+     - balanced toward 8.473 ns after an antenna diode on an inverted tree net; not kept
+   * - r53b
+     - sign-off's clocks, slack, electrical, antenna and routing groups; diodes left out of the balance
+     - -0.704 (``shift``)
+     - -2.785
+     - +0.110
+     - 0
+     - 0
+     - ``fe_data`` capture setup and port skew 1.220 ns in ``shift``; not kept
+   * - r53c
+     - nine sign-off groups; delay cells on the ``fe_clk`` mux's scan branch as well
+     - +0.100
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - every group passed; core_clk 5.348 and 0.790 ns on the own check; kept
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -448,7 +472,8 @@ pictures of each attempt), ``r32_chosen_outline.rst`` (r32 to r38, with
 ``r32_signoff_excerpt.txt`` and ``r38_signoff_excerpt.txt``),
 ``r39_clock_tree_attempts.rst`` (r39 to r42), ``r43_closing_fixes.rst``
 (r43 to r46, r48 and r49), ``r47_release.rst`` (with ``r47_signoff_excerpt.txt``)
-and ``r50_clock_eco.rst`` (r50 to r52).
+``r50_clock_eco.rst`` (r50 to r52) and ``r53_result_clear.rst`` (r53 to
+r53c).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r47 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r47's whole sign-off.
