@@ -97,7 +97,10 @@ low together for at least 200 ns.
      - every register and key, the search, ``reg_rdata``
 
 The tracking feedthrough and the capture flops at the ``fe_data`` pins
-have no reset.
+have no reset. The result port takes ``core_rst_n`` through two more
+``core_clk`` flops as a synchronous clear that asserts on an edge (review
+DR32), so after ``core_rst_n`` falls the port goes on at the first two
+edges, and ``res_valid`` is low from the fourth edge at the latest.
 
 Test mode and scan
 ------------------
