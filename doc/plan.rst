@@ -507,7 +507,7 @@ Clocks and modes
    * - ``scan_clk``
      - 40.000 ns
      - 1.200 ns
-     - to the clock mux at each functional root
+     - to the clock mux at each functional root, with delay cells in front of the register port's mux (its registers to the mean arrival at the ports) and the ``fe_clk`` mux (the capture flops 0.9 ns before it), put in after the last repair
 
 Hold uncertainty is 0.05 ns on every clock. In ``func`` the four functional
 clocks are asynchronous to each other. In ``shift``, ``test_mode`` selects
@@ -538,8 +538,10 @@ Each domain's reset is asserted asynchronously and released by a two-flop
 synchronizer on its own clock. In ``test_mode`` the reset comes straight
 from its pin through a mux after the synchronizer, so shifting a 0 through
 a synchronizer never resets logic. The result port and ``res_valid`` take
-``core_rst_n`` through two more ``core_clk`` flops as a synchronous reset,
-so the queue's read pointer and ``res_valid`` change only on a clock edge.
+``core_rst_n`` through two more ``core_clk`` flops without a clear of their
+own as a synchronous reset, so the clear asserts and releases on a clock
+edge and the queue's pointers and ``res_valid`` change only on an edge
+(review DR32).
 The cross-domain clears are:
 
 .. list-table::

@@ -456,6 +456,22 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - every group passed; core_clk 5.348 and 0.790 ns on the own check; kept
+   * - r54
+     - whole sign-off, own checks and equivalence from a clean checkout of 9218360
+     - +0.267
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - SIGNOFF OPEN, 28 passed, the die-area goal open; core_clk 5.494 and 1.061 ns on the own check
+   * - r55
+     - whole sign-off, own checks and equivalence from a clean checkout of 79e3987 (release 1.1)
+     - +0.100
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - SIGNOFF OPEN, 28 passed, the die-area goal open; core_clk 5.348 and 0.790 ns on the own check
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -471,9 +487,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 pictures of each attempt), ``r32_chosen_outline.rst`` (r32 to r38, with
 ``r32_signoff_excerpt.txt`` and ``r38_signoff_excerpt.txt``),
 ``r39_clock_tree_attempts.rst`` (r39 to r42), ``r43_closing_fixes.rst``
-(r43 to r46, r48 and r49), ``r47_release.rst`` (with ``r47_signoff_excerpt.txt``)
-``r50_clock_eco.rst`` (r50 to r52) and ``r53_result_clear.rst`` (r53 to
-r53c).
+(r43 to r46, r48 and r49), ``r47_release.rst`` (with ``r47_signoff_excerpt.txt``),
+``r50_clock_eco.rst`` (r50 to r52), ``r53_result_clear.rst`` (r53 to
+r53c) and ``r54_release.rst`` (r54 and r55, with ``r55_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
-the routed layout of r47 (``flow/images.tcl``, as ``make run-images`` runs
-it), and ``signoff.csv`` holds the main figures of r47's whole sign-off.
+the routed layout of r55 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r55's whole sign-off.

@@ -11,13 +11,12 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** Release 1.0 is commit 9b1bd8c. `make signoff`
-on a clean checkout of it (run r47) gave **SIGNOFF OPEN**: 27 of sign-off's
-checks passed, among them setup and hold in both modes, slew, capacitance
-and port buffers, antennas, DRC, LVS, power, IR drop, equivalence, the bench,
-coverage and mutants. Two groups are open and listed in `signoff/pending`:
-clocks (clock-pin slew at tt_025C_1v80 on five registers, and `scan_clk`
-port skew in `shift`) and the die-area goal. The own checks miss the
+**Status: not signed off.** Release 1.1 is commit 79e3987. `make signoff`
+on a clean checkout of it (run r55) gave **SIGNOFF OPEN**: 28 of sign-off's
+checks passed, among them setup and hold in both modes, the clocks group,
+slew, capacitance and port buffers, antennas, DRC, LVS, power, IR drop,
+equivalence, the bench, coverage and mutants. The one open group is the
+die-area goal, listed in `signoff/pending`. The own checks miss the
 `core_clk` insertion and skew targets. The outline is 3,300 x 2,200 um,
 because the 2,820 x 1,880 um outline that the specification's 55%
 utilization asks for did not route with any of three arrangements (run
@@ -25,14 +24,12 @@ record r27 to r31).
 
 ### Open
 
-| Item | Measured (r47) | Target | Attempts |
+| Item | Measured (r55) | Target | Attempts |
 |---|---|---|---|
-| `core_clk` insertion | 5.28 ns | 4.0 ns | four tree designs on this outline, none better (r39 to r42) |
-| `core_clk` skew | 0.85 ns | 0.6 ns | as above |
-| Clock-pin slew at tt_025C_1v80 | 201.8 ps on five registers of `u_regs` | 150 ps | three attempts: a fix that passed alone broke the repair stage in the whole flow, and so did each half of it (r45, r46, r48, r49) |
-| `scan_clk` port skew in `shift` | 1.668 ns at the register port | 1.2 ns | as above |
+| `core_clk` insertion | 5.348 ns | 4.0 ns | four tree designs on this outline, none better (r39 to r42) |
+| `core_clk` skew | 0.790 ns | 0.6 ns | as above |
 | Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29) |
-| Starting utilization | 25.7% of the core less macros | 55% | as above |
+| Starting utilization | 25.4% of the core less macros | 55% | as above |
 
 ## RTL freeze and outline
 
@@ -49,7 +46,7 @@ former clear). The outline is fixed again by
 | Die | 3,320.28 x 2,222.24 um | 7.38 mm2 (goal: at most 5.41 mm2) |
 | Core (3:2) | 3,300.04 x 2,200.48 um | 7.26 mm2 |
 | Macros | 14 SRAMs in three tiers | 3.45 mm2 |
-| Cells after placement (r47) | | 25.7% of the core less the macros |
+| Cells after placement (r55) | | 25.4% of the core less the macros |
 
 At 55% of the core less the macros, the cells of the frozen design after
 routing (1.021 mm2, r23) set a core of about 2,820 x 1,880 um. There, one
@@ -60,48 +57,55 @@ router's capacity. 3,300 x 2,200 um is the least outline tried that routes
 
 ## Targets and results
 
-Every figure below comes from r47, `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of commit 9b1bd8c (excerpt in `runs/r47_signoff_excerpt.txt`,
-record in `runs/r47_release.rst`), unless the run column says otherwise.
+Every figure below comes from r55, `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of commit 79e3987 (excerpt in `runs/r55_signoff_excerpt.txt`,
+record in `runs/r54_release.rst`), unless the source column says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r47 |
-| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.105 ns | sign-off, r47 |
-| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.093 ns | sign-off, r47 |
-| Slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, r47 |
-| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 201.8 ps on five registers (open) | sign-off, r47 |
-| `scan_clk` port skew in `shift` | at most 1.2 ns | 1.668 ns at the register port (open) | sign-off, r47 |
-| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.28 ns and 0.85 ns (open) | own check, r47 |
-| trk_clk skew | 0.6 ns | 0.033 ns | own check, r47 |
-| fe_clk insertion at the capture flops | 2.0 ns | 0.764 ns at most | own check, r47 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.009 ns (rise), 0.008 ns (fall) at ss, 0.003 ns at ff | capture table, r47 |
-| Capture table slack, ss and ff | positive | at least 2.103 ns setup and 2.033 ns hold | capture table, r47 |
-| Power and static IR drop | 3% a rail | 261.6 mW on the workload; IR drop 0.73% (13.1 mV) at most | sign-off, r47 |
-| DRC, LVS, antennas | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r47 |
-| Router DRC, overflow | 0 | 0, 0 | flow, r47 |
-| Starting utilization | 55% of the core less macros | 25.7% after placement (open, review DR18) | own check, r47 |
-| Die area (goal) | at most 5.41 mm2 | 7.38 mm2 (open, review DR18) | sign-off, r47 |
-| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r47 |
-| Scan shift, every chain | length exact | all eight chains | own check, r47 |
-| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r47 |
-| Equivalence, final netlist against RTL | proved | proved at 1,205 compare points, scan held off | sign-off's equiv and rtl checks and `make equiv`, r47 |
-| Cells | 82,000 planned | 62,399 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r47 |
-| Mutants caught | at least 85%, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | sign-off, r47 |
+| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r55 |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.100 ns | sign-off, r55 |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.110 ns | sign-off, r55 |
+| Slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, r55 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 124.3 ps at most | sign-off, r55 |
+| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.941 ns at most | sign-off, r55 |
+| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.348 ns and 0.790 ns (open) | own check, r55 |
+| trk_clk skew | 0.6 ns | 0.201 ns | own check, r55 |
+| fe_clk insertion at the capture flops | 2.0 ns | 0.760 ns at most | own check, r55 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.009 ns (rise), 0.010 ns (fall) at ss, 0.003 ns at ff | capture table, r55 |
+| Capture table slack, ss and ff | positive | at least 2.100 ns setup and 2.036 ns hold | capture table, r55 |
+| Power and static IR drop | 3% a rail | 261.7 mW on the workload; IR drop 0.69% (12.3 mV) at most | sign-off, r55 |
+| DRC, LVS, antennas | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r55 |
+| Router DRC, overflow | 0 | 0, 0 | flow, r55 |
+| Starting utilization | 55% of the core less macros | 25.4% after placement (open, review DR18) | own check, r55 |
+| Die area (goal) | at most 5.41 mm2 | 7.38 mm2 (open, review DR18) | sign-off, r55 |
+| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r55 |
+| Scan shift, every chain | length exact | all eight chains | own check, r55 |
+| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r55 |
+| Equivalence, final netlist against RTL | proved | proved at 1,205 compare points, scan held off | sign-off's equiv and rtl checks and `make equiv`, r55 |
+| Cells | 82,000 planned | 62,134 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r55 |
+| Mutants caught | at least 85%, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | sign-off, r55 |
 
 The own utilization check holds the placement under a 66% ceiling, which
-it passes, and prints the distance from the 55% start value (-29.3 points),
+it passes, and prints the distance from the 55% start value (-29.6 points on r55),
 which stays listed as a miss.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 9b1bd8c, tagged `v1.0`. Its `make signoff` is run r47: SIGNOFF OPEN,
-so sign-off was not run with `--release`, which fails while any item is
-open. `make views` on r47 built every hand-off view into `build/ace/views`.
-The views are the merged GDS, the LEF abstract, two netlists, Liberty and
-SPEF at three corners, and stand-alone `func` and `shift` constraints, each
-listed with its size in the run record. The capture table and the pin order
-in `doc/` were generated from r47.
+Release 1.1 is commit 79e3987, tagged `v1.1`. Its `make signoff` is run r55:
+SIGNOFF OPEN, with only the die-area goal open, so sign-off was not run
+with `--release`, which fails while any item is open. Against release 1.0
+it closes sign-off's clocks group (clock-pin slew at tt_025C_1v80 and
+`scan_clk` port skew in `shift`, fixed as the repair stage's last step) and
+review DR32 (the result port's clear). `make views` on r55 built every
+hand-off view into `build/ace/views`: the merged GDS, the LEF abstract, two
+netlists, Liberty and SPEF at three corners, and stand-alone `func` and
+`shift` constraints, each listed with its size in the run record. The
+capture table and the pin order in `doc/` were generated from r55.
+
+Release 1.0 is commit 9b1bd8c, tagged `v1.0`. Its `make signoff`, run r47,
+gave SIGNOFF OPEN with the clocks group and the die-area goal open (record
+in `runs/r47_release.rst`).
 
 ## Layout of the repository
 
@@ -143,7 +147,7 @@ beside up to five other parts.
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
 the whole sign-off, the own checks and the equivalence check, in one and a
-half to two hours (96 minutes on r47, 124 on r21). With
+half to two hours (110 minutes on r55, 107 on r54, 96 on r47). With
 `SIGNOFF_ARGS=--record` sign-off writes the run's figures to
 `runs/signoff.csv`, which its record check compares with later runs. Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
@@ -160,9 +164,9 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, sign-off's SPEF at each corner,
 and stand-alone `func` and `shift` constraints with every exception's reason.
 The SRAMs have a typical view only, so the models away from tt are estimates.
 `make views-bad` plants a miss in each kind of view and expects exactly those
-to fail. The views of release 1.0 come from r47. The chip team's notes are in
+to fail. The views of release 1.1 come from r55. The chip team's notes are in
 `doc/integration.rst`, the front end's page in `doc/front_end.rst`, with the
-capture table and the pin order of every edge (both r47).
+capture table and the pin order of every edge (both r55).
 
 ## Open items
 
