@@ -133,5 +133,5 @@ edge::
 ``u_regs.run`` came at 6.231 ns, and the flow's report gave ``core_clk``
 skew 1.971 ns. r52 had no sign-off run.
 
-The flow at commit 65c5741 is r51's. The release run of the next record
-takes it from a clean checkout.
+The flow at commit 65c5741 is r51's. Run r54 (record r54 and r55) took it
+from a clean checkout of 9218360 and repeated r51 to the cell.

@@ -106,5 +106,5 @@ slack, clocks and routing groups on r53c all passed::
 The own clock check on sign-off's extraction gave ``core_clk`` insertion
 5.348 ns and skew 0.790 ns (both still over 4.0 and 0.6), ``trk_clk`` skew
 0.201 ns and ``fe_clk`` insertion 0.760 ns at the capture flops. The flow
-of these runs is committed with the RTL change, and the next release run
-takes it from a clean checkout.
+of these runs is committed with the RTL change. Run r55 (record r54 and
+r55) took it from a clean checkout of 79e3987 and repeated r53c's flow.
