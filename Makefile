@@ -293,7 +293,7 @@ capture-table: $(SRAM_LEFS)
 check-feedthrough: $(CHECKS)/final.v $(SRAM_LEFS)
 	python3 scripts/feedthrough_stages.py --netlist $< --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS))
 
-# Utilization of the placed design against the 55% it was sized for
+# Utilization of the placed design against the 55% start value it was sized for, and the 66% ceiling
 check-util: $(SRAM_LEFS)
 	python3 scripts/utilization.py --def $(BUILD)/placed.def --cell-lef $(CELL_LEF) $(addprefix --macro-lef ,$(SRAM_LEFS)) \
 	    --start-pct 55 --max-pct 66
@@ -334,6 +334,9 @@ check-util-bad: $(SRAM_LEFS)
 	scripts/expect_fail.sh $(CHECKS)/bad/utilization.log tests/cases/utilization_bad/expected.txt \
 	    python3 scripts/utilization.py --def tests/cases/utilization_bad/bad.def --cell-lef $(CELL_LEF) \
 	    $(addprefix --macro-lef ,$(SRAM_LEFS)) --start-pct 55 --max-pct 66
+	scripts/expect_fail.sh $(CHECKS)/bad/utilization_start.log tests/cases/utilization_bad/expected_start.txt \
+	    python3 scripts/utilization.py --def tests/cases/utilization_bad/bad.def --cell-lef $(CELL_LEF) \
+	    $(addprefix --macro-lef ,$(SRAM_LEFS)) --start-pct 80 --max-pct 90
 
 four-state-bad:
 	OUT=$(CHECKS)/bad/four_state scripts/expect_fail.sh $(CHECKS)/bad/four_state.log tests/cases/four_state_bad/expected.txt \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Reports standard-cell area over the core less the macros from a placed DEF, against the start value."""
+"""Reports standard-cell area over the core less the macros from a placed DEF, against the start value
+and against the ceiling: a utilization under the start value or over the ceiling is a miss (exit 1)."""
 
 import argparse
 import re
@@ -145,11 +146,19 @@ def main():
     print(f"cells           {counts['cells']}, {cell_area:.0f} um2")
     print(f"taps and fill   {counts['physical']}, {physical_area:.0f} um2 (not counted)")
     print(f"utilization     {utilization:.1f}% of the core less macros, {utilization - args.start_pct:+.1f} points on the {args.start_pct:.0f}% start value")
+    # Two lines: the start value that the specification asks for, then the ceiling that routing allows
+    status = 0
+    if utilization < args.start_pct:
+        print(f"FAIL utilization: {utilization:.1f}% is under the {args.start_pct:.0f}% start value in {args.def_path}")
+        status = 1
+    else:
+        print(f"PASS utilization: {utilization:.1f}% reaches the {args.start_pct:.0f}% start value in {args.def_path}")
     if utilization > args.max_pct:
-        print(f"FAIL utilization: {utilization:.1f}% is over {args.max_pct:.0f}% in {args.def_path}")
-        return 1
-    print(f"PASS utilization: {utilization:.1f}% is within {args.max_pct:.0f}% in {args.def_path}")
-    return 0
+        print(f"FAIL utilization: {utilization:.1f}% is over the {args.max_pct:.0f}% ceiling in {args.def_path}")
+        status = 1
+    else:
+        print(f"PASS utilization: {utilization:.1f}% is within the {args.max_pct:.0f}% ceiling in {args.def_path}")
+    return status
 
 
 if __name__ == "__main__":
