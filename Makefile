@@ -272,6 +272,14 @@ check-clocks: $(SRAM_LEFS)
 	    $(CHECK_STA) scripts/clock_tree.tcl > $(CHECKS)/clocks/clock_tree.log 2>&1; status=$$?; \
 	grep -v -E '^\[(INFO|WARNING)' $(CHECKS)/clocks/clock_tree.log; exit $$status
 
+# Report of the core_clk tree as built, sink by sink and by group of registers (not a check)
+.PHONY: clock-tree-report
+clock-tree-report: $(SRAM_LEFS)
+	@mkdir -p $(CHECKS)/clocks
+	@CORNER=ss_100C_1v60 DEF=$(FINAL_DEF) SPEF=$(SPEF_DIR)/ss_100C_1v60.spef OUT=$(CHECKS)/clocks $(TIMING_ENV) \
+	    $(CHECK_STA) scripts/clock_tree_report.tcl > $(CHECKS)/clocks/tree_report.log 2>&1; status=$$?; \
+	grep -v -E '^\[(INFO|WARNING)' $(CHECKS)/clocks/tree_report.log; exit $$status
+
 # Capture table of the fe_data lanes at both corners; the copy in doc/ is committed, with the run that RUN names
 capture-table: $(SRAM_LEFS)
 	@mkdir -p $(CHECKS)/capture
