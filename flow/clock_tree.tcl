@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] floorplan.tcl]
 namespace eval clock_tree {
     variable leaf_fanout 16
     variable branch_fanout 6
+    variable first_fanout 16
     # Largest load in pF that a leaf inverter and a branch inverter drive, pins and estimated wire, so
     # that the stages of a level take alike times; wire at 0.2 fF/um
     variable leaf_load 0.10
@@ -18,6 +19,10 @@ namespace eval clock_tree {
     variable leaf_cell sky130_fd_sc_hd__clkinv_8
     variable branch_cell sky130_fd_sc_hd__clkinv_16
     variable driver_cell sky130_fd_sc_hd__clkbuf_16
+    # Leaves of our own trees (core_clk, reg_clk) are buffers, two stages high like a copied clock gate
+    # beside them: into the leaf load at the slow corner a clkbuf_16 takes about 0.38 ns with a 0.18 ns
+    # edge, the gate cell about 0.46 ns into its 0.030 pF. The capture tree keeps inverter leaves.
+    variable own_leaf_cell sky130_fd_sc_hd__clkbuf_16
     variable scan_cell sky130_fd_sc_hd__clkbuf_8
     variable scan_spacing 700.0
     variable count 0
@@ -200,6 +205,8 @@ namespace eval clock_tree {
         variable driver_cell
         variable leaf_load
         variable branch_load
+        variable own_leaf_cell
+        variable first_fanout
         set items {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -211,9 +218,15 @@ namespace eval clock_tree {
                 set gated [[$inst findITerm GCLK] getNet]
                 $gated setSigType CLOCK
                 set below [build $gated 0]
-                set driver [gather $gated [loads $gated] [expr {$below % 2 ? $branch_cell : $driver_cell}]]
-                [[lindex $driver 3] getInst] setLocation {*}[lmap value [centre $inst] {floorplan::dbu $value}]
-                set height [expr {$below + ($below % 2 ? 1 : 2) + 2}]
+                if {$below == 0} {
+                    # A gate copied beside its registers drives them itself and stands where a leaf
+                    # buffer does: two stages above them, at about the same delay
+                    set height 2
+                } else {
+                    set driver [gather $gated [loads $gated] [expr {$below % 2 ? $branch_cell : $driver_cell}]]
+                    [[lindex $driver 3] getInst] setLocation {*}[lmap value [centre $inst] {floorplan::dbu $value}]
+                    set height [expr {$below + ($below % 2 ? 1 : 2) + 2}]
+                }
             }
             lappend items [concat [pin_xy $iterm] $height [list $iterm] [pin_cap $iterm]]
         }
@@ -233,6 +246,12 @@ namespace eval clock_tree {
                 }
             }
             set limit [expr {$level == 0 ? $leaf_fanout : $branch_fanout}]
+            # Above the leaves of our own trees, whose inputs are light (the gate cell 4 fF, a clkbuf_16
+            # 7.5 fF), a branch takes up to first_fanout of them, so that 1,200 leaves need one level
+            # fewer above them; the load limit holds as before
+            if {$level == 2 && $leaf_cell eq $own_leaf_cell} {
+                set limit $first_fanout
+            }
             set load [expr {$level == 0 ? $leaf_load : $branch_load}]
             set pair_span [expr {$level > 0 ? 1e9 : 300.0}]
             if {$level == $top && ($top % 2 == 0 || !$even) && [llength [clusters $at $limit $load $pair_span]] == 1} {
@@ -365,24 +384,29 @@ namespace eval clock_tree {
         }
     }
 
-    # Our tree for the clock of a mux: the tree from the registers up, a hub buffer where the top
-    # branches part, and a trunk buffer beside the mux that drives the wire to the hub. With the
-    # trunk alone, its edge at the branches reached 0.6 ns against the 0.5 ns limit (r12), and halfway
-    # along the wire the mux's own edge did (r13). Returns the mux's output net.
+    # Our tree for the clock of a mux: the tree from the leaves up to one top inverter, and a trunk
+    # buffer beside the mux that drives the wire to it. The mux's own edge along that wire reached the
+    # 0.5 ns limit (r13), hence the trunk. A hub buffer between the trunk and the top inverter drove
+    # that one inverter alone and took 0.62 ns (r32), so there is none. Returns the mux's output net.
     proc own_tree {mux port} {
         variable driver_cell
+        variable leaf_cell
+        variable own_leaf_cell
         variable count
         set start $count
         set root [output_net $mux X]
         $root setSigType CLOCK
+        set inverter_leaf $leaf_cell
+        set leaf_cell $own_leaf_cell
         set height [build $root]
+        set leaf_cell $inverter_leaf
         set tops [loads $root]
-        set hub [gather $root $tops $driver_cell]
-        set trunk [gather $root [loads $root] $driver_cell]
+        set trunk [gather $root $tops $driver_cell]
         lassign [centre [[block] findInst $mux]] x y
         [[lindex $trunk 3] getInst] setLocation [floorplan::dbu $x] [floorplan::dbu $y]
-        puts [format "clock_tree: %s trunk from (%.0f, %.0f) to a hub at (%.0f, %.0f) and %d branches, %d inverter stages below, %d cells" \
-                  $port $x $y [lindex $hub 0] [lindex $hub 1] [llength $tops] $height [expr {$count - $start}]]
+        set top [lindex $tops 0]
+        puts [format "clock_tree: %s trunk from (%.0f, %.0f) to %d top branch at (%.0f, %.0f), %d stages below, %d cells" \
+                  $port $x $y [llength $tops] [lindex $top 0] [lindex $top 1] $height [expr {$count - $start}]]
         return $root
     }
 

@@ -1,4 +1,8 @@
-# Scan chains stitched by location after global placement, and the scan_en tree
+# Scan chains stitched by location after global placement, and the scan_en tree. The clock gates are
+# copied beside their registers first (flow/gate_copies.tcl), so that the chains and the scan_en tree
+# see every copy.
+
+source [file join [file dirname [info script]] gate_copies.tcl]
 
 namespace eval scan_stitch {
     variable chains 8
@@ -411,9 +415,20 @@ namespace eval scan_stitch {
         puts [lindex $summary end]
         write_chains $::env(ACE_SCAN_CHAINS) $summary $order
 
-        lassign [enable_tree $flops] buffers levels
+        # The test enables of the clock gates and their copies join the scan_en tree: one net from the
+        # pin to some thousand of them would be repaired into a chain
+        set root [port_net scan_en]
+        set enabled $flops
+        foreach inst [[block] getInsts] {
+            if {[regexp {__sdlclkp_[0-9]+$} [master_name $inst]] && [[$inst findITerm SCE] getNet] eq $root} {
+                [$inst findITerm SCE] disconnect
+                lappend enabled $inst
+            }
+        }
+        lassign [enable_tree $enabled] buffers levels
         puts "scan_stitch: scan_en tree of $buffers buffers in $levels levels"
     }
 }
 
+gate_copies::run
 scan_stitch::run
