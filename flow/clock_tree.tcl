@@ -6,6 +6,8 @@ namespace eval clock_tree {
     variable leaf_fanout 16
     variable branch_fanout 6
     variable first_fanout 16
+    # Parts of a split filled toward the limits (see clusters), in our own trees and the gate copies
+    variable packing 0
     # Largest load in pF that a leaf inverter and a branch inverter drive, pins and estimated wire, so
     # that the stages of a level take alike times; wire at 0.2 fF/um
     variable leaf_load 0.10
@@ -119,7 +121,19 @@ namespace eval clock_tree {
         set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
         set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
-        set half [expr {[llength $sorted] / 2}]
+        # Halves leave most parts near half their limits: on r56 the core_clk tree's branches took two
+        # loads at 0.21 pF where three would have fitted, and eight levels of inverters. With packing,
+        # the cut goes where a part of the least count of parts that the count and load allow begins.
+        variable packing
+        set count [llength $sorted]
+        set parts 2
+        if {$packing} {
+            set parts [expr {min($count, max(2, int(ceil(double($count) / $limit)), int(ceil([load_of $items] / $load))))}]
+        }
+        set half [expr {$count / 2}]
+        if {$packing} {
+            set half [expr {max(1, min($count - 1, int(round(double($count) * ($parts / 2) / $parts))))}]
+        }
         return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $load $pair_span] \
                        [clusters [lrange $sorted $half end] $limit $load $pair_span]]
     }
@@ -197,7 +211,7 @@ namespace eval clock_tree {
     # drives its tree, or one where an inverter does that because the tree below is odd. Loads that are
     # lower are gathered once more, alone if need be. The height at a root net is even, so that every
     # register sees the clock's own edge. Returns that height.
-    proc build {net {even 1}} {
+    proc build {net {even 1} {stop 0}} {
         variable leaf_fanout
         variable branch_fanout
         variable leaf_cell
@@ -255,6 +269,10 @@ namespace eval clock_tree {
             set load [expr {$level == 0 ? $leaf_load : $branch_load}]
             set pair_span [expr {$level > 0 ? 1e9 : 300.0}]
             if {$level == $top && ($top % 2 == 0 || !$even) && [llength [clusters $at $limit $load $pair_span]] == 1} {
+                return $top
+            }
+            # Our own trees stop where few enough branches of one height are left for the H-tree
+            if {$stop > 0 && $level == $top && $level > 2 && [llength $rest] == 0 && [llength $at] <= $stop} {
                 return $top
             }
             if {[llength $at] > 0} {
@@ -384,6 +402,116 @@ namespace eval clock_tree {
         }
     }
 
+    # Top of our own trees: an H-tree over the box of the branches that the bottom-up build leaves
+    # (at most h_items of one height). The box is halved across its longer side at each level, down
+    # to a depth where every part's branches fit part_drivers inverters, and each part's inverters
+    # stand at the part's centre, so the wires from a level to the next are alike in length. Where
+    # the wire to a node's two parts would load one inverter past branch_load, each part gets an
+    # inverter of its own at the node. Bottom-up clustering to the top gave the r56 and r57 trees
+    # two-way branches of 0.10 to 0.36 pF whose stages took 0.19 to 0.51 ns; with one inverter a part
+    # the densest parts set the depth at six (r58), with two at five (r58c).
+    variable h_items 48
+    proc halves {box} {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 >= $y1 - $y0} {
+            set xm [expr {($x0 + $x1) / 2.0}]
+            return [list [list $x0 $y0 $xm $y1] [list $xm $y0 $x1 $y1]]
+        }
+        set ym [expr {($y0 + $y1) / 2.0}]
+        return [list [list $x0 $y0 $x1 $ym] [list $x0 $ym $x1 $y1]]
+    }
+
+    proc inside {items box} {
+        lassign $box x0 y0 x1 y1
+        set found {}
+        foreach item $items {
+            lassign $item x y
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                lappend found $item
+            }
+        }
+        return $found
+    }
+
+    # Load of an inverter at a box's centre driving items: their pins and a Steiner estimate of the
+    # wire over them and the centre, as load_of makes it
+    proc star_load {items box} {
+        lassign $box x0 y0 x1 y1
+        set centre [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] 0 {} 0.0]
+        return [load_of [concat $items [list $centre]]]
+    }
+
+    # Branches of a part of the box, each of which one inverter drives; up to part_drivers of them
+    # in a part, side by side on its node's net, so that the depth follows most parts and not the densest
+    variable part_drivers 2
+    proc part_groups {items} {
+        variable branch_fanout
+        variable branch_load
+        return [clusters $items $branch_fanout $branch_load]
+    }
+
+    # Whether every part of a box at a depth has branches that part_drivers inverters can drive
+    proc fits {items box depth} {
+        variable part_drivers
+        if {[llength $items] == 0} {
+            return 1
+        }
+        if {$depth == 0} {
+            return [expr {[llength [part_groups $items]] <= $part_drivers}]
+        }
+        foreach part [halves $box] {
+            if {![fits [inside $items $part] $part [expr {$depth - 1}]]} {
+                return 0
+            }
+        }
+        return 1
+    }
+
+    # Nodes of the H-tree below a box, as items on net, each the input of an inverter at the box's centre
+    proc h_node {net items box depth} {
+        variable branch_cell
+        variable branch_load
+        lassign $box x0 y0 x1 y1
+        set cx [expr {($x0 + $x1) / 2.0}]
+        set cy [expr {($y0 + $y1) / 2.0}]
+        if {$depth == 0} {
+            set groups [part_groups $items]
+        } else {
+            set children {}
+            foreach part [halves $box] {
+                set within [inside $items $part]
+                if {[llength $within] > 0} {
+                    lappend children [h_node $net $within $part [expr {$depth - 1}]]
+                }
+            }
+            set below [concat {*}$children]
+            set groups [expr {[star_load $below $box] <= $branch_load ? [list $below] : $children}]
+        }
+        set nodes {}
+        foreach group $groups {
+            set node [gather $net $group $branch_cell]
+            [[lindex $node 3] getInst] setLocation [floorplan::dbu $cx] [floorplan::dbu $cy]
+            lappend nodes [lreplace $node 0 1 $cx $cy]
+        }
+        return $nodes
+    }
+
+    proc h_tree {net height} {
+        variable h_depth
+        set items [lmap item [loads $net] {lreplace $item 2 2 $height}]
+        set xs [lmap item $items {lindex $item 0}]
+        set ys [lmap item $items {lindex $item 1}]
+        set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                      [expr {[tcl::mathfunc::max {*}$xs] + 0.01}] [expr {[tcl::mathfunc::max {*}$ys] + 0.01}]]
+        set depth 1
+        while {$depth < 8 && ![fits $items $box $depth]} {
+            incr depth
+        }
+        set h_depth $depth
+        h_node $net $items $box $depth
+        return [expr {$height + $depth + 1}]
+    }
+
     # Our tree for the clock of a mux: the tree from the leaves up to one top inverter, and a trunk
     # buffer beside the mux that drives the wire to it. The mux's own edge along that wire reached the
     # 0.5 ns limit (r13), hence the trunk. A hub buffer between the trunk and the top inverter drove
@@ -396,17 +524,51 @@ namespace eval clock_tree {
         set start $count
         set root [output_net $mux X]
         $root setSigType CLOCK
+        variable packing
         set inverter_leaf $leaf_cell
         set leaf_cell $own_leaf_cell
-        set height [build $root]
+        set packing 1
+        variable h_items
+        variable h_depth 0
+        set height [build $root 0 $h_items]
+        set packing 0
+        if {[llength [loads $root]] > 1} {
+            set height [h_tree $root $height]
+        }
+        # An even tree takes a buffer at each top node in place of its inverter, so that the trunk
+        # can be an inverter: into the trunk's 0.26 pF a clkbuf_16 took 0.50 ns with a 0.41 ns edge at
+        # the slow corner, where a clkinv_16 takes about 0.30 ns with a 0.30 ns edge (r58c), and a top
+        # node's clkbuf_16 costs about 0.06 ns more than its clkinv_16 into an arm of 0.17 pF
+        if {$height % 2 == 0 && $h_depth > 0} {
+            foreach item [loads $root] {
+                set inverter [[lindex $item 3] getInst]
+                if {![regexp {__clkinv_[0-9]+$} [[$inverter getMaster] getName]]} {
+                    continue
+                }
+                set out [[$inverter findITerm Y] getNet]
+                lassign [centre $inverter] x y
+                set name [$inverter getName]
+                odb::dbInst_destroy $inverter
+                set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $driver_cell] ${name}_buffer]
+                $buffer setLocation [floorplan::dbu $x] [floorplan::dbu $y]
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $root
+                [$buffer findITerm X] connect $out
+            }
+            incr height
+        }
         set leaf_cell $inverter_leaf
         set tops [loads $root]
-        set trunk [gather $root $tops $driver_cell]
+        # The trunk inverts where the tree below has an odd count of stages, so that the tree stops at
+        # its first single top and every register still sees the clock's own edge; a clkinv_16 also
+        # drives the trunk's wire faster than a clkbuf_16 (0.33 against 0.55 ns at 0.26 pF, slow corner)
+        variable branch_cell
+        set trunk [gather $root $tops [expr {$height % 2 ? $branch_cell : $driver_cell}]]
         lassign [centre [[block] findInst $mux]] x y
         [[lindex $trunk 3] getInst] setLocation [floorplan::dbu $x] [floorplan::dbu $y]
         set top [lindex $tops 0]
-        puts [format "clock_tree: %s trunk from (%.0f, %.0f) to %d top branch at (%.0f, %.0f), %d stages below, %d cells" \
-                  $port $x $y [llength $tops] [lindex $top 0] [lindex $top 1] $height [expr {$count - $start}]]
+        puts [format "clock_tree: %s trunk from (%.0f, %.0f) to %d top branch at (%.0f, %.0f), %d stages below, H-tree depth %d, %d cells" \
+                  $port $x $y [llength $tops] [lindex $top 0] [lindex $top 1] $height $h_depth [expr {$count - $start}]]
         return $root
     }
 
@@ -494,7 +656,10 @@ namespace eval clock_tree {
         set net [$iterm getNet]
         lassign [pin_xy $iterm] x y
         set added [expr {[pin_cap $iterm] > 0.02 ? 0.25 : 0.1}]
-        set leaf [leaf [$iterm getInst]]
+        # Only an inverter leaf passes a delay cell's slow edge on to its registers: a buffer's or a
+        # clock gate's output edge hardly depends on its input's (the gate cell's is 0.136 ns into
+        # 0.02 pF at the slow corner for input edges of 0.15 and 0.25 ns alike)
+        set leaf [expr {[leaf [$iterm getInst]] && [regexp {__clkinv_[0-9]+$} [[[$iterm getInst] getMaster] getName]]}]
         if {$leaf} {
             set added [expr {$added + 0.3}]
         }

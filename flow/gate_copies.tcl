@@ -62,7 +62,9 @@ namespace eval gate_copies {
         if {$gclk eq "NULL"} {
             return {}
         }
+        set clock_tree::packing 1
         set groups [clock_tree::clusters [clock_tree::loads $gclk] $copy_fanout $copy_load $pair_span]
+        set clock_tree::packing 0
         place $gate {*}[middle [lindex $groups 0]]
         set copies {}
         set index 0
