@@ -7,6 +7,29 @@ source [file join [file dirname [info script]] capture.tcl]
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# Clock tree nets above the leaves keep twice the spacing on met3 and met4, which takes most of their
+# coupling to neighbours off the extraction; a leaf's net, among its registers' pins, keeps the
+# layers' own rules. From the repair stage's extraction to sign-off's the core_clk tree grew by
+# 0.2 to 0.3 ns, and from placement to the repair stage by 0.6 to 0.7 ns (r32, r55).
+create_ndr -name clock_space -spacing {met3:met4 *2} -width {met1:met5 *1}
+set spaced 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set tree 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [clock_tree::tree_cell [$iterm getInst]]} {
+            set tree 1
+        }
+    }
+    if {$tree} {
+        assign_ndr -ndr clock_space -net [$net getName]
+        incr spaced
+    }
+}
+puts "clock_tree: $spaced clock tree nets above the leaves at twice the spacing on met3 and met4"
+
 # No layer keeps tracks back. Any share on met1 left gcell edges over capacity at the pin faces of the
 # SRAMs (116 tracks at 5%, 364 at 10%, 10,694 at 45%), and 5% on met2 left two after the antenna
 # diodes, though every layer is under a quarter used.
