@@ -255,7 +255,14 @@ proc settle {before mode label tag} {
     foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }
-    check_placement -verbose
+    # With every cell that the repair left in place locked, a new cell can find no legal place (a slew
+    # buffer over a neighbour on a trial of r60); then the placement runs again with all cells free
+    # to move, and the nets of the cells that it moves are routed again below
+    if {[catch {check_placement -verbose} message]} {
+        puts "eco: $mode $label: $message; placed again with every cell free to move"
+        detailed_placement
+        check_placement -verbose
+    }
 
     set after [instances]
     set rerouted 0
@@ -436,6 +443,120 @@ proc leaf_moves {limit} {
     return $count
 }
 
+# core_clk balance on the routed tree, after the rounds. The balance on placement and global-route
+# wires sets its target at the latest register of its first pass, and its delay cells are sized there;
+# on the routed tree of r56 307 of the 450 latest registers sat behind such a cell, and the repair
+# rounds, which split slow tree nets, left no round for the balance on extracted wires. Here delay
+# chains whose registers all arrive later than the latest register behind no delay cell come out,
+# and then every branch earlier than the new latest by more than ECO_TREE_TOLERANCE gets delay in front.
+
+# Latest arrival at the registers below a net that no delay cell delays
+proc natural_latest {net delayed} {
+    set worst -1e9
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__diode_[0-9]+$} $master]} {
+            continue
+        }
+        if {[clock_tree::tree_cell $inst]} {
+            set below [expr {$delayed || [string match core_clk_delay* [$inst getName]]}]
+            set worst [expr {max($worst, [natural_latest [[clock_tree::output_of $inst] getNet] $below])}]
+        } elseif {!$delayed} {
+            set worst [expr {max($worst, [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise])}]
+        }
+    }
+    return $worst
+}
+
+# Heads of the delay chains below a net: delay cells whose input no delay cell drives
+proc chain_heads {net} {
+    set heads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![clock_tree::tree_cell $inst]} {
+            continue
+        }
+        if {[string match core_clk_delay* [$inst getName]]} {
+            lappend heads $inst
+            continue
+        }
+        set heads [concat $heads [chain_heads [[clock_tree::output_of $inst] getNet]]]
+    }
+    return $heads
+}
+
+# Takes out a delay chain from its head: the pins that its last cell drove go back onto the head's
+# input net
+proc remove_chain {head} {
+    set block [ord::get_db_block]
+    set input [[$head findITerm A] getNet]
+    set cells [list $head]
+    set net [[clock_tree::output_of $head] getNet]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [string match core_clk_delay* [[[lindex $loads 0] getInst] getName]]} {
+            set cell [[lindex $loads 0] getInst]
+            lappend cells $cell
+            set net [[clock_tree::output_of $cell] getNet]
+        } else {
+            break
+        }
+    }
+    foreach iterm $loads {
+        if {[regexp {__diode_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $input
+    }
+    foreach cell $cells {
+        set out [[clock_tree::output_of $cell] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $out
+    }
+    return [llength $cells]
+}
+
+proc trim_and_balance {} {
+    set root [clock_tree::output_net u_core_clk_mux.u_cell X]
+    set latest {}
+    set top [clock_tree::latest_below $root latest]
+    set natural [natural_latest $root 0]
+    set removed 0
+    set chains 0
+    foreach head [chain_heads $root] {
+        if {[dict get $latest [$head getName]] > $natural + $::env(ECO_TREE_TOLERANCE)} {
+            incr removed [remove_chain $head]
+            incr chains
+        }
+    }
+    puts [format "eco: core_clk latest %.3f ns, %.3f ns behind no delay cell; %d delay cells of %d chains taken out" \
+              $top $natural $removed $chains]
+    return $removed
+}
+
+proc balance_routed {} {
+    set root [clock_tree::output_net u_core_clk_mux.u_cell X]
+    set latest {}
+    set target [clock_tree::latest_below $root latest]
+    set changes [clock_tree::balance $root $latest $target $::env(ECO_TREE_TOLERANCE) 0.0]
+    puts [format "eco: core_clk balanced on routed wires toward %.3f ns, %d changes" $target $changes]
+    return $changes
+}
+
 # Clock pins below a net, through buffers, inverters, delay cells and clock gates
 proc tree_sinks {net} {
     set sinks {}
@@ -517,13 +638,46 @@ proc scan_branch_delay {mux pattern lead} {
     return $count
 }
 
+if {$mode eq "func"} {
+    foreach step {trim balance} {
+        set before [instances]
+        set moved {}
+        global_route -start_incremental
+        set done [expr {$step eq "trim" ? [trim_and_balance] : [balance_routed]}]
+        if {$done > 0} {
+            settle $before $mode "core_clk $step" $step
+            extract $step
+        } else {
+            global_route -end_incremental
+        }
+    }
+    # Delay put in front of early branches after the last setup repair moves launch clocks later: on
+    # a trial of r56 with 749 such cells a lane's long control path lost 1.6 ns. Setup, then hold,
+    # are repaired on the new wires where the slow corner misses.
+    if {[sta::worst_slack -max] < 0.0} {
+        set before [instances]
+        set moved {}
+        global_route -start_incremental
+        repair_timing -setup -setup_margin 0.05 -verbose
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+        settle $before $mode "setup repair after the balance" balance_setup
+        extract balance_setup
+    }
+}
+
 set before [instances]
 set moved {}
 global_route -start_incremental
 if {$mode eq "func"} {
     set changes [leaf_moves $::env(ECO_LEAF_SLEW)]
 } else {
-    set changes [scan_branch_delay u_reg_clk_mux.u_cell * 0.0]
+    # The core_clk tree rebuilt with its gates copied beside their registers (r56) put the core
+    # registers 1.1 ns earlier than before, and the mean of the port registers with them, so that the
+    # last trk_clk registers at trk_out came 1.45 ns after it against 1.2 ns allowed. The core registers
+    # go to the mean of the others first, and the register port and capture flops are placed against
+    # the mean that results.
+    set changes [scan_branch_delay u_core_clk_mux.u_cell * 0.0]
+    incr changes [scan_branch_delay u_reg_clk_mux.u_cell * 0.0]
     # The rising-edge capture flops stand for all eight: the timer gives the falling-edge ones the
     # rising arrival of their inverted clock, half a period later
     incr changes [scan_branch_delay u_fe_clk_mux.u_cell {u_fe_capture.i_capture*} 0.9]
