@@ -15,6 +15,10 @@ source [file join [file dirname [info script]] capture.tcl]
 source $::env(PARASITICS)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+# The repairs aim under sign-off's 0.5 ns transition limit, and a round counts a miss against the lower
+# limit too: sign-off's extraction gave 0.5056 ns on two data pins that this stage's own extraction
+# put at 0.495 (r61), so nets between the two were left.
+set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 set_propagated_clock [all_clocks]
 set mode $::env(ECO_MODE)
 set block [ord::get_db_block]
