@@ -166,7 +166,7 @@ latch on the way back to a rising edge keeps the count exact. The tester
 drives ``scan_in`` and reads ``scan_out`` within the 16 ns budgets below.
 ``scripts/scan_shift.sh`` simulates the final netlist with the resets held
 high and passes 0s, 1s and alternating bits through each chain in exactly
-its length (passed on r21, r23, r47, r54 and r55).
+its length (passed on r21, r23, r47, r54, r55 and r62).
 
 Of the test modes, sign-off times ``shift`` only. A capture cycle (``test_mode``
 high, ``scan_en`` low) has no timing mode, and the SRAMs are deselected in
@@ -182,8 +182,8 @@ the die and a macro grid that joins met5 to the met4 rings of each SRAM.
 ``VDD`` and ``VSS`` are pins on met5 where the straps meet the west and
 east die edges, so the chip feeds the block from both sides. The grid and
 the pin positions follow the floorplan script, and the LEF abstract gives
-them for each build. Sign-off measured 261.7 mW and at most 0.69% static IR
-drop (12.3 mV) from these pins (r55), with the workload's logic power plus
+them for each build. Sign-off measured 286.6 mW and at most 0.72% static IR
+drop (13.0 mV) from these pins (r62), with the workload's logic power plus
 8 mW on every SRAM.
 
 Port budgets
@@ -276,7 +276,7 @@ both in the north band. The own check ``scripts/feedthrough_stages.py``
 proves the count on the final netlist. It traces each ``trk_out`` bit back
 to its own ``trk_in`` bit through exactly two rising-edge flops clocked
 from ``trk_clk``, with only buffers and inverter pairs between them, and it
-passed on r21, r23, r47, r54 and r55 (288 flops). In ``test_mode`` the stages run on ``scan_clk``
+passed on r21, r23, r47, r54, r55 and r62 (288 flops). In ``test_mode`` the stages run on ``scan_clk``
 as scan chain 7, so ``trk_out`` carries chain data until two ``trk_clk``
 edges after the return to ``func``. After power-up it is unknown for two
 ``trk_clk`` cycles.
@@ -350,37 +350,36 @@ which is generated from the layout. The south edge, with ``fe_clk``,
 What is not signed off
 ----------------------
 
-Release 1.1 (commit 79e3987) is not signed off. Its ``make signoff`` on a
-clean checkout, run r55, gave SIGNOFF OPEN with 28 checks passed and only
+Release 1.2 is not signed off. Its ``make signoff`` on a clean checkout of
+commit da21e0e, run r62, gave SIGNOFF OPEN with 28 checks passed and only
 the die-area goal open. The open items stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Measured (r55)
+     - Measured (r62)
      - Target
    * - ``core_clk`` insertion
-     - 5.348 ns at the latest register (slow corner, sign-off's extraction)
+     - 4.438 ns at the latest register (slow corner, sign-off's extraction)
      - 4.0 ns
-   * - ``core_clk`` skew
-     - 0.790 ns
-     - 0.6 ns
    * - Utilization
-     - 25.4% of the core less the macros after placement
+     - 27.2% of the core less the macros after placement
      - 55%
    * - Die area
      - 7.38 mm2 (3,320.28 x 2,222.24 um)
      - at most 5.41 mm2
 
-The ``core_clk`` tree gives every register the same count of stages from a
-hub at the centre of the die, and each lane's registers lie 2.5 mm apart
-behind one clock gate, so insertion comes from wire. Four tree designs on
-this outline did no better (run record r39 to r42). The top level should
-allow for the insertion and skew above when it times paths into and out of
-the block. Sign-off's clocks group passes since the repair stage's last
-step moves a slow leaf's driver toward its registers and puts delay cells
-on the scan branches of the register port's and ``fe_clk``'s clock muxes
+The ``core_clk`` skew is 0.521 ns (target 0.6 ns). Each clock gate is copied
+beside its registers, an H-tree reaches the branches from a trunk at the
+north pin, and delay cells balance the early branches; the insertion still
+misses by 0.44 ns, because some 2,600 leaves over the die need eight levels
+of inverters at the loads that keep their edges within the transition limit
+(run record r56 to r62). The top level should allow for the insertion and
+skew above when it times paths into and out of the block. Sign-off's clocks
+group passes since the repair stage's last step moves a slow leaf's driver
+toward its registers and puts delay cells on the scan branches of the
+``core_clk``, register port's and ``fe_clk``'s clock muxes
 (run record r50 to r53c). The outline is the least that routed among those tried: at the
 2,820 x 1,880 um core that 55% asks for, the channels of the ten dual-port
 SRAMs could not carry their wires (design review, DR18).

@@ -491,7 +491,7 @@ Clocks and modes
    * - ``core_clk``
      - 9.775 ns
      - 0.294 ns
-     - north pin in the north column, a trunk to a hub buffer, SRAM clock pins on the same tree
+     - north pin, an inverting trunk to an H-tree, clock gates copied beside their registers, SRAM clock pins on the same tree (see below)
    * - ``fe_clk``
      - 24.438 ns
      - 0.37 ns a half period
@@ -507,12 +507,39 @@ Clocks and modes
    * - ``scan_clk``
      - 40.000 ns
      - 1.200 ns
-     - to the clock mux at each functional root, with delay cells in front of the register port's mux (its registers to the mean arrival at the ports) and the ``fe_clk`` mux (the capture flops 0.9 ns before it), put in after the last repair
+     - to the clock mux at each functional root, with delay cells in front of the ``core_clk`` mux (the core registers to the mean arrival of the others), the register port's mux (its registers to that mean) and the ``fe_clk`` mux (the capture flops 0.9 ns before it), put in after the last repair
 
 Hold uncertainty is 0.05 ns on every clock. In ``func`` the four functional
 clocks are asynchronous to each other. In ``shift``, ``test_mode`` selects
 ``scan_clk`` at every root through a clock mux, and ``scan_en`` opens every
 clock gate.
+
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+Figures are those of r62 (commit da21e0e, release 1.2) at ss_100C_1v60 on sign-off's
+extraction, from the project's clock check and the tree report
+(``make clock-tree-report``); the run record r56 to r62 gives the budget and
+the attempts.
+
+* ``core_clk``: mux at the north pin, a ``clkinv_16`` trunk down to the
+  middle of the die, an H-tree of five levels (depth 4) over the box of
+  the branches, then two levels of ``clkinv_16`` branches built from the leaves
+  up, then the leaves. Each clock gate whose registers spread over more than
+  one leaf is copied beside them (64 of 65 gates, about 2,500 cells), so the
+  gate is the leaf and drives up to 12 registers; ungated registers have
+  ``clkbuf_16`` leaves. Delay cells in front of early branches balance the
+  tree. The 24 SRAM clock pins in use are leaf loads of the same tree and
+  sit at the balance's one target. Insertion 4.438 ns against 4.0 (missed,
+  listed), skew 0.521 ns against 0.6.
+* ``trk_clk``: the tree builder from the west pin; skew 0.255 ns.
+* ``fe_clk``: a ``clkbuf_8`` and a ``clkinv_8`` beside the mux drive the
+  capture flops (insertion 0.761 ns at most against 2.0), and a local tree
+  the other 160 sinks.
+* ``reg_clk``: from the east pin through repeaters to the mux among the
+  register port's flops, and a small tree of our own.
+* ``scan_clk``: from its north pin to each mux's scan input; in ``shift``
+  sign-off's port skew is 0.706 ns against 1.2.
 
 The block is one flat level with no hardened partition inside it, so
 every path is timed once, from the routed layout of the whole block and

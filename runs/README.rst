@@ -472,6 +472,78 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - SIGNOFF OPEN, 28 passed, the die-area goal open; core_clk 5.348 and 0.790 ns on the own check
+   * - r56
+     - flow to GDS from r55's floorplan, clock gates copied; clocks, slack and electrical of sign-off
+     - +0.165
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - clocks group failed (scan_clk port skew 1.447 ns); core_clk 4.543 and 0.819 ns on the own check at sign-off
+   * - r57
+     - flow to GDS from r55's floorplan, packed clusters and an odd trunk
+     - +0.357
+     - 0
+     - -
+     - 0
+     - 0
+     - core_clk 4.611 and 1.205 ns on the repair stage's extraction
+   * - r58
+     - flow to GDS, H-tree top of depth 6
+     - +0.269
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - core_clk 4.417 and 0.663 ns on the repair stage's extraction
+   * - r58c
+     - flow to GDS, H-tree top of depth 5; clocks, slack and electrical of sign-off
+     - +0.143
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - sign-off setup +0.006 ns; core_clk 4.424 and 0.656 ns on the own check at sign-off
+   * - r59
+     - tree and route from r56's placement, finer balance steps
+     - -1.636
+     - -9.149
+     - +0.104
+     - 0
+     - 0
+     - core_clk 4.303 and 0.310 ns on the repair stage's extraction; setup lost to the routed balance
+   * - r60
+     - tree and route from r58c's placement, finer steps, inverting trunk; clocks, slack and electrical of sign-off
+     - +0.589
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - core_clk 4.498 and 0.357 ns on the own check at sign-off
+   * - r61
+     - r60 with the H-tree over the branches' box; slack and electrical of sign-off
+     - +0.392
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - electrical failed on two pins at 0.5056 ns; core_clk 4.416 and 0.526 ns on the own check at sign-off
+   * - r61b
+     - route from r61's global route, repairs under 0.48 ns; electrical of sign-off
+     - +0.392
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - electrical passed; core_clk 4.122 and 0.313 ns on the repair stage's extraction
+   * - r62
+     - whole sign-off, own checks and equivalence from a clean checkout of da21e0e (release 1.2)
+     - +0.341
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - SIGNOFF OPEN, 28 passed, the die-area goal open; core_clk 4.438 and 0.521 ns on the own check
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -489,7 +561,12 @@ pictures of each attempt), ``r32_chosen_outline.rst`` (r32 to r38, with
 ``r39_clock_tree_attempts.rst`` (r39 to r42), ``r43_closing_fixes.rst``
 (r43 to r46, r48 and r49), ``r47_release.rst`` (with ``r47_signoff_excerpt.txt``),
 ``r50_clock_eco.rst`` (r50 to r52), ``r53_result_clear.rst`` (r53 to
-r53c) and ``r54_release.rst`` (r54 and r55, with ``r55_signoff_excerpt.txt``).
+r53c), ``r54_release.rst`` (r54 and r55, with ``r55_signoff_excerpt.txt``),
+``r56_core_clk_tree.rst`` (r56 to r62, the budget, the attempts and the tree
+report) and ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
-the routed layout of r55 (``flow/images.tcl``, as ``make run-images`` runs
-it), and ``signoff.csv`` holds the main figures of r55's whole sign-off.
+the routed layout of r62 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r62's whole sign-off.
+For r56 to r61b, WNS and hold are the flow's on its final extraction, and the
+sign-off groups named were run alone on the run's layout with an output
+folder of their own.

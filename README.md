@@ -11,25 +11,26 @@ core clock.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** Release 1.1 is commit 79e3987. `make signoff`
-on a clean checkout of it (run r55) gave **SIGNOFF OPEN**: 28 of sign-off's
+**Status: not signed off.** Release 1.2 is commit da21e0e. `make signoff`
+on a clean checkout of it (run r62) gave **SIGNOFF OPEN**: 28 of sign-off's
 checks passed, among them setup and hold in both modes, the clocks group,
 slew, capacitance and port buffers, antennas, DRC, LVS, power, IR drop,
 equivalence, the bench, coverage and mutants. The one open group is the
-die-area goal, listed in `signoff/pending`. The own checks miss the
-`core_clk` insertion and skew targets. The outline is 3,300 x 2,200 um,
-because the 2,820 x 1,880 um outline that the specification's 55%
-utilization asks for did not route with any of three arrangements (run
-record r27 to r31).
+die-area goal, listed in `signoff/pending`. Release 1.2 rebuilt the
+`core_clk` tree (clock gates copied beside their registers, an H-tree top,
+balance on routed wires): its skew now meets the own check's 0.6 ns target
+(0.521 ns), and its insertion, 4.438 ns, still misses 4.0 ns (run record r56
+to r62). The outline is 3,300 x 2,200 um, because the 2,820 x 1,880 um
+outline that the specification's 55% utilization asks for did not route
+with any of three arrangements (run record r27 to r31).
 
 ### Open
 
-| Item | Measured (r55) | Target | Attempts |
+| Item | Measured (r62) | Target | Attempts |
 |---|---|---|---|
-| `core_clk` insertion | 5.348 ns | 4.0 ns | four tree designs on this outline, none better (r39 to r42) |
-| `core_clk` skew | 0.790 ns | 0.6 ns | as above |
+| `core_clk` insertion | 4.438 ns (5.348 on r55) | 4.0 ns | three tree designs in release 1.2 (r56, r58c, r60 and r61; best 4.416 ns on r61), after four in release 1.0 (r39 to r42) |
 | Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29) |
-| Starting utilization | 25.4% of the core less macros | 55% | as above |
+| Starting utilization | 27.2% of the core less macros | 55% | as above |
 
 ## RTL freeze and outline
 
@@ -46,7 +47,7 @@ former clear). The outline is fixed again by
 | Die | 3,320.28 x 2,222.24 um | 7.38 mm2 (goal: at most 5.41 mm2) |
 | Core (3:2) | 3,300.04 x 2,200.48 um | 7.26 mm2 |
 | Macros | 14 SRAMs in three tiers | 3.45 mm2 |
-| Cells after placement (r55) | | 25.4% of the core less the macros |
+| Cells after placement (r62) | | 27.2% of the core less the macros |
 
 At 55% of the core less the macros, the cells of the frozen design after
 routing (1.021 mm2, r23) set a core of about 2,820 x 1,880 um. There, one
@@ -57,40 +58,56 @@ router's capacity. 3,300 x 2,200 um is the least outline tried that routes
 
 ## Targets and results
 
-Every figure below comes from r55, `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of commit 79e3987 (excerpt in `runs/r55_signoff_excerpt.txt`,
-record in `runs/r54_release.rst`), unless the source column says otherwise.
+Every figure below comes from r62, `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of commit da21e0e (excerpt in `runs/r62_signoff_excerpt.txt`,
+record in `runs/r62_release.rst`), unless the source column says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r55 |
-| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.100 ns | sign-off, r55 |
-| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.110 ns | sign-off, r55 |
-| Slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, r55 |
-| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 124.3 ps at most | sign-off, r55 |
-| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.941 ns at most | sign-off, r55 |
-| core_clk insertion and skew | 4.0 ns and 0.6 ns | 5.348 ns and 0.790 ns (open) | own check, r55 |
-| trk_clk skew | 0.6 ns | 0.201 ns | own check, r55 |
-| fe_clk insertion at the capture flops | 2.0 ns | 0.760 ns at most | own check, r55 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.009 ns (rise), 0.010 ns (fall) at ss, 0.003 ns at ff | capture table, r55 |
-| Capture table slack, ss and ff | positive | at least 2.100 ns setup and 2.036 ns hold | capture table, r55 |
-| Power and static IR drop | 3% a rail | 261.7 mW on the workload; IR drop 0.69% (12.3 mV) at most | sign-off, r55 |
-| DRC, LVS, antennas | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r55 |
-| Router DRC, overflow | 0 | 0, 0 | flow, r55 |
-| Starting utilization | 55% of the core less macros | 25.4% after placement (open, review DR18) | own check, r55 |
-| Die area (goal) | at most 5.41 mm2 | 7.38 mm2 (open, review DR18) | sign-off, r55 |
-| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r55 |
-| Scan shift, every chain | length exact | all eight chains | own check, r55 |
-| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r55 |
-| Equivalence, final netlist against RTL | proved | proved at 1,205 compare points, scan held off | sign-off's equiv and rtl checks and `make equiv`, r55 |
-| Cells | 82,000 planned | 62,134 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r55 |
-| Mutants caught | at least 85%, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | sign-off, r55 |
+| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r62 |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.341 ns | sign-off, r62 |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.100 ns | sign-off, r62 |
+| Slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, r62 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 133.4 ps at most | sign-off, r62 |
+| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.706 ns at most | sign-off, r62 |
+| core_clk insertion | 4.0 ns | 4.438 ns (open) | own check, r62 |
+| core_clk skew | 0.6 ns | 0.521 ns | own check, r62 |
+| trk_clk skew | 0.6 ns | 0.255 ns | own check, r62 |
+| fe_clk insertion at the capture flops | 2.0 ns | 0.761 ns at most | own check, r62 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.005 ns (rise), 0.005 ns (fall) at ss, 0.002 ns at ff | capture table, r62 |
+| Capture table slack, ss and ff | positive | at least 2.097 ns setup and 2.042 ns hold | capture table, r62 |
+| Power and static IR drop | 3% a rail | 286.6 mW on the workload; IR drop 0.72% (13.0 mV) at most | sign-off, r62 |
+| DRC, LVS, antennas | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r62 |
+| Router DRC, overflow | 0 | 0, 0 | flow, r62 |
+| Starting utilization | 55% of the core less macros | 27.2% after placement (open, review DR18) | own check, r62 |
+| Die area (goal) | at most 5.41 mm2 | 7.38 mm2 (open, review DR18) | sign-off, r62 |
+| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r62 |
+| Scan shift, every chain | length exact | all eight chains | own check, r62 |
+| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r62 |
+| Equivalence, final netlist against RTL | proved | sign-off's groups passed; `make equiv` proved 1,205 compare points after the resets, with the job of c5cd437 (run record r62) | sign-off's equiv and rtl checks and `make equiv`, r62 |
+| Cells | 82,000 planned | 62,134 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r62 |
+| Mutants caught | at least 85%, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | sign-off, r62 |
 
-The own utilization check holds the placement under a 66% ceiling, which
-it passes, and prints the distance from the 55% start value (-29.6 points on r55),
-which stays listed as a miss.
+The own utilization check prints two lines: the miss against the 55% start
+value (27.2%, -27.8 points on r62), which stays listed, and the 66% ceiling
+that routing allows, which it passes. Power rose from 261.7 mW (r55) to
+286.6 mW with the copied clock gates and the balance's delay cells.
 
 ## Releases
+
+Release 1.2 is tagged `v1.2`. Its `make signoff` is run r62, on a clean
+checkout of commit da21e0e: SIGNOFF OPEN, with only the die-area goal open,
+so sign-off was not run with `--release`. The own equivalence check of that
+run gave no proof, because each copy of a clock gate powers up on its own;
+commit c5cd437 changes only the equivalence job (gates read as enables, the
+comparison after the resets), and with it `make equiv` proved r62's netlist
+at 1,205 compare points (run record r62). The tag is on the commit that
+carries these records, whose flow inputs are those of da21e0e. Against release 1.1 it rebuilds the `core_clk` tree, which
+takes the insertion from 5.348 to 4.438 ns and the skew from 0.790 to
+0.521 ns on sign-off's extraction, and has the repair stage aim under 0.48 ns
+of transition. `make views` on r62 built every hand-off view into
+`build/ace/views` (sizes in the run record), and the capture table and the
+pin order in `doc/` were generated from r62.
 
 Release 1.1 is commit 79e3987, tagged `v1.1`. Its `make signoff` is run r55:
 SIGNOFF OPEN, with only the die-area goal open, so sign-off was not run
@@ -147,11 +164,13 @@ beside up to five other parts.
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
 the whole sign-off, the own checks and the equivalence check, in one and a
-half to two hours (110 minutes on r55, 107 on r54, 96 on r47). With
+half to two hours (104 minutes on r62, 110 on r55, 107 on r54). With
 `SIGNOFF_ARGS=--record` sign-off writes the run's figures to
 `runs/signoff.csv`, which its record check compares with later runs. Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
-own-checks`, `make equiv`.
+own-checks`, `make equiv`, `make clock-tree-report` (the `core_clk` tree
+sink by sink and by group of registers, on the final layout and sign-off's
+extraction).
 
 ## Hand-off
 
@@ -164,9 +183,9 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, sign-off's SPEF at each corner,
 and stand-alone `func` and `shift` constraints with every exception's reason.
 The SRAMs have a typical view only, so the models away from tt are estimates.
 `make views-bad` plants a miss in each kind of view and expects exactly those
-to fail. The views of release 1.1 come from r55. The chip team's notes are in
+to fail. The views of release 1.2 come from r62. The chip team's notes are in
 `doc/integration.rst`, the front end's page in `doc/front_end.rst`, with the
-capture table and the pin order of every edge (both r55).
+capture table and the pin order of every edge (both r62).
 
 ## Open items
 
