@@ -90,3 +90,13 @@ ff_n40C_1v95 1,075,653, 1,212,232 and 1,256,391, SPEF 144,993,005,
 pin-order RUN=r62`` wrote ``doc/capture_table.rst`` and ``doc/pin_order.rst``
 from it, ``make run-images`` the pictures in ``runs/``, and ``--record``
 ``runs/signoff.csv``.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 6fd7d51 (the tag
+``v1.2``) passed in 914 s: the model's 57 unit tests; sign-off's design, bench,
+coverage, mutants, placement, grid, macros, sdc, constrained and exceptions
+groups (its lock group reported itself not applicable there); the flow at
+full size; the floorplan, routed-design, capture, feedthrough and
+equivalence checks, each with its bad case.
