@@ -308,6 +308,15 @@ stage now aims under 0.48 ns (``ECO_MAX_TRANSITION``), and on r61's global
 route (r61b) its rounds ended with no pin over 0.48 ns and the tree as
 before (4.122 and 0.313 ns).
 
+Not measured here
+-----------------
+
+The clock-net spacing rule came in with r57 and stayed in every later run,
+so its effect was never measured on its own. A full disk stopped r59, r60
+and the first sign-off groups of r58c part way; each was run again from its
+last complete stage (r60's routing, with the placement retry that the rerun
+needed, is the one reported).
+
 What the runs gained and where the insertion stops
 --------------------------------------------------
 
