@@ -9,7 +9,7 @@ leave on a 64-bit valid/ready port. The block is one flat level, `ace`, in
 sky130 (`sky130_fd_sc_hd` and 14 of the kit's SRAM macros) at a 102.3 MHz
 core clock.
 
-![Routed layout](runs/layout.png)
+![Routed layout of r62, commit da21e0e](runs/layout.png)
 
 **Status: not signed off.** Release 1.2 is commit da21e0e. `make signoff`
 on a clean checkout of it (run r62) gave **SIGNOFF OPEN**: 28 of sign-off's
@@ -26,7 +26,7 @@ with any of three arrangements (run record r27 to r31).
 
 ### Open
 
-| Item | Measured (r62) | Target | Attempts |
+| Item | Measured (r62, commit da21e0e) | Target | Attempts |
 |---|---|---|---|
 | `core_clk` insertion | 4.438 ns (5.348 on r55) | 4.0 ns | three tree designs in release 1.2 (r56, r58c, r60 and r61; best 4.416 ns on r61), after four in release 1.0 (r39 to r42) |
 | Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29) |
@@ -90,8 +90,8 @@ record in `runs/r62_release.rst`), unless the source column says otherwise.
 
 The own utilization check prints two lines: the miss against the 55% start
 value (27.2%, -27.8 points on r62), which stays listed, and the 66% ceiling
-that routing allows, which it passes. Power rose from 261.7 mW (r55) to
-286.6 mW with the copied clock gates and the balance's delay cells.
+that routing allows, which it passes. Power rose from 261.7 mW (r55, commit
+79e3987) to 286.6 mW (r62, commit da21e0e) with the copied clock gates and the balance's delay cells.
 
 ## Releases
 
