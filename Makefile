@@ -57,7 +57,7 @@ ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl flow/clock_tree.tcl flow
 LOGS = $(FLOW_WORK)/logs/sky130hd/ace/base
 FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
-.PHONY: all synth core-size floorplan place routability images run-images early check-floorplan check-floorplan-bad \
+.PHONY: all synth core-size floorplan place routability channel-cuts images run-images early check-floorplan check-floorplan-bad \
         cts grt route finish gds clean-flow
 
 all: gds
@@ -126,6 +126,22 @@ $(BUILD)/placed/report.log: $(BUILD)/placed.odb $(call stamped,flow/report_place
 routability: $(BUILD)/placed.odb
 	@mkdir -p $(BUILD)/placed
 	$(call routability,$(ROOT)/$<,$(ROOT)/$(BUILD)/placed)
+
+# Channel plan: crossings of the cut lines through the bands and tier gaps, counted on the placement with
+# its trees and on the flow's global route of it (no tracks held back, congestion allowed and reported),
+# with a picture of the route's use of the gcell edges
+CORE_BOX = $(shell sed -n 's/^export CORE_AREA = //p' $(CORE))
+channel-cuts: $(BUILD)/cts.def $(SRAM_LEFS)
+	@mkdir -p $(BUILD)/channels
+	DB=$(ROOT)/$(BUILD)/cts.odb ROUTE=1 GUIDES=$(ROOT)/$(BUILD)/channels/guides.txt \
+	    $(ROUTER) scripts/route_guides.tcl > $(BUILD)/channels/route.log 2>&1 || { tail -20 $(BUILD)/channels/route.log; exit 1; }
+	@grep -E "GRT-(9011|9038|1285)" $(BUILD)/channels/route.log | tail -3
+	python3 scripts/channel_cuts.py --def $(BUILD)/cts.def --core $(CORE_BOX) --tag $(VARIANT) \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS)) \
+	    --guides $(BUILD)/channels/guides.txt --json $(BUILD)/channels/cuts.json > $(BUILD)/channels/cuts.txt
+	@tail -1 $(BUILD)/channels/cuts.txt
+	python3 scripts/route_map.py --guides $(BUILD)/channels/guides.txt --def $(BUILD)/cts.def $(addprefix --lef ,$(SRAM_LEFS)) \
+	    --output $(BUILD)/channels/route_map.png
 
 # Pictures of the placement, drawn by OpenROAD from the DEF
 images: $(BUILD)/placed.def flow/images.tcl

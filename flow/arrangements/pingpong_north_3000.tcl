@@ -1,0 +1,10 @@
+# The least outline of the channel plan (doc/plan.rst, Floorplan): the wide tiers' gaps set the width
+
+outline 3000 2000
+place_density 0.50
+set top_channel 40.0
+set centre_gap 40.0
+set upper_band 216.0
+set edge_channel 77.4
+set tier_gaps {25.0 71.0 79.0 67.6}
+source [file join [file dirname [info script]] pingpong_north.tcl]
