@@ -541,6 +541,14 @@ proc trim_and_balance {} {
     set natural [natural_latest $root 0]
     set removed 0
     set chains 0
+
+    # Every register behind some delay cell leaves no natural latest to trim toward, and the chains
+    # stay: on r66's tree, where the earlier balances had delayed every branch somewhere, a trim toward
+    # none took out all 316 delay cells and left setup at -1.412 ns after the new balance
+    if {$natural < 0} {
+        puts [format "eco: core_clk latest %.3f ns, no register behind no delay cell; the delay chains stay" $top]
+        return 0
+    }
     foreach head [chain_heads $root] {
         if {[dict get $latest [$head getName]] > $natural + $::env(ECO_TREE_TOLERANCE)} {
             incr removed [remove_chain $head]
