@@ -6,8 +6,10 @@ source [file join [file dirname [info script]] floorplan.tcl]
 set block [ord::get_db_block]
 lassign [floorplan::core] core_left core_bottom core_right core_top
 
-# A gap narrower than this is kept for the wires that reach the pins on the macros' sides
-set narrow 60.0
+# A gap narrower than the arrangement's channel_gap (60 um unless it says) is kept for the wires that
+# reach the pins on the macros' sides and for the traffic between bands
+floorplan::arrange
+set narrow $floorplan::channel_gap
 
 set boxes {}
 foreach inst [$block getInsts] {

@@ -18,6 +18,7 @@ namespace eval floorplan {
 
     # Filled by the arrangement
     variable outline {}
+    variable channel_gap 60.0
     variable macros {}
     variable spans [dict create]
     variable centres [dict create]
@@ -81,6 +82,12 @@ namespace eval floorplan {
     proc place_density {value} {
     }
 
+    # Gaps and insets narrower than this beside a macro are kept for wires (soft blockages)
+    proc channel_gap {width} {
+        variable channel_gap
+        set channel_gap $width
+    }
+
     proc macro {pattern kind orient x y} {
         variable macros
         lappend macros [list $pattern [master_of $kind] $orient $x $y]
@@ -102,7 +109,9 @@ namespace eval floorplan {
         variable macros
         variable spans
         variable centres
+        variable channel_gap
         set macros {}
+        set channel_gap 60.0
         set spans [dict create]
         set centres [dict create]
         lassign [core] x0 y0 x1 y1

@@ -249,6 +249,7 @@ proc w {kind} {global sizes; return [lindex [dict get $sizes $kind] 0]}
 proc h {kind} {global sizes; return [lindex [dict get $sizes $kind] 1]}
 proc outline {width height} {puts "outline\t$width\t$height"}
 proc place_density {value} {}
+proc channel_gap {width} {puts "gap\t$width"}
 proc macro {pattern kind orient x y} {puts "macro\t$pattern\t$kind\t$orient\t$x\t$y"}
 proc pin_span {group from to} {puts "span\t$group\t$from\t$to"}
 proc pin_centre {group x} {puts "centre\t$group\t$x"}
@@ -263,7 +264,7 @@ proc pin_centre {group x} {puts "centre\t$group\t$x"}
         raise Unreadable(f"arrangement {path}: tclsh did not run: {error}")
     if result.returncode != 0:
         raise Unreadable(f"arrangement {path}: {result.stderr.strip()}")
-    arrangement = {"outline": None, "macros": [], "spans": {}, "centres": {}}
+    arrangement = {"outline": None, "macros": [], "spans": {}, "centres": {}, "gap": SIDE_GAP}
     for line in result.stdout.splitlines():
         fields = line.split("\t")
         if fields[0] == "outline" and len(fields) == 3:
@@ -278,6 +279,8 @@ proc pin_centre {group x} {puts "centre\t$group\t$x"}
             arrangement["spans"][fields[1]] = (core[1] + float(fields[2]), core[1] + float(fields[3]))
         elif fields[0] == "centre" and len(fields) == 3:
             arrangement["centres"][fields[1]] = core[0] + float(fields[2])
+        elif fields[0] == "gap" and len(fields) == 2:
+            arrangement["gap"] = float(fields[1])
         else:
             raise Unreadable(f"arrangement {path}: unparsed line {line}")
     if not arrangement["outline"] or not arrangement["macros"]:
@@ -423,7 +426,7 @@ def clear_in_front(box, face, others, core):
     return left - max(limits + [core[0]])
 
 
-def check_macros(report, design, masters, core, placed, slots):
+def check_macros(report, design, masters, core, placed, slots, side_gap=SIDE_GAP):
     # Place and orientation as the arrangement gives them
     problems = []
     for name, slot in sorted(slots.items()):
@@ -482,9 +485,9 @@ def check_macros(report, design, masters, core, placed, slots):
     for name, box in placed.items():
         others = [other_box for other, other_box in placed.items() if other != name]
         east = clear_in_front(box, "E", others, core)
-        if 0 < east < SIDE_GAP:
+        if 0 < east < side_gap:
             gaps.append((name, "east", (box[2], box[1], box[2] + east, box[3])))
-        if 0 < box[0] - core[0] < SIDE_GAP:
+        if 0 < box[0] - core[0] < side_gap:
             gaps.append((name, "west inset", (core[0], box[1], box[0], box[3])))
     for name, where, gap in gaps:
         area = (gap[2] - gap[0]) * (gap[3] - gap[1])
@@ -844,7 +847,7 @@ def main():
         report = Report()
         placed, slots = find_macros(report, design, masters, arrangement)
         check_utilization(report, design, masters, core, placed, arrangement)
-        check_macros(report, design, masters, core, placed, slots)
+        check_macros(report, design, masters, core, placed, slots, arrangement["gap"])
         check_pins(report, design, ports, placed, core, arrangement)
         check_layers(report, design, settings)
         check_grid(report, design, masters, placed)

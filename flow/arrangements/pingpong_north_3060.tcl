@@ -3,6 +3,10 @@
 
 outline 3060 2040
 place_density 0.50
+
+# The tier gaps carry wires only. Open, they took part of a lane's multiplier 240 um down a gap, whose
+# nets came back through 14 buffers, 1.36 ns late (r66).
+channel_gap 120.0
 set top_channel 40.0
 set centre_gap 40.0
 set upper_band 216.0
