@@ -51,7 +51,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(CORE) $(ARRANGEMENT) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/blockages.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/gate_copies.tcl flow/padding.tcl flow/capture.tcl flow/clock_tree.tcl flow/floorplan.tcl
+PLACE_SCRIPTS = flow/feedthrough.tcl flow/scan_stitch.tcl flow/gate_copies.tcl flow/padding.tcl flow/capture.tcl flow/clock_tree.tcl flow/floorplan.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/shift.tcl flow/capture.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl flow/clock_tree.tcl flow/capture.tcl
 LOGS = $(FLOW_WORK)/logs/sky130hd/ace/base
@@ -427,11 +427,12 @@ $(BUILD)/grt.def: $(BUILD)/grt.odb
 # filler cells
 route: $(BUILD)/routed.def
 
+ECO_LEAF_SLEW ?= 0.205
 RC_RULES_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 ECO_ENV = SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' PARASITICS=$(ROOT)/tools/parasitics.tcl \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RC_RULES) RCX_MAX=$(RC_RULES) RCX_MIN=$(RC_RULES_MIN) \
           ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 ECO_CLOCK_SLEW=0.20 ECO_TREE_SLEW=0.42 ECO_TREE_REACH=700 ECO_SETUP_MARGIN=0.15 ECO_TREE_TOLERANCE=0.08 \
-          ECO_LEAF_SLEW=0.205 ECO_MAX_TRANSITION=0.48
+          ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) ECO_MAX_TRANSITION=0.48
 define eco
 	@mkdir -p $(BUILD)/eco/$(1)
 	DB=$(2) OUT_DB=$(3) OUT_DIR=$(BUILD)/eco/$(1) ECO_MODE=$(1) ECO_SDC=$(4) ECO_HOLD_MARGIN=$(5) $(ECO_ENV) \

@@ -45,8 +45,9 @@ export PLACE_DENSITY ?= 0.62
 # and a fifth of the capacitance limits (an SRAM output reached 29.6 fF against 27.6 in r15)
 export SLEW_MARGIN = 35
 export CAP_MARGIN = 20
-# The capture flops stand firm beside the fe_data pins from the start, with their data nets kept from repair
-export PRE_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/capture.tcl
+# The capture flops stand firm beside the fe_data pins from the start, with their data nets kept from
+# repair, and the feedthrough flops beside their trk_in and trk_out pins
+export PRE_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/feedthrough.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/scan_stitch.tcl
 export ACE_SCAN_CHAINS
 export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
