@@ -1,12 +1,15 @@
-# Feedthrough flops beside their pins: each bit's first stage beside its trk_in pin on the west edge and its
-# second beside its trk_out pin on the east edge, so that only the bus between the stages crosses the die.
-# Left to the placer, the first stages went to the east end on the 3,060 um outline, and trk_in took 2.2 ns
-# of repeaters and the shift mode's hold cells, which missed func setup by 2.15 ns (r67).
+# Feedthrough flops in the middle of the upper band, each bit's two stages side by side at its pins'
+# height, so that trk_in and trk_out each cross half the die. Left to the placer, the first stages went
+# to the east end on the 3,060 um outline, and trk_in took 2.2 ns of repeaters and the shift mode's hold
+# cells, which missed func setup by 2.15 ns (r67). With each stage beside its own pin the trk_clk tree
+# spanned the die and reached its registers in shift after the core registers, and the hold cells on
+# trk_in cost func setup 3.31 ns (r70). Release 1.2 had both stages near the middle, where the placer
+# left them.
 
 source [file join [file dirname [info script]] capture.tcl]
 
 namespace eval feedthrough {
-    # Search for a free place up to this far from the pin, in um
+    # Search for a free place up to this far from the wanted one, in um
     variable reach 100.0
 
     proc block {} {
@@ -31,6 +34,35 @@ namespace eval feedthrough {
             }
         }
         error "feedthrough: no flop straight at [$bterm getName]"
+    }
+
+    # Wanted place of a port's flop: its stage's column at the pin's height, kept below the north row
+    proc wanted {bterm} {
+        set offset $floorplan::feedthrough_offset
+        lassign [floorplan::core] x0 y0 x1 y1
+        lassign [capture::box_centre [$bterm getBBox]] px py
+        set side [expr {[$bterm getIoType] eq "INPUT" ? -1 : 1}]
+        set x [floorplan::dbu [expr {($x0 + $x1) / 2.0 + $side * $offset}]]
+        variable macros
+        if {![info exists macros]} {
+            set macros {}
+            foreach inst [[block] getInsts] {
+                if {[[$inst getMaster] getType] eq "BLOCK"} {
+                    set box [$inst getBBox]
+                    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+
+        # Below a macro that stands over the column at or just above the pin's height
+        set y $py
+        foreach box $macros {
+            lassign $box left bottom right top
+            if {$left <= $x && $right >= $x && $top > $py && $bottom - 2 * [floorplan::dbu $offset] < $py} {
+                set y [expr {min($y, $bottom - [floorplan::dbu $offset])}]
+            }
+        }
+        return [list $x $y]
     }
 
     # Rows within reach of a pin's height that reach within reach of its x
@@ -66,7 +98,7 @@ namespace eval feedthrough {
             # Rows near the edge, with what already stands in them, once for the whole side
             set rows {}
             foreach bterm $ports {
-                lassign [capture::box_centre [$bterm getBBox]] x y
+                lassign [wanted $bterm] x y
                 foreach row [rows_near $x $y] {
                     if {$row ni $rows} {
                         lappend rows $row
@@ -77,7 +109,7 @@ namespace eval feedthrough {
 
             foreach bterm $ports {
                 set inst [flop_at $bterm]
-                lassign [capture::box_centre [$bterm getBBox]] x y
+                lassign [wanted $bterm] x y
                 set near [rows_near $x $y]
                 set best [capture::nearest $inst $near $spans $x $y]
                 if {$best eq ""} {
@@ -91,10 +123,13 @@ namespace eval feedthrough {
             }
         }
         set capture::reach $saved
-        puts [format "feedthrough: %d flops beside their pins, the farthest %.1f um away" $placed $worst]
+        puts [format "feedthrough: %d flops in the middle of the band, the farthest %.1f um from its wanted place" $placed $worst]
     }
 }
 
-if {[[feedthrough::flop_at [[ord::get_db_block] findBTerm {trk_in[0]}]] getPlacementStatus] in {NONE UNPLACED}} {
+# Only where the arrangement asks for it; elsewhere the placer places the stages
+floorplan::arrange
+if {$floorplan::feedthrough_offset ne "" &&
+        [[feedthrough::flop_at [[ord::get_db_block] findBTerm {trk_in[0]}]] getPlacementStatus] in {NONE UNPLACED}} {
     feedthrough::place
 }

@@ -19,6 +19,7 @@ namespace eval floorplan {
     # Filled by the arrangement
     variable outline {}
     variable channel_gap 60.0
+    variable feedthrough_offset {}
     variable macros {}
     variable spans [dict create]
     variable centres [dict create]
@@ -88,6 +89,12 @@ namespace eval floorplan {
         set channel_gap $width
     }
 
+    # Both feedthrough stages placed in the middle of the core, each this far west or east of it
+    proc feedthrough_middle {offset} {
+        variable feedthrough_offset
+        set feedthrough_offset $offset
+    }
+
     proc macro {pattern kind orient x y} {
         variable macros
         lappend macros [list $pattern [master_of $kind] $orient $x $y]
@@ -110,8 +117,10 @@ namespace eval floorplan {
         variable spans
         variable centres
         variable channel_gap
+        variable feedthrough_offset
         set macros {}
         set channel_gap 60.0
+        set feedthrough_offset {}
         set spans [dict create]
         set centres [dict create]
         lassign [core] x0 y0 x1 y1

@@ -250,6 +250,7 @@ proc h {kind} {global sizes; return [lindex [dict get $sizes $kind] 1]}
 proc outline {width height} {puts "outline\t$width\t$height"}
 proc place_density {value} {}
 proc channel_gap {width} {puts "gap\t$width"}
+proc feedthrough_middle {offset} {}
 proc macro {pattern kind orient x y} {puts "macro\t$pattern\t$kind\t$orient\t$x\t$y"}
 proc pin_span {group from to} {puts "span\t$group\t$from\t$to"}
 proc pin_centre {group x} {puts "centre\t$group\t$x"}
