@@ -401,7 +401,7 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(call stamped,$(CTS_SCRIPTS) constraints/
 	$(TIME) $(FLOW) do-cts
 	@mkdir -p $(BUILD)/cts
 	DB=$(RESULTS)/4_cts.odb OUT_DB=$(RESULTS)/4_cts.odb SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
-	SHIFT_SDC=constraints/shift.sdc SHIFT_HOLD_MARGIN=0.1 PARASITICS=$(ROOT)/tools/parasitics.tcl \
+	SHIFT_SDC=constraints/shift.sdc SHIFT_HOLD_MARGIN=0.1 SHIFT_INPUTS_LATER=$(SHIFT_INPUTS_LATER) PARASITICS=$(ROOT)/tools/parasitics.tcl \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RC_RULES) \
 	    $(TIME) $(ROUTER) flow/shift.tcl > $(BUILD)/cts/shift.log 2>&1 || { tail -20 $(BUILD)/cts/shift.log; exit 1; }
 	@grep -E '^time|RSZ-00(46|32)' $(BUILD)/cts/shift.log
@@ -428,11 +428,13 @@ $(BUILD)/grt.def: $(BUILD)/grt.odb
 route: $(BUILD)/routed.def
 
 ECO_LEAF_SLEW ?= 0.205
+ECO_CORE_SCAN_LEAD ?= 0.0
+SHIFT_INPUTS_LATER ?= 0
 RC_RULES_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 ECO_ENV = SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' PARASITICS=$(ROOT)/tools/parasitics.tcl \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd RCX_RULES=$(RC_RULES) RCX_MAX=$(RC_RULES) RCX_MIN=$(RC_RULES_MIN) \
           ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=15 ECO_CLOCK_SLEW=0.20 ECO_TREE_SLEW=0.42 ECO_TREE_REACH=700 ECO_SETUP_MARGIN=0.15 ECO_TREE_TOLERANCE=0.08 \
-          ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) ECO_MAX_TRANSITION=0.48
+          ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) ECO_MAX_TRANSITION=0.48 ECO_CORE_SCAN_LEAD=$(ECO_CORE_SCAN_LEAD)
 define eco
 	@mkdir -p $(BUILD)/eco/$(1)
 	DB=$(2) OUT_DB=$(3) OUT_DIR=$(BUILD)/eco/$(1) ECO_MODE=$(1) ECO_SDC=$(4) ECO_HOLD_MARGIN=$(5) $(ECO_ENV) \

@@ -688,7 +688,7 @@ if {$mode eq "func"} {
     # last trk_clk registers at trk_out came 1.45 ns after it against 1.2 ns allowed. The core registers
     # go to the mean of the others first, and the register port and capture flops are placed against
     # the mean that results.
-    set changes [scan_branch_delay u_core_clk_mux.u_cell * 0.0]
+    set changes [scan_branch_delay u_core_clk_mux.u_cell * [expr {[info exists ::env(ECO_CORE_SCAN_LEAD)] ? $::env(ECO_CORE_SCAN_LEAD) : 0.0}]]
     incr changes [scan_branch_delay u_reg_clk_mux.u_cell * 0.0]
     # The rising-edge capture flops stand for all eight: the timer gives the falling-edge ones the
     # rising arrival of their inverted clock, half a period later
