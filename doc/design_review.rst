@@ -265,6 +265,75 @@ the test or run that covers it.
        It fails on the former clear at the first edge. The check that
        ``res_valid`` is low from the fourth edge stays.
 
+The plan for release 1.3, which recovers the outline toward the
+specification's (plan, "Floorplan"), was read the same way against the
+requirements and release 1.2, and added R6 to R10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R6
+     - serious
+     - The draft sized the outline by the tier gaps alone. With the
+       ping-pong in the middle band, its column stacks 1,685 um of macros,
+       and with the bands at fixed shares its two channels fall from 103.7
+       um at 3,300 um to 35.7 um at 3,000 um. At 2,820 x 1,880 um the 436 um
+       middle band no longer holds the 446.5 um ping-pong.
+     - The channel plan sizes both directions from demand. The ping-pong
+       leaves the middle band for the north row, so no column stacks more
+       than the north row and two tiers.
+     - Runs r63 to r73: r65 keeps the ping-pong in the band with channels
+       from demand (3,224 x 2,149 um), r66 to r73 move it (3,060 x 2,040
+       um). The smaller outline routes but has not closed yet.
+   * - R7
+     - serious
+     - "10% spare in every channel" counted per global-route cell fails at
+       every outline up to 3,602 um at the SRAM pin faces, and counted per
+       band it passed where the router overflowed.
+     - Crossings of cut lines through each band and gap, against met2 to
+       met4 less the stripes, with 10% spare at each cut. Pin-face access
+       is left to the flow's global route.
+     - ``make channel-cuts`` and its counts on r62 to r66 (run record r63
+       to r73).
+   * - R8
+     - serious
+     - The draft calibrated demand from a global route of r28 that never
+       ran. r27 to r30 had only the 20% holdback estimate, whose use after
+       overflow counts detours and unrouted nets.
+     - Demand counted from net crossings on the placements of r62 and of
+       r28's arrangement, checked against one flow global route of r28's
+       arrangement with congestion allowed and reported.
+     - Run r63 (r28's arrangement placed again, global route 60,717 tracks
+       over), and r62's global route within 1% of its counts.
+   * - R9
+     - serious
+     - The acceptance gate re-read only the core_clk insertion, while r62
+       meets core_clk skew with 0.079 ns to spare and sign-off reads about
+       0.2 ns more skew and less setup than the repair stage.
+     - Screen at skew 0.39 ns, insertion 4.12 ns and setup +0.15 ns on the
+       repair stage's extraction. A candidate counts only where sign-off's
+       clocks, slack and electrical groups pass and every clock target and
+       the capture table hold on sign-off's extraction.
+     - The screen and sign-off's groups on r65 (run record r63 to r73). No
+       candidate has passed both yet, so none has been counted.
+   * - R10
+     - serious
+     - The IR check's supply feed points in the sign-off configuration are
+       r62's die edges (x = 0.8 and 3,319.48 um), which ``make signoff``
+       does not regenerate, so on a smaller die the east points lie outside
+       it.
+     - ``make supply-points`` on the chosen outline's final layout,
+       committed with the arrangement before the release run.
+     - Open: no outline has been chosen yet. ``make supply-points`` ran on
+       r69's final layout and gave the east points at x = 3,079.82 um; the
+       configuration keeps r62's until the release run.
+
 The readers also worked through these and found them sound: decimation to
 10.23 MSa/s and two samples a chip, Doppler as a spectrum index shift with
 words k and k+512 in different macros, two reads and two writes a cycle in

@@ -689,6 +689,119 @@ column, and ``fe_clk`` with ``fe_data`` in the middle of the south edge,
 where the capture flops are placed beside them in the south channel.
 The pin order document gives the order on every edge.
 
+Channel plan
+~~~~~~~~~~~~
+
+Release 1.2 stands on the outline above. For a smaller one we size the bands
+and gaps from the traffic that must cross them, rather than by shares of
+the height. The 14 macros cover 3.45 mm2 and block met1 to met4, so every wire between
+them runs in a band or a gap. We size the bands and gaps from the nets that
+must cross them. A vertical cut through a macro column crosses the bands,
+and the nets with pins on both sides of it must pass east-west through one
+of them. A horizontal cut through a tier crosses its gaps, and the nets with
+pins above and below must pass north-south through one of them.
+``make channel-cuts`` counts these crossings on the placement with its clock
+trees, nearest each net's pins, and also on the flow's global route of that
+placement.
+
+Supply is met2 to met4 less the met4 stripes. North-south through a gap that
+is met2 and met4, 3.15 tracks/um. East-west through a band only met3 runs,
+1.47 tracks/um, but the router also uses met1: on r62, which routed with no
+overflow, half of all east-west crossings were on met1, and the fullest band
+cut (the ping-pong's lower channel, 335 nets in 105.5 um) used 63% of its
+met1 tracks. With met1 at that share and 10% spare at each cut, a band
+carries 2.99 nets/um and a gap 2.84 nets/um. Where the route finished (r62,
+r65, r66), the counted crossings and the routed ones agree within 4%.
+
+The demand measured on r62 sets the heights:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Nets
+     - Size at the plan's density (um)
+   * - south channel, east-west
+     - 108
+     - 36; 77.4 kept, because the capture flops and the ``fe_clk`` tree need
+       free rows within 60 um of the south pins (40 um failed on the first
+       tries of r64 and r65)
+   * - upper band, east-west
+     - 645
+     - 216
+   * - middle band, east-west
+     - 832
+     - 278
+   * - ping-pong's lower and upper channels, if it stays in the band
+     - 335 and 177
+     - 112 and 59
+
+With the ping-pong in the middle band, its column stacks the north row, both
+tiers and the ping-pong (1,685 um of macros) and needs 1,685 + 216 + 112 +
+59 + 77.4 = 2,149 um, so a 3:2 outline is at least 3,224 x 2,149 um
+(``tiers_sized_3224.tcl``, r65). In the north row the ping-pong is 49 um
+taller than its neighbours and stands 40 um from the edge, so the stack is
+40 + 446.5 + 2 x 416.5 = 1,319.5 um of macros, and the height needed falls
+to 1,319.5 + 216 + 278 + 77.4 = 1,891 um. The width then decides. The tiers' gaps then set the
+outline. On r64 (3,000 x 2,000 um, gaps of 71, 79 and 67.6 um) the flow's
+global route overflowed on 3,011 gcell edges in the south tier's gaps, where
+303 and 253 nets crossed, and the router counted 1,036 nets across that
+tier against 958 tracks. From r64's crossings the gaps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap, west to east
+     - South tier (nets)
+     - Upper tier (nets)
+     - Width (um)
+   * - west inset
+     - 3
+     - 34
+     - 25, for the outer macros' side pins
+   * - gap 1
+     - 185
+     - 221
+     - 78
+   * - gap 2, beside the south pins
+     - 303
+     - 220
+     - 107
+   * - gap 3
+     - 253
+     - 223
+     - 89
+   * - east inset
+     - 11
+     - 1
+     - 28.6, the remainder
+
+Four 683.1 um macros and these gaps take 3,056 um, so the least outline that
+the plan allows is 3,060 x 2,040 um (``pingpong_north_3060.tcl``), and gap 2
+of the south tier is the cut that sets it. The north row
+takes 2,919.8 um of macros, insets and pair gaps, which leaves 20 um on each
+side of the ping-pong and its 40 um centre gap at 3,000 um and more at 3,060.
+The middle band takes the height left over (425 um), well above its 278 um
+of demand. At this outline the die would be 3,080.6 x 2,061.8 um (6.35
+mm2) against the goal of 5.41 mm2, with the cells at 37.2% of the core less
+the macros after placement (r71) against the specification's 55%. The
+specification's outline of 2,820 x 1,880 um would leave 17.5 um gaps for up
+to 303 crossings, six times their tracks.
+
+That outline routes. The flow's global route left no gcell edge over in r66
+and three in r71, and the detailed route ended with no violation in both. Its
+gaps are kept for wires (``channel_gap``, because open they took part of a
+lane's multiplier, r66) with both feedthrough stages in the middle of the
+upper band (``feedthrough_middle``). Its core_clk tree is shorter than on
+release 1.2's die: 3.674 ns insertion and 0.306 ns skew on the repair
+stage's extraction of r71, against 4.122 and 0.313 ns on r62. It does not
+close yet. On r71 the flow's final report misses setup by 0.344 ns on
+``tag_time`` into the snapshot registers, which the placer now puts in the
+upper band beside the ping-pong, and by 0.960 ns on ``trk_in``, whose first stages carry
+hold cells from the shift mode, because there the feedthrough registers come
+later than the core registers that set the mean arrival. Release 1.2's
+outline stays until that is closed (run record r63 to r73).
+
 Power grid
 ----------
 

@@ -544,6 +544,78 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - SIGNOFF OPEN, 28 passed, the die-area goal open; core_clk 4.438 and 0.521 ns on the own check
+   * - r63
+     - r28's arrangement (2,820 x 1,880 um) placed again; the flow's global route with congestion allowed
+     - +0.342
+     - 0
+     - -
+     - 53,958
+     - -
+     - 56.4%; 60,717 tracks over, worst 364% in the ping-pong's channels; the tree stage found no place for the capture flops
+   * - r64
+     - ping-pong in the north row, 3,000 x 2,000 um; placement, trees, global route
+     - +0.383
+     - 0
+     - -
+     - 3,011
+     - -
+     - 40.8%; 1,036 nets across the south tier against 958 tracks, in its gaps
+   * - r65
+     - ping-pong in the middle band, channels from the plan, 3,224 x 2,149 um; routed; clocks, slack, electrical of sign-off
+     - +0.088
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 29.5%; clocks failed on 4 clock pins at 157.6 ps (tt); core_clk 4.390 and 0.506 ns on the own check at sign-off
+   * - r66
+     - ping-pong in the north row, 3,060 x 2,040 um; routed
+     - -1.355
+     - -8.892
+     - +0.120
+     - 0
+     - 0
+     - 37.0%; a lane multiplier placed down a tier gap (-1.36 ns) and shift hold cells on trk_in (trk_clk -2.93 ns)
+   * - r67
+     - r66 with the tier gaps kept for wires; routed
+     - +0.115
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 37.2%; repair stage converged, core_clk 3.788 and 0.303 ns on its extraction; trk_clk -2.151 ns (first stages at the east end)
+   * - r69
+     - r67 with the feedthrough flops beside their pins; routed
+     - +0.302
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 37.2%; core_clk 3.664 and 0.310 ns on the repair stage's extraction; trk_clk -4.377 ns from shift hold cells on trk_in
+   * - r70
+     - r69 with the tree stage's shift hold repair off the functional inputs; routed
+     - +0.359
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 37.2%; tree-stage shift hold cells 628 to 31; trk_clk -3.310 ns
+   * - r71
+     - r70 with both feedthrough stages in the middle of the upper band; routed
+     - -0.344
+     - -0.725
+     - +0.109
+     - 3
+     - 0
+     - 37.2%; core_clk 3.674 and 0.306 ns on the repair stage's extraction; trk_clk -0.960 ns; tag_time into the snapshot registers -0.344 ns
+   * - r73
+     - r71's global route, core_clk registers 0.8 ns after the mean in shift; routed
+     - -0.344
+     - -0.727
+     - as r71
+     - 3
+     - 0
+     - 197 shift hold cells against 92; trk_clk -0.960 ns as r71
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -563,7 +635,9 @@ pictures of each attempt), ``r32_chosen_outline.rst`` (r32 to r38, with
 ``r50_clock_eco.rst`` (r50 to r52), ``r53_result_clear.rst`` (r53 to
 r53c), ``r54_release.rst`` (r54 and r55, with ``r55_signoff_excerpt.txt``),
 ``r56_core_clk_tree.rst`` (r56 to r62, the budget, the attempts and the tree
-report) and ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``).
+report), ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``) and
+``r63_channel_plan.rst`` (r63 to r73, the channel plan's counts and the
+outline candidates, with their pictures).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r62 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r62's whole sign-off.

@@ -22,14 +22,20 @@ balance on routed wires): its skew now meets the own check's 0.6 ns target
 (0.521 ns), and its insertion, 4.438 ns, still misses 4.0 ns (run record r56
 to r62). The outline is 3,300 x 2,200 um, because the 2,820 x 1,880 um
 outline that the specification's 55% utilization asks for did not route
-with any of three arrangements (run record r27 to r31).
+with any of three arrangements (run record r27 to r31). A channel plan,
+which sizes the bands and tier gaps from the nets that cross them
+(`make channel-cuts`, plan section "Channel plan"), sets the least outline
+at 3,060 x 2,040 um with the ping-pong in the north row. That outline routes
+and its `core_clk` tree reaches 3.674 ns on the repair stage's extraction,
+but it does not meet setup yet (r71: `tag_time` -0.344 ns, `trk_in` -0.960
+ns), so release 1.2's outline stays (run record r63 to r73).
 
 ### Open
 
 | Item | Measured (r62, commit da21e0e) | Target | Attempts |
 |---|---|---|---|
 | `core_clk` insertion | 4.438 ns (5.348 on r55) | 4.0 ns | three tree designs in release 1.2 (r56, r58c, r60 and r61; best 4.416 ns on r61), after four in release 1.0 (r39 to r42) |
-| Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29) |
+| Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's 3,060 x 2,040 um (6.35 mm2) routes but misses setup (r64 to r73) |
 | Starting utilization | 27.2% of the core less macros | 55% | as above |
 
 ## RTL freeze and outline
@@ -170,7 +176,10 @@ half to two hours (104 minutes on r62, 110 on r55, 107 on r54). With
 place`, `make images`, `make early`, `make check-floorplan`, `make
 own-checks`, `make equiv`, `make clock-tree-report` (the `core_clk` tree
 sink by sink and by group of registers, on the final layout and sign-off's
-extraction).
+extraction), `make channel-cuts` (the crossings of every band and tier gap
+on the placement with its trees and on the flow's global route of it, with a
+picture of the route; `ARRANGEMENT=` another arrangement file and a `BUILD=`
+and `VARIANT=` of its own try another outline).
 
 ## Hand-off
 
