@@ -237,7 +237,7 @@ last extraction and, where sign-off ran, on sign-off's.
      - 29.5%
      - +0.249
      - no overflow (grt setup -0.237 ns)
-     - upper band under the keystream
+     - the upper band and the ping-pong's lower channel at its column, 656 and 340 nets, 91% of the plan's supply
      - setup +0.088, hold +0.118
    * - r66
      - ping-pong in the north row, gaps from r64's crossings, 3,060 x 2,040
@@ -249,21 +249,21 @@ last extraction and, where sign-off ran, on sign-off's.
    * - r67
      - r66 with the tier gaps kept for wires
      - 37.2%
-     - -
+     - +0.282
      - no overflow
      - as r66
      - core_clk +0.115, trk_clk -2.151
    * - r69
      - r67 with the feedthrough flops beside their pins
      - 37.2%
-     - -
+     - +0.472
      - no overflow
      - as r66
      - core_clk +0.302, trk_clk -4.377
    * - r70
      - r69 with the shift hold repair of the tree stage off the functional inputs
      - 37.2%
-     - -
+     - +0.472
      - no overflow
      - as r66
      - core_clk +0.359, trk_clk -3.310
