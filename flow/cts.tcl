@@ -9,7 +9,17 @@ source [file join [file dirname [info script]] padding.tcl]
 # its scan_clk came 1.5 ns after the mean of the shift mode (r12).
 set muxes {u_core_clk_mux.u_cell u_fe_clk_mux.u_cell u_trk_clk_mux.u_cell u_reg_clk_mux.u_cell}
 clock_tree::mux_to_pin u_core_clk_mux.u_cell core_clk -4.0 -12.0
-clock_tree::mux_to_pin u_trk_clk_mux.u_cell trk_clk 12.0 -2.0
+# With the feedthrough's stages placed in the middle of the core (feedthrough_middle), the trk_clk mux
+# stands among them too, with repeaters from the pin: at the west pin scan_clk reached it 2 mm from the
+# north pins, the feedthrough's registers came in shift after the core registers, and trk_in took hold
+# cells that func setup paid for (r71)
+floorplan::arrange
+if {$floorplan::feedthrough_offset ne ""} {
+    clock_tree::mux_to_loads u_trk_clk_mux.u_cell
+    clock_tree::port_chain trk_clk u_trk_clk_mux.u_cell A0
+} else {
+    clock_tree::mux_to_pin u_trk_clk_mux.u_cell trk_clk 12.0 -2.0
+}
 clock_tree::mux_to_loads u_reg_clk_mux.u_cell
 clock_tree::port_chain reg_clk u_reg_clk_mux.u_cell A0
 
