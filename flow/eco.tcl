@@ -690,6 +690,12 @@ if {$mode eq "func"} {
     # the mean that results.
     set changes [scan_branch_delay u_core_clk_mux.u_cell * [expr {[info exists ::env(ECO_CORE_SCAN_LEAD)] ? $::env(ECO_CORE_SCAN_LEAD) : 0.0}]]
     incr changes [scan_branch_delay u_reg_clk_mux.u_cell * 0.0]
+    # With the trk_clk mux among the feedthrough's registers in the middle of the core, scan_clk reaches it
+    # over 600 um and those registers came 1.87 ns before the mean at the ports, against 1.2 ns allowed
+    # (r74); ECO_TRK_SCAN_ALIGN puts them to the mean too
+    if {[info exists ::env(ECO_TRK_SCAN_ALIGN)] && $::env(ECO_TRK_SCAN_ALIGN)} {
+        incr changes [scan_branch_delay u_trk_clk_mux.u_cell * 0.0]
+    }
     # The rising-edge capture flops stand for all eight: the timer gives the falling-edge ones the
     # rising arrival of their inverted clock, half a period later
     incr changes [scan_branch_delay u_fe_clk_mux.u_cell {u_fe_capture.i_capture*} 0.9]
