@@ -288,9 +288,10 @@ requirements and release 1.2, and added R6 to R10.
      - The channel plan sizes both directions from demand. The ping-pong
        leaves the middle band for the north row, so no column stacks more
        than the north row and two tiers.
-     - Runs r63 to r73: r65 keeps the ping-pong in the band with channels
-       from demand (3,224 x 2,149 um), r66 to r73 move it (3,060 x 2,040
-       um). The smaller outline routes but has not closed yet.
+     - Runs r63 to r75: r65 keeps the ping-pong in the band with channels
+       from demand (3,224 x 2,149 um), r66 to r75 move it (3,060 x 2,040
+       um). The smaller outline routes and meets setup (r75), six clock
+       pins' tt slew are left.
    * - R7
      - serious
      - "10% spare in every channel" counted per global-route cell fails at
@@ -300,7 +301,7 @@ requirements and release 1.2, and added R6 to R10.
        met4 less the stripes, with 10% spare at each cut. Pin-face access
        is left to the flow's global route.
      - ``make channel-cuts`` and its counts on r62 to r66 (run record r63
-       to r73).
+       to r75).
    * - R8
      - serious
      - The draft calibrated demand from a global route of r28 that never
@@ -320,8 +321,10 @@ requirements and release 1.2, and added R6 to R10.
        repair stage's extraction. A candidate counts only where sign-off's
        clocks, slack and electrical groups pass and every clock target and
        the capture table hold on sign-off's extraction.
-     - The screen and sign-off's groups on r65 (run record r63 to r73). No
-       candidate has passed both yet, so none has been counted.
+     - The screen and sign-off's groups on r65, r74 and r75 (run record
+       r63 to r75). r75 passes slack and electrical and every clock target
+       on sign-off's extraction, and fails the clocks group on six pins'
+       tt slew, so no candidate has been counted yet.
    * - R10
      - serious
      - The IR check's supply feed points in the sign-off configuration are

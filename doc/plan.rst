@@ -789,18 +789,19 @@ specification's outline of 2,820 x 1,880 um would leave 17.5 um gaps for up
 to 303 crossings, six times their tracks.
 
 That outline routes. The flow's global route left no gcell edge over in r66
-and three in r71, and the detailed route ended with no violation in both. Its
-gaps are kept for wires (``channel_gap``, because open they took part of a
-lane's multiplier, r66) with both feedthrough stages in the middle of the
-upper band (``feedthrough_middle``). Its core_clk tree is shorter than on
-release 1.2's die: 3.674 ns insertion and 0.306 ns skew on the repair
-stage's extraction of r71, against 4.122 and 0.313 ns on r62. It does not
-close yet. On r71 the flow's final report misses setup by 0.344 ns on
-``tag_time`` into the snapshot registers, which the placer now puts in the
-upper band beside the ping-pong, and by 0.960 ns on ``trk_in``, whose first stages carry
-hold cells from the shift mode, because there the feedthrough registers come
-later than the core registers that set the mean arrival. Release 1.2's
-outline stays until that is closed (run record r63 to r73).
+and r74, and the detailed route ended with no violation. Its gaps are kept
+for wires (``channel_gap``, because open they took part of a lane's
+multiplier, r66), and both feedthrough stages stand in the middle of the
+upper band with the ``trk_clk`` mux among them (``feedthrough_middle``):
+beside their own pins the ``trk_clk`` tree spanned the die, and with the mux
+at the west pin ``scan_clk`` reached the feedthrough 2 mm late in the shift
+mode, and the hold cells on ``trk_in`` cost func setup (r69 to r73). Its
+``core_clk`` tree is shorter than on release 1.2's die: 3.878 ns insertion
+and 0.394 ns skew on sign-off's extraction of r75, against 4.438 and 0.521
+ns on r62. On r75 setup, hold, slew and capacitance pass at sign-off, and
+only six clock pins of the code builder at 183.0 ps at tt (150 allowed) are
+left. Release 1.2's outline stays until they are closed and the release is
+built on the new one (run record r63 to r75).
 
 Power grid
 ----------

@@ -616,6 +616,22 @@ The r02 lines are the two-lane netlist.
      - 3
      - 0
      - 197 shift hold cells against 92; trk_clk -0.960 ns as r71
+   * - r74
+     - r71 with the trk_clk mux among the feedthrough's registers; routed; clocks, slack, electrical of sign-off
+     - +0.138
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 37.2%; slack and electrical passed, clocks failed (tt clock-pin slew 183.0 ps, shift port skew 1.872 ns); core_clk 3.867 and 0.382 ns on the own check at sign-off
+   * - r75
+     - r74's global route, feedthrough registers to the mean in shift, leaf limit 0.19 ns; routed; clocks, slack, electrical of sign-off
+     - +0.133
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 37.2%; slack and electrical passed, clocks failed only on six clock pins at 183.0 ps (tt); shift port skew 0.257 ns; core_clk 3.878 and 0.394 ns on the own check at sign-off
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -636,7 +652,7 @@ pictures of each attempt), ``r32_chosen_outline.rst`` (r32 to r38, with
 r53c), ``r54_release.rst`` (r54 and r55, with ``r55_signoff_excerpt.txt``),
 ``r56_core_clk_tree.rst`` (r56 to r62, the budget, the attempts and the tree
 report), ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``) and
-``r63_channel_plan.rst`` (r63 to r73, the channel plan's counts and the
+``r63_channel_plan.rst`` (r63 to r75, the channel plan's counts and the
 outline candidates, with their pictures).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r62 (``flow/images.tcl``, as ``make run-images`` runs

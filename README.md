@@ -25,17 +25,19 @@ outline that the specification's 55% utilization asks for did not route
 with any of three arrangements (run record r27 to r31). A channel plan,
 which sizes the bands and tier gaps from the nets that cross them
 (`make channel-cuts`, plan section "Channel plan"), sets the least outline
-at 3,060 x 2,040 um with the ping-pong in the north row. That outline routes
-and its `core_clk` tree reaches 3.674 ns on the repair stage's extraction,
-but it does not meet setup yet (r71: `tag_time` -0.344 ns, `trk_in` -0.960
-ns), so release 1.2's outline stays (run record r63 to r73).
+at 3,060 x 2,040 um with the ping-pong in the north row. On that outline
+r75 routes, meets setup and hold, passes sign-off's slack and electrical
+groups, and its `core_clk` tree meets the 4.0 ns insertion (3.878 ns on
+sign-off's extraction), but six clock pins miss sign-off's 150 ps slew limit
+at tt (183.0 ps), so release 1.2's outline stays until they close (run
+record r63 to r75).
 
 ### Open
 
 | Item | Measured (r62, commit da21e0e) | Target | Attempts |
 |---|---|---|---|
 | `core_clk` insertion | 4.438 ns (5.348 on r55) | 4.0 ns | three tree designs in release 1.2 (r56, r58c, r60 and r61; best 4.416 ns on r61), after four in release 1.0 (r39 to r42) |
-| Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's 3,060 x 2,040 um (6.35 mm2) routes but misses setup (r64 to r73) |
+| Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's 3,060 x 2,040 um (6.35 mm2) routes and meets setup, six clock pins miss the tt slew limit (r64 to r75) |
 | Starting utilization | 27.2% of the core less macros | 55% | as above |
 
 ## RTL freeze and outline
