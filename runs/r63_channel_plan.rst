@@ -409,9 +409,11 @@ groups passed, and its clocks group passed every item but one: the scan_clk
 port skew in shift came to 0.257 ns (0.706 on r62), and the six register
 clock pins of r74 stayed at 183.0 ps at tt. They are the code builder's
 registers behind one clock gate copy, 140 um from it, just under the
-ping-pong's port-0 pin face. The lower leaf limit did not reach them, so
-their edge is not slow on the repair stage's extraction, and why sign-off's
-reads it that slow was not traced here.
+ping-pong's port-0 pin face. The gate copy's own output edge is slow: 0.333 ns at
+ss on the repair stage's last extraction and 0.316 ns on sign-off's, with
+0.203 ns at its clock input, for two registers 140 um to either side. The
+repair stage's leaf step, which moves such a driver toward its registers
+above 0.19 ns, did not list this net, and why was not traced here.
 
 .. code-block:: text
 
