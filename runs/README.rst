@@ -568,6 +568,14 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 29.5%; clocks failed on 4 clock pins at 157.6 ps (tt); core_clk 4.390 and 0.506 ns on the own check at sign-off
+   * - r65b
+     - r65 with its gaps kept for wires and both feedthrough stages in the middle; global route
+     - -
+     - -
+     - -
+     - 663
+     - -
+     - overflow round the ping-pong's lower channel; not taken further
    * - r66
      - ping-pong in the north row, 3,060 x 2,040 um; routed
      - -1.355
@@ -608,6 +616,14 @@ The r02 lines are the two-lane netlist.
      - 3
      - 0
      - 37.2%; core_clk 3.674 and 0.306 ns on the repair stage's extraction; trk_clk -0.960 ns; tag_time into the snapshot registers -0.344 ns
+   * - r72
+     - r65's arrangement with both feedthrough stages in the middle, leaf limit 0.19 ns; repair stage
+     - -0.205
+     - -
+     - -
+     - 28
+     - -
+     - stopped: the repair stage's detailed route still cleared 5 to 15 violations after 197 passes
    * - r73
      - r71's global route, core_clk registers 0.8 ns after the mean in shift; routed
      - -0.344

@@ -26,7 +26,8 @@ with any of three arrangements (run record r27 to r31). A channel plan,
 which sizes the bands and tier gaps from the nets that cross them
 (`make channel-cuts`, plan section "Channel plan"), sets the least outline
 at 3,060 x 2,040 um with the ping-pong in the north row. On that outline
-r75 routes, meets setup and hold, passes sign-off's slack and electrical
+r75 (flow inputs of commit a9b101b with `SHIFT_INPUTS_LATER=1`,
+`ECO_TRK_SCAN_ALIGN=1` and `ECO_LEAF_SLEW=0.19`) routes, meets setup and hold, passes sign-off's slack and electrical
 groups, and its `core_clk` tree meets the 4.0 ns insertion (3.878 ns on
 sign-off's extraction), but six clock pins miss sign-off's 150 ps slew limit
 at tt (183.0 ps), so release 1.2's outline stays until they close (run
@@ -37,7 +38,7 @@ record r63 to r75).
 | Item | Measured (r62, commit da21e0e) | Target | Attempts |
 |---|---|---|---|
 | `core_clk` insertion | 4.438 ns (5.348 on r55) | 4.0 ns | three tree designs in release 1.2 (r56, r58c, r60 and r61; best 4.416 ns on r61), after four in release 1.0 (r39 to r42) |
-| Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's 3,060 x 2,040 um (6.35 mm2) routes and meets setup, six clock pins miss the tt slew limit (r64 to r75) |
+| Die area (goal) | 7.38 mm2 | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's 3,060 x 2,040 um (6.35 mm2) routes and meets setup, six clock pins miss the tt slew limit (r64 to r75; r75 at a9b101b) |
 | Starting utilization | 27.2% of the core less macros | 55% | as above |
 
 ## RTL freeze and outline
@@ -95,6 +96,27 @@ record in `runs/r62_release.rst`), unless the source column says otherwise.
 | Equivalence, final netlist against RTL | proved | sign-off's groups passed; `make equiv` proved 1,205 compare points after the resets, with the job of c5cd437 (run record r62) | sign-off's equiv and rtl checks and `make equiv`, r62 |
 | Cells | 82,000 planned | 62,134 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r62 |
 | Mutants caught | at least 85%, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | sign-off, r62 |
+
+The candidate outline is not the release layout. Its figures come from r75,
+the flow on commit a9b101b with `ARRANGEMENT=flow/arrangements/pingpong_north_3060.tcl
+SHIFT_INPUTS_LATER=1 ECO_TRK_SCAN_ALIGN=1 ECO_LEAF_SLEW=0.19`, and
+`signoff run --only clocks,slack,electrical` on it (run record r63 to r75):
+
+| Target | Specification | Measured on r75 | Source |
+|---|---|---|---|
+| Setup, every clock, both modes | slack >= 0 | +0.132 ns | sign-off's slack group, r75 |
+| Hold, both modes | slack >= 0 | +0.083 ns | sign-off's slack group, r75 |
+| Slew, capacitance, fanout, port buffers | within the limits | pass | sign-off's electrical group, r75 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 183.0 ps on six pins (open) | sign-off's clocks group, r75 |
+| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.257 ns | sign-off's clocks group, r75 |
+| core_clk insertion and skew | 4.0 and 0.6 ns | 3.878 and 0.394 ns | own check on sign-off's extraction, r75 |
+| trk_clk skew, fe_clk insertion | 0.6 and 2.0 ns | 0.024 and 0.774 ns | own check on sign-off's extraction, r75 |
+| Lane offset against fe_clk | within 0.4 ns | 0.004 ns at ss, 0.002 ns at ff | capture table on sign-off's extraction, r75 |
+| Router DRC, overflow | 0 | 0, 0 | flow, r74 (r75 reuses its global route) |
+| Starting utilization | 55% | 37.2% after placement | flow's placement report, r74 |
+| Die area (goal) | at most 5.41 mm2 | 6.35 mm2 (3,080.62 x 2,061.76 um) | core size of the arrangement |
+
+Power, IR drop, DRC, LVS, the bench and equivalence were not run on r75.
 
 The own utilization check prints two lines: the miss against the 55% start
 value (27.2%, -27.8 points on r62), which stays listed, and the 66% ceiling
