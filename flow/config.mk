@@ -52,8 +52,10 @@ export POST_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/scan_stitch.tcl
 export ACE_SCAN_CHAINS
 export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
 
-# Setup repair on the detailed placement, legalized again after it
+# Setup repair on the detailed placement, legalized again after it; then no scan_en tree net over the
+# floorplan check's fanout
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ACE_ROOT)/flow/scan_enable.tcl
 
 # Clock trees: muxes at their pins and scan_clk to every mux before the tree builder, which takes
 # trk_clk; our core_clk, reg_clk and fe_clk trees after it, then timing repair on the built trees
