@@ -16,7 +16,12 @@ VARIANT ?= base
 BUILD ?= build/ace
 NETLIST = $(BUILD)/synth.v
 CORE ?= flow/core.mk
-ARRANGEMENT ?= flow/arrangements/tiers_3300.tcl
+ARRANGEMENT ?= flow/arrangements/pingpong_north_3060.tcl
+# Flow settings of the arrangement, where it has any (a file of the same name ending in .mk)
+ARRANGEMENT_SETTINGS = $(wildcard $(ARRANGEMENT:.tcl=.mk))
+ifneq ($(ARRANGEMENT_SETTINGS),)
+include $(ARRANGEMENT_SETTINGS)
+endif
 FLOW_WORK = $(ROOT)/build/flow/$(VARIANT)
 RESULTS = $(FLOW_WORK)/results/sky130hd/ace/base
 
@@ -395,7 +400,7 @@ signoff:
 # Clock trees and the timing repair after them, from the repaired placement
 cts: $(BUILD)/cts.def $(BUILD)/cts/slow/report.log $(BUILD)/cts/fast/report.log
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(call stamped,$(CTS_SCRIPTS) constraints/shift.sdc)
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(call stamped,$(CTS_SCRIPTS) constraints/shift.sdc $(ARRANGEMENT_SETTINGS))
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(LOGS)/4_* $(LOGS)/5_* $(LOGS)/6_*
 	cp $(BUILD)/placed.odb $(RESULTS)/3_place.odb
 	$(TIME) $(FLOW) do-cts
@@ -443,7 +448,7 @@ define eco
 	@grep -E '^(eco:|time|worst slack)' $(BUILD)/eco/$(1).log
 endef
 
-$(BUILD)/routed.odb: $(BUILD)/grt.odb $(call stamped,flow/eco.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/capture.tcl constraints/shift.sdc)
+$(BUILD)/routed.odb: $(BUILD)/grt.odb $(call stamped,flow/eco.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/capture.tcl constraints/shift.sdc $(ARRANGEMENT_SETTINGS))
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(LOGS)/5_2_* $(LOGS)/5_3_* $(LOGS)/6_*
 	$(TIME) $(FLOW) do-5_2_route
 	$(call eco,func,$(RESULTS)/5_2_route.odb,$(BUILD)/eco/func.odb,$(ROOT)/$(SDC),0.03)
