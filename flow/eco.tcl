@@ -392,6 +392,52 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # Last changes of the clock trees, after the rounds, so that no later repair or balance undoes them or
 # works round them. On r45 to r49 the same changes made before the rounds upset the tree's balance.
 #
+# A gate copy whose registers lie far apart stays slow at their centre: on r75 a copy drove two
+# registers 276 um apart over 0.057 pF of wire and came to 183 ps at their clock pins at
+# tt_025C_1v80 (150 allowed), after it had moved to their centre. The gate cell's rising edge there is
+# 0.164 ns into 0.052 pF and grows by about 2.8 ns/pF, so it reaches 150 ps at about 0.047 pF. Where
+# the routed wire (0.2 fF/um) and the pins exceed leaf_load, a clkbuf_8 at the registers' centre
+# takes them, and the copy drives only its input: about 0.05 ns more delay to those registers at the
+# slow corner. Two other ways were tried. Moving the registers toward the copy left them where they
+# were in the dense key store, where legalization found no place nearer (r76, r78: 153.5 and
+# 160.2 ps). A second copy on the same clock put two copies behind one delay cell of the balance,
+# whose edge went to 0.64 ns, and core_clk skew to 0.80 ns (r79).
+proc buffer_copy {net} {
+    set leaf_load 0.040
+    set pins 0.0
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set pins [expr {$pins + [clock_tree::pin_cap $iterm]}]
+        lassign [clock_tree::pin_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        lappend loads $iterm
+    }
+    set length [expr {[$net getWire] eq "NULL" ? 0.0 : [floorplan::um [[$net getWire] getLength]]}]
+    set wire [expr {$length * $clock_tree::wire_cap}]
+    if {$wire + $pins <= $leaf_load} {
+        return 0
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set buffer [clock_tree::new_buffer sky130_fd_sc_hd__clkbuf_8 $x $y leaf_buffer]
+    set out [[$buffer findITerm X] getNet]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    lappend ::moved [$buffer getName]
+    puts [format "eco: %s: %.0f um of wire and %.3f pF of pins over %.3f pF, %s takes its %d registers" \
+              [$net getName] $length $pins $leaf_load [$buffer getName] [llength $loads]]
+    return 1
+}
+
 # func: where a register clock pin's edge at the slow corner is still over ECO_LEAF_SLEW, the cell that
 # drives it moves toward the centre of its loads: all the way when they are within half of
 # ECO_TREE_REACH, half way when they are farther, so that its input wire takes the other half. Sign-off
@@ -442,6 +488,9 @@ proc leaf_moves {limit} {
         puts [format "eco: %s: %d register clock pins up to %.3f ns, %s moved %.0f um toward its %d loads %.0f um away" \
                   $name [llength $slews] [tcl::mathfunc::max {*}$slews] [$driver getName] \
                   [expr {$fraction * $distance}] [llength $xs] $distance]
+        if {[regexp {__s?dlclkp_[0-9]+$} [[$driver getMaster] getName]]} {
+            buffer_copy $net
+        }
         incr count
     }
     return $count

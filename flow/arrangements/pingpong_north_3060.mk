@@ -12,6 +12,6 @@ SHIFT_INPUTS_LATER ?= 1
 # stage puts them to the mean too
 ECO_TRK_SCAN_ALIGN ?= 1
 
-# Register clock pins over 0.19 ns at the slow corner get their leaf moved; at 0.205 ns six pins were
-# left at 183 ps at tt_025C_1v80 (r74)
+# Register clock pins over 0.19 ns at the slow corner go to the repair stage's leaf step (0.205 ns by
+# default); r75 ran with this limit
 ECO_LEAF_SLEW ?= 0.19
