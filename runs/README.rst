@@ -648,6 +648,46 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 37.2%; slack and electrical passed, clocks failed only on six clock pins at 183.0 ps (tt); shift port skew 0.257 ns; core_clk 3.878 and 0.394 ns on the own check at sign-off
+   * - r76
+     - r75's global route, gate copies' registers moved toward the copy (0.040 pF); routed; clocks, slack, electrical of sign-off
+     - +0.123
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 37.2%; clocks failed on two key store pins at 153.5 ps (tt), which legalization left in place
+   * - r77
+     - the flow from the floorplan with the arrangement by default, its settings file and the scan_en step; routed; clocks, slack, electrical of sign-off
+     - +0.048
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 37.2%; floorplan check passed every item; sign-off setup +0.119 ns; clocks failed on two pins at 164.5 ps
+   * - r78
+     - r77's global route, registers moved toward 0.030 pF; routed; clocks, slack, electrical of sign-off
+     - -0.062
+     - -0.116
+     - +0.110
+     - 0
+     - 0
+     - 90 nets' registers moved; sign-off setup +0.116 ns (tag_time read 0.19 ns higher there); clocks failed at 160.2 ps
+   * - r79
+     - r77's global route, a second gate copy on the same clock; routed
+     - +0.054
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - two copies behind one balance delay cell: 0.64 ns edges, core_clk skew 0.803 ns; not judged by sign-off
+   * - r80
+     - r77's global route, a clkbuf_8 behind a gate copy whose leaf exceeds 0.040 pF; routed; clocks, slack, electrical of sign-off
+     - +0.253
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 37.2%; clocks, slack (+0.113), electrical passed; tt clock pin 144.9 ps; core_clk 3.889 and 0.396 ns, trk_clk 0.014, fe_clk 0.748 ns, capture spread 0.004 ns on the own checks at sign-off
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -669,7 +709,8 @@ r53c), ``r54_release.rst`` (r54 and r55, with ``r55_signoff_excerpt.txt``),
 ``r56_core_clk_tree.rst`` (r56 to r62, the budget, the attempts and the tree
 report), ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``) and
 ``r63_channel_plan.rst`` (r63 to r75, the channel plan's counts and the
-outline candidates, with their pictures).
+outline candidates, with their pictures) and ``r76_leaf_buffer.rst`` (r76
+to r80, the last clock pins at the least outline).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r62 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r62's whole sign-off.

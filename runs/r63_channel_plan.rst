@@ -407,13 +407,14 @@ limit to 0.19 ns. Every clock met setup and hold in the flow's final report
 violation. Sign-off's slack (setup +0.132, hold +0.083 ns) and electrical
 groups passed, and its clocks group passed every item but one: the scan_clk
 port skew in shift came to 0.257 ns (0.706 on r62), and the six register
-clock pins of r74 stayed at 183.0 ps at tt. They are the code builder's
-registers behind one clock gate copy, 140 um from it, just under the
-ping-pong's port-0 pin face. The gate copy's own output edge is slow: 0.333 ns at
-ss on the repair stage's last extraction and 0.316 ns on sign-off's, with
-0.203 ns at its clock input, for two registers 140 um to either side. The
-repair stage's leaf step, which moves such a driver toward its registers
-above 0.19 ns, did not list this net, and why was not traced here.
+clock pins of r74 stayed at 183.0 ps at tt. They are the registers of
+three gate copies, two each, the code builder's ``job_sat[2]`` and ``[3]``
+among them. That copy's own output edge is slow: 0.333 ns at ss on the
+repair stage's last extraction and 0.316 ns on sign-off's, for two
+registers 140 um to either side. The repair stage's leaf step did list
+these nets and moved each copy to its registers' centre, which leaves the
+wire between two far registers as it was; the cause and the fix are in run
+record r76 to r80.
 
 .. code-block:: text
 
