@@ -175,12 +175,15 @@ the test or run that covers it.
        outline one tier holds four 32x512 macros 17.5 um apart. Three
        arrangements there (r27 to r29) left 30 to 39% of the die over the
        router's capacity, and at 3,200 x 2,133 um 4% still was (r30).
-     - The outline is 3,300 x 2,200 um (die 3,320.28 x 2,222.24 um), the
-       least tried that routes (r31), with three tiers of macros and logic
-       bands between them. The miss stands as an open item at about 26% of
-       the core less the macros after placement.
-     - Run record r27 to r31; floorplan check in CI (utilization at the
-       arrangement's outline, channels in front of every used port).
+     - Releases 1.0 to 1.2: the outline is 3,300 x 2,200 um (die 3,320.28 x
+       2,222.24 um), the least tried that routes (r31), with three tiers of
+       macros and logic bands between them. Release 1.3: the channel plan's
+       least outline, 3,060 x 2,040 um (die 3,080.62 x 2,061.76 um), with the
+       ping-pong in the north row. The miss stands as an open item at 37.2%
+       of the core less the macros after placement (27.2% on release 1.2).
+     - Run records r27 to r31, r63 to r75 and r81; floorplan check in CI
+       (utilization at the arrangement's outline, channels in front of
+       every used port).
    * - DR19
      - minor
      - Stage 10 needs two Doppler products a cycle, so a lane with one complex multiplier would take 1,036 cycles there and miss 12,000 cycles at three lanes.
@@ -288,10 +291,9 @@ requirements and release 1.2, and added R6 to R10.
      - The channel plan sizes both directions from demand. The ping-pong
        leaves the middle band for the north row, so no column stacks more
        than the north row and two tiers.
-     - Runs r63 to r75: r65 keeps the ping-pong in the band with channels
-       from demand (3,224 x 2,149 um), r66 to r75 move it (3,060 x 2,040
-       um). The smaller outline routes and meets setup (r75), six clock
-       pins' tt slew are left.
+     - Runs r63 to r81: r65 keeps the ping-pong in the band with channels
+       from demand (3,224 x 2,149 um), r66 to r81 move it (3,060 x 2,040
+       um). The smaller outline routes, closes and is release 1.3 (r81).
    * - R7
      - serious
      - "10% spare in every channel" counted per global-route cell fails at
@@ -321,10 +323,12 @@ requirements and release 1.2, and added R6 to R10.
        repair stage's extraction. A candidate counts only where sign-off's
        clocks, slack and electrical groups pass and every clock target and
        the capture table hold on sign-off's extraction.
-     - The screen and sign-off's groups on r65, r74 and r75 (run record
-       r63 to r75). r75 passes slack and electrical and every clock target
-       on sign-off's extraction, and fails the clocks group on six pins'
-       tt slew, so no candidate has been counted yet.
+     - The screen and sign-off's groups on r65, r74 to r78 and r80 (run
+       records r63 to r75 and r76 to r80). r80 is the first counted: its
+       clocks, slack and electrical groups pass, and every clock target and
+       the capture table hold on sign-off's extraction; its screen missed
+       the skew by 0.007 ns (0.397 ns). Release 1.3 (r81) is its layout
+       byte for byte.
    * - R10
      - serious
      - The IR check's supply feed points in the sign-off configuration are
@@ -333,9 +337,10 @@ requirements and release 1.2, and added R6 to R10.
        it.
      - ``make supply-points`` on the chosen outline's final layout,
        committed with the arrangement before the release run.
-     - Open: no outline has been chosen yet. ``make supply-points`` ran on
-       r69's final layout and gave the east points at x = 3,079.82 um; the
-       configuration keeps r62's until the release run.
+     - ``make supply-points`` on r77's final layout (the chosen outline),
+       committed in 9249608 before the release run: east points at
+       x = 3,079.82 um. Sign-off's IR check on r81 passed at 0.650% on VDD
+       and 0.606% on VSS.
 
 The readers also worked through these and found them sound: decimation to
 10.23 MSa/s and two samples a chip, Doppler as a spectrum index shift with

@@ -499,7 +499,7 @@ Clocks and modes
    * - ``trk_clk``
      - 12.219 ns
      - 0.367 ns
-     - west pin along the upper band to both stages
+     - west pin through repeaters to a mux among both stages in the middle of the upper band, then the tree builder
    * - ``reg_clk``
      - 20.000 ns
      - 0.600 ns
@@ -507,7 +507,7 @@ Clocks and modes
    * - ``scan_clk``
      - 40.000 ns
      - 1.200 ns
-     - to the clock mux at each functional root, with delay cells in front of the ``core_clk`` mux (the core registers to the mean arrival of the others), the register port's mux (its registers to that mean) and the ``fe_clk`` mux (the capture flops 0.9 ns before it), put in after the last repair
+     - to the clock mux at each functional root, with delay cells in front of the ``core_clk`` mux (the core registers to the mean arrival of the others), the register port's mux (its registers to that mean) and the ``fe_clk`` mux (the capture flops 0.9 ns before it), put in after the last repair; on the 3,060 x 2,040 um outline also in front of the ``trk_clk`` mux (its registers to the mean)
 
 Hold uncertainty is 0.05 ns on every clock. In ``func`` the four functional
 clocks are asynchronous to each other. In ``shift``, ``test_mode`` selects
@@ -517,29 +517,36 @@ clock gate.
 Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
-Figures are those of r62 (commit da21e0e, release 1.2) at ss_100C_1v60 on sign-off's
+Figures are those of r81 (commit d3f8f76, release 1.3) at ss_100C_1v60 on sign-off's
 extraction, from the project's clock check and the tree report
 (``make clock-tree-report``); the run record r56 to r62 gives the budget and
-the attempts.
+the attempts on release 1.2's die, where the insertion was 4.438 ns and the
+skew 0.521 ns (r62).
 
 * ``core_clk``: mux at the north pin, a ``clkinv_16`` trunk down to the
-  middle of the die, an H-tree of five levels (depth 4) over the box of
-  the branches, then two levels of ``clkinv_16`` branches built from the leaves
-  up, then the leaves. Each clock gate whose registers spread over more than
-  one leaf is copied beside them (64 of 65 gates, about 2,500 cells), so the
-  gate is the leaf and drives up to 12 registers; ungated registers have
-  ``clkbuf_16`` leaves. Delay cells in front of early branches balance the
-  tree. The 24 SRAM clock pins in use are leaf loads of the same tree and
-  sit at the balance's one target. Insertion 4.438 ns against 4.0 (missed,
-  listed), skew 0.521 ns against 0.6.
-* ``trk_clk``: the tree builder from the west pin; skew 0.255 ns.
+  middle of the die, an H-tree of depth 3 over the box of the branches,
+  then ``clkinv_16`` branches built from the leaves up, then the leaves
+  (nine stages below the trunk, 422 cells). Each clock gate whose registers
+  spread over more than one leaf is copied beside them (64 gates, 2,338
+  copies), so the gate is the leaf and drives up to 12 registers; where a
+  copy's registers lie far apart, a ``clkbuf_8`` among them takes them
+  (twelve copies on r81). Ungated registers have ``clkbuf_16`` leaves.
+  Delay cells in front of early branches balance the tree. The 24 SRAM
+  clock pins in use are leaf loads of the same tree and sit at the
+  balance's one target. Insertion 3.889 ns against 4.0, skew 0.396 ns
+  against 0.6. The latest sink of each group of registers takes 0.46 ns in
+  the mux, 1.9 to 2.2 ns in the inverters, 0.5 to 0.8 ns in buffers, 0.3 to
+  0.5 ns in the gate and up to 0.32 ns in delay cells.
+* ``trk_clk``: from the west pin through repeaters to the mux, which stands
+  among the feedthrough's two stages in the middle of the upper band, then
+  the tree builder; skew 0.014 ns.
 * ``fe_clk``: a ``clkbuf_8`` and a ``clkinv_8`` beside the mux drive the
-  capture flops (insertion 0.761 ns at most against 2.0), and a local tree
-  the other 160 sinks.
+  capture flops (insertion 0.748 ns at most against 2.0), and a local tree
+  the other 156 sinks.
 * ``reg_clk``: from the east pin through repeaters to the mux among the
   register port's flops, and a small tree of our own.
 * ``scan_clk``: from its north pin to each mux's scan input; in ``shift``
-  sign-off's port skew is 0.706 ns against 1.2.
+  sign-off's port skew is 0.246 ns against 1.2.
 
 The block is one flat level with no hardened partition inside it, so
 every path is timed once, from the routed layout of the whole block and
@@ -619,7 +626,11 @@ so the planned size is corrected to about 63,000 cells and 14 macros.
 Floorplan
 ---------
 
-The macros stand in three tiers with logic bands between them, as the file
+Release 1.3 stands on the least outline of the channel plan below,
+3,060 x 2,040 um with the ping-pong in the north row
+(``pingpong_north_3060.tcl``). Releases 1.0 to 1.2 stood on the outline
+that this section describes first, 3,300 x 2,200 um. There the macros stand
+in three tiers with logic bands between them, as the file
 ``flow/arrangements/tiers.tcl`` places them over the outline that
 ``tiers_3300.tcl`` gives. Each lane's banks face their read port (port 1)
 toward the middle band, where the lanes' datapaths sit, and their write
@@ -798,10 +809,14 @@ at the west pin ``scan_clk`` reached the feedthrough 2 mm late in the shift
 mode, and the hold cells on ``trk_in`` cost func setup (r69 to r73). Its
 ``core_clk`` tree is shorter than on release 1.2's die: 3.878 ns insertion
 and 0.394 ns skew on sign-off's extraction of r75, against 4.438 and 0.521
-ns on r62. On r75 setup, hold, slew and capacitance pass at sign-off, and
-only six clock pins of the code builder at 183.0 ps at tt (150 allowed) are
-left. Release 1.2's outline stays until they are closed and the release is
-built on the new one (run record r63 to r75).
+ns on r62. On r75 setup, hold, slew and capacitance passed at sign-off, and
+six clock pins at 183.0 ps at tt (150 allowed) were left: gate copies whose
+two or three registers lie up to 322 um apart. The repair stage now puts a
+``clkbuf_8`` among such registers where the copy's routed leaf exceeds
+0.040 pF, and on r80 sign-off's clocks, slack and electrical groups passed
+(slowest clock pin 144.9 ps at tt), with ``core_clk`` at 3.889 ns insertion
+and 0.396 ns skew on sign-off's extraction (run record r76 to r80).
+Release 1.3 is built on this outline.
 
 Power grid
 ----------
@@ -811,4 +826,11 @@ The grid uses met1 rails, met4 stripes over every standard-cell region
 the die and a macro grid that joins met5 to each SRAM's met4 rings. The
 supplies enter as met5 pins where the straps meet the west and east edges,
 and static IR drop is judged from those points with the workload's logic
-power plus 8 mW on every SRAM, within 3% of the supply on each rail.
+power plus 8 mW on every SRAM, within 3% of the supply on each rail. The
+stripes and straps follow from their pitch over whatever core the
+arrangement gives, so the grid is derived again with the outline; only the
+IR check's feed points in the sign-off configuration are written by
+``make supply-points`` from the final layout (east edge at x = 3,079.82 um
+since release 1.3). On r81 the block drew 277.5 mW on the workload and the
+IR drop was 0.650% (11.7 mV) on VDD and 0.606% on VSS, against 286.6 mW and
+0.723% on release 1.2's larger die (r62).

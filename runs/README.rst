@@ -688,6 +688,14 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 37.2%; clocks, slack (+0.113), electrical passed; tt clock pin 144.9 ps; core_clk 3.889 and 0.396 ns, trk_clk 0.014, fe_clk 0.748 ns, capture spread 0.004 ns on the own checks at sign-off
+   * - r81
+     - whole sign-off, own checks and equivalence from a clean checkout of d3f8f76 (release 1.3)
+     - +0.113
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - SIGNOFF OPEN, 28 passed, the die-area goal open (6.35 mm2); 37.2%; core_clk 3.889 and 0.396 ns on the own check; power 277.5 mW, IR 0.650%
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -709,11 +717,12 @@ r53c), ``r54_release.rst`` (r54 and r55, with ``r55_signoff_excerpt.txt``),
 ``r56_core_clk_tree.rst`` (r56 to r62, the budget, the attempts and the tree
 report), ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``) and
 ``r63_channel_plan.rst`` (r63 to r75, the channel plan's counts and the
-outline candidates, with their pictures) and ``r76_leaf_buffer.rst`` (r76
-to r80, the last clock pins at the least outline).
+outline candidates, with their pictures), ``r76_leaf_buffer.rst`` (r76
+to r80, the last clock pins at the least outline) and ``r81_release.rst``
+(with ``r81_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
-the routed layout of r62 (``flow/images.tcl``, as ``make run-images`` runs
-it), and ``signoff.csv`` holds the main figures of r62's whole sign-off.
+the routed layout of r81 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r81's whole sign-off.
 For r56 to r61b, WNS and hold are the flow's on its final extraction, and the
 sign-off groups named were run alone on the run's layout with an output
 folder of their own.

@@ -30,7 +30,7 @@ um, which leaves the wire between two far registers as it was.
 
 .. code-block:: text
 
-   r75, sign-off extraction, tt_025C_1v80, report_dcalc of copy13 CLK -> GCLK (rise)
+   r75, sign-off extraction, tt_025C_1v80, delay calculation of copy13 CLK -> GCLK (rise)
    Pi model C2=0.0036 Rpi=0.0679 C1=0.0567, Ceff=0.0592
    input_net_transition = 0.1233, slew table at 0.0522 pF 0.1642, at 0.1667 pF 0.4818
    Slew = 0.1836
@@ -52,7 +52,7 @@ Attempts
   164.5 ps.
 * r78 (r77's global route, the registers pulled toward 0.030 pF): 90 nets
   moved, up to 80 um; the key store registers went back to their places all
-  the same (legalization: "no place was free nearer" for three cells). Flow
+  the same (legalization found no free place nearer for three cells). Flow
   setup -0.062 ns on two ``tag_time`` inputs; sign-off's slack group passed
   (+0.116 ns) and its clocks group failed at 160.2 ps.
 * r79 (r77's global route): a second copy of the gate on the same clock,
