@@ -443,7 +443,9 @@ flow's final report) is 0.017 ns short of the screen's +0.15 ns.
 What stays open
 ---------------
 
-No candidate has been counted yet, because on each sign-off's clocks group
+(Later: r80 closed the six clock pins and was counted, and release 1.3, r81,
+is its layout; run records r76 to r80 and r81.) At the end of these runs no
+candidate had been counted, because on each sign-off's clocks group
 failed. The nearest is r75 at the plan's least outline, 3,060 x 2,040 um (die
 6.35 mm2 against 5.41, 37.2% of the core less the macros after placement):
 it routes, meets setup and hold, passes sign-off's slack and electrical

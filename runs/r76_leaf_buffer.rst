@@ -127,6 +127,15 @@ no make-line setting. ``make supply-points`` on r77's final layout wrote the
 IR check's feed points at the new die's edges, x = 0.8 and 3,079.82 um
 (commit 9249608).
 
+Pictures
+--------
+
+r77 to r80 keep r74's placement but for the one copied scan_en driver, and
+r77's global route came out like r74's, with no gcell edge over; its route
+and density pictures are ``r74_route.png`` and ``r74_density.png`` in run
+record r63 to r75. ``layout.png``, ``density.png`` and ``congestion.png`` in
+``runs/`` show the routed layout of r81, which is r80's byte for byte.
+
 Table
 -----
 

@@ -20,7 +20,10 @@ the trunk (422 cells); the balance on placement wires made 1,002 changes
 toward 3.657 ns. In the repair stage the leaf step put a ``clkbuf_8`` behind
 twelve gate copies, and the stage left no slew miss. The flow's final report
 gave setup +0.253 ns (``core_clk``), +0.278 ns (``trk_clk``) and hold
-+0.106 ns, with no router violation and no overflow. The placed cells take
++0.106 ns, with no router violation. The global route's final congestion
+report shows no gcell edge over its tracks; its last iterations had
+reported 11 tracks over on 11 edges before that report (r74's, 1 track),
+and the detailed route ended with no violation. The placed cells take
 37.2% of the core less the macros (27.2% on r62).
 
 Sign-off
