@@ -149,3 +149,6 @@ whose final report matched r80's (setup +0.253 ns); the floorplan check
 (every item passed, the scan_en tree's widest net 37 pins), the
 routed-design, capture, feedthrough and equivalence checks, each with its
 bad case.
+
+The same run on a clean clone of the tag ``v1.3`` (6a7412f, the records on
+top of d3f8f76) passed in 1,040 s.
