@@ -206,8 +206,8 @@ the test or run that covers it.
      - Bench run workload reads TAG_HI, TAG_LO, TAG_HI.
    * - DR23
      - minor
-     - The tag is taken about 14 ticks after the first sample's pin time, which the interface did not state.
-     - Latency and spread stated in the interface.
+     - The interface did not state how long after the first sample's pin time the tag is taken.
+     - Latency range stated in the interface.
      - Bench lag check (3 half chips allowed).
    * - DR24
      - minor
@@ -227,7 +227,7 @@ the test or run that covers it.
    * - DR27
      - minor
      - KEY_COMMIT's outcome was undefined when a register-port reset interrupts it after it was performed, and when a commit and the cipher's key latch fall in one cycle.
-     - The interface states both: check KEY_STATUS.committed before repeating, and the commit counts first.
+     - The interface states both: after such a reset the host writes the four staged words and the commit again, and the commit counts first.
      - Register port unit test (commit and key use in one cycle).
    * - DR28
      - minor

@@ -57,9 +57,12 @@ used only in ``test_mode``, where it drives every clock root.
 ``fe_clk`` is forwarded by the front end together with ``fe_data``, so the
 two must reach the pins as a pair. The time base that drives ``tag_time``
 and the consumer of the result port must run on the same ``core_clk`` as
-the block. A register transfer is performed on ``core_clk``, so the register
-port stalls while ``core_clk`` is stopped. If ``fe_clk`` stops during
-capture, the block is discarded and STATUS.fe_lost is set.
+the block. ``core_clk`` must not stop while CTRL.run is set, because the
+watchdog counts ``core_clk`` cycles. The samples of a stop would be dropped
+and the block completed under its first tag without a flag. With CTRL.run
+clear a stop is allowed, and the register port stalls while it lasts,
+since a register transfer is performed on ``core_clk``. If ``fe_clk`` stops
+during capture, the block is discarded and STATUS.fe_lost is set.
 
 Resets
 ------

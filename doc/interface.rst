@@ -228,20 +228,21 @@ Time tag
 The engine reads ``tag_time`` on the ``core_clk`` edge at which it writes
 the first decimated sample of a block into the ping-pong. That value is the
 block's tag, and every lag is counted from that sample. The tag is taken
-about 22 ticks after the pin time of the block's first input sample (four
-input samples, the sample register, the FIFO's synchronizers and the
-carrier pipeline), with a spread of one tick from the FIFO crossing, so a
-lag reads about 2.2 half chips late. The top-level bench measured 1.7 to
-2.9 half chips over its runs and accepts 0 to 3.5.
+21.5 to 22.5 ticks after the pin time of the block's first input sample.
+The delay comes from four input samples, the sample register, the FIFO's
+synchronizers and the carrier pipeline, and its one-tick range from the
+FIFO crossing, so a lag reads about 2.2 half chips late. The top-level
+bench measured 1.7 to 2.9 half chips over its runs and accepts 0 to 3.5.
 
 TAG_LO and TAG_HI show the tag of the block being searched, from the start
 of its search to its end, with the block's snapshot number in TAG_HI. Since
 the halves swap as soon as a search ends, a host keeps each snapshot's tag
-by its number, reads TAG_HI, TAG_LO and TAG_HI again, and takes the pair
-only if both TAG_HI reads agree. Between searches the two registers show
-the tag and number last taken in the half that is searched next. That is
-the block waiting or being captured there, or an older block if the half
-has not yet taken a new tag (0 after reset).
+by its number and reads TAG_HI, TAG_LO and TAG_HI again during the search.
+Between searches they show the block waiting or being captured in the half
+searched next, with the number that it takes when complete, or an older
+block's pair if the half has not yet taken a new tag (0 after reset). A
+host takes a pair only if STATUS.searching reads 1 before and after the
+three reads and both TAG_HI reads agree.
 
 Register port
 -------------
@@ -254,8 +255,8 @@ The port is a four-phase handshake on ``reg_clk`` with word addresses.
    For a read, ``reg_rdata`` is valid from the first ``reg_clk`` edge with
    ``reg_ack`` high and is held while ``reg_ack`` stays high.
 3. The host drops ``reg_req``.
-4. The engine drops ``reg_ack``. The host may raise ``reg_req`` again on
-   the first edge after it sees ``reg_ack`` low.
+4. The engine drops ``reg_ack``. The host may raise ``reg_req`` again at
+   the edge at which it samples ``reg_ack`` low.
 
 A transfer takes about 10 ``reg_clk`` cycles. Reads of an
 unused or write-only address (KEY_COMMIT, KEY_STAGE0 to 3) return 0, and
@@ -427,13 +428,14 @@ Result port
 ``res_valid`` and ``res_ready`` form a valid/ready handshake on
 ``core_clk``. A word moves on each edge at which both are high.
 ``res_data`` holds still while ``res_valid`` is high and ``res_ready`` is
-low, and ``res_ready`` may be high while ``res_valid`` is low. Behind the
-output register the engine keeps a 4-entry queue, so five words can wait in
-all. A hit enters the queue in a cycle in which the queue holds fewer than
-four words. A word that leaves a full queue does not make room in the same
-cycle, so a hit that waits for it enters one cycle later. While a hit
-waits, the sequencer holds it and takes no other lane's result, so every
-lane that finishes waits with its result and no hit is lost.
+low, and ``res_ready`` may be high while ``res_valid`` is low.
+``res_valid`` stays high until its word moves, except in a core reset.
+Behind the output register the engine keeps a 4-entry queue, so five words
+can wait in all. A hit enters the queue in a cycle in which the queue
+holds fewer than four words. A word that leaves a full queue does not make
+room in the same cycle, so a hit that waits for it enters one cycle later.
+While a hit waits, the sequencer holds it and takes no other lane's result,
+so every lane that finishes waits with its result and no hit is lost.
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +466,13 @@ each such hit is a word of its own.
 Results are judged one at a time. When several lanes have a result
 waiting, the lowest-numbered lane goes first, so hits from different lanes
 need not leave in the order in which their hypotheses finished. Each word
-names its satellite, bin and snapshot, so the order between lanes is free.
-Every hit of a snapshot leaves before any hit of the next, because a search
-ends only after its last hit has entered the queue.
+names its satellite, bin and snapshot number modulo 16, so the order
+between lanes is free. The host must take the word of snapshot n while
+SNAPSHOT reads at most n + 15, which leaves it at least 15 blocks (about
+1.5 ms). The word then belongs to the latest snapshot number up to SNAPSHOT
+whose low four bits equal bits 63:60. Every hit of a snapshot leaves before
+any hit of the next, because a search ends only after its last hit has
+entered the queue.
 
 Lag and code phase
 ~~~~~~~~~~~~~~~~~~
@@ -548,8 +554,8 @@ once the reset ends. The host may start a transfer in the first
 Note that a write interrupted by a core reset is performed once after the
 reset, so a KEY_COMMIT then finds its staged words cleared and sets
 STATUS.key_error. A transfer that a register-port reset interrupts may
-already have been performed, so after such a reset the host checks
-KEY_STATUS.committed before it repeats a commit.
+already have been performed, so after such a reset the host writes the
+four staged words and the commit again.
 
 Errors
 ------

@@ -121,7 +121,9 @@ front end sets fe_lost once and capture then waits armed. A discard in the
 cycle of sample 1,023 wins. The code builder takes one chunk at a time, and
 a tag that arrives while it still builds the other half's chunk waits
 (about 9,500 of the 10,240 cycles of a block are needed, so this does not
-happen at the nominal rates).
+happen at the nominal rates). A discard abandons the chunk that the
+builder is making for that half, and the builder then builds the chunk of
+the half's new tag.
 
 Code segments
 -------------
