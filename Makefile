@@ -201,7 +201,7 @@ CI_SIGNOFF_CORES = 6
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) -k --output-sync=recurse ci-parts SIGNOFF_CORES=4
 
-ci-parts: model-test function ci-bad ci-placed ci-gds ci-routed
+ci-parts: model-test function unit-tests reset-edges ci-bad ci-placed ci-gds ci-routed
 
 ci-place:
 	$(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS) place
@@ -229,6 +229,16 @@ ci-signoff:
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
+
+# Unit testbenches of the register port, FIFO, result queue, SRAM wrappers and the top at each LANES
+.PHONY: unit-tests reset-edges
+unit-tests:
+	SEEDS="1 2" bash tests/top/run.sh
+
+# The top-level testbench's reset runs under monitors that fail where a reset's assertion reaches
+# logic of another reset between two clock edges
+reset-edges:
+	bash tests/resets/run.sh
 
 function:
 	signoff run signoff/ace.toml --only lock,design,bench,coverage,mutants --out build/signoff/function \

@@ -34,7 +34,8 @@ build() {
 
 # run NAME TOP SEED: a pass needs the testbench's own pass line
 run() {
-  local name=$1 top=$2 seed=$3 log=$out/$name.seed$seed.log
+  local name=$1 top=$2 seed=$3
+  local log=$out/$name.seed$seed.log
   if [ -x "$out/obj_$name/V$top" ] && "$out/obj_$name/V$top" +seed="$seed" > "$log" 2>&1 \
      && grep -q ": 1 passed, 0 failed" "$log"; then
     passed=$((passed + 1))

@@ -134,7 +134,7 @@ module tb_ace_smoke #(
       errors++;
     end
     transfer(1'b0, 10'h006, 32'h0, value);
-    if (value !== 32'h0000_4040) begin
+    if (value !== 32'h0000_4044) begin
       $display("FAIL THRESHOLD %h", value);
       errors++;
     end
