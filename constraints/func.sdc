@@ -106,8 +106,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Reset pins
-# Each reset is asserted asynchronously and released through two flops on the clock of the logic that it clears.
-# One core_clk period from the pin to every synchronizer is far inside the 200 ns that a reset lasts.
+# Each reset pin goes only to two-flop synchronizers: level synchronizers on core_clk for the core logic and on
+# fe_clk for the sample register, and asynchronous clears released on their own clock for the fe_clk and reg_clk
+# sides. One core_clk period from the pin to every synchronizer is far inside the 200 ns that a reset lasts.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n reg_rst_n}] 9.775
 # Asynchronous reset pins, no removal check
 set_false_path -hold -from [get_ports {core_rst_n fe_rst_n reg_rst_n}]

@@ -70,35 +70,56 @@ module ace #(
   );
 
   // resets
+  // core_clk logic takes every reset from a level synchronizer on its own clock, whose clear is
+  // tied off or is the core reset itself. An assertion then reaches all of its registers on
+  // the same edge, so no register can take a reset one cycle apart from the registers it feeds.
   logic rst_n;
+  logic core_sync_n;
   logic fe_side_rst_n;
-  logic fifo_rd_rst_n;
-  logic reg_side_rst_n;
-  logic core_side_rst_n;
-  logic fe_seen_rst_n;
+  logic fe_seen_at_fe_n;
+  logic fe_hold;
+  logic fe_seen_at_core_n;
   logic fe_in_reset;
-  logic result_srst_n;
+  logic reg_side_rst_n;
+  logic reg_seen_at_core_n;
+  logic reg_in_reset;
 
-  reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_n)
+  sync_bit u_core_reset (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_sync_n)
   );
+
+  // test_mode takes each reset from its pin, past the synchronizer
+  assign rst_n = test_mode ? core_rst_n : core_sync_n;
 
   reset_sync u_fifo_wr_reset (
     .clk       (fe_root_clk),
-    .rst_in_n  (fe_rst_n & core_rst_n),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (fe_side_rst_n)
   );
 
-  reset_sync u_fifo_rd_reset (
-    .clk       (clk),
-    .rst_in_n  (core_rst_n & fe_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (fifo_rd_rst_n)
+  // fe_rst_n stops the sample register on fe_clk edges and drains the FIFO on core_clk edges,
+  // so the pointers move only in Gray steps and the write pointer never jumps back to 0
+  sync_bit u_fe_reset_at_fe (
+    .clk   (fe_root_clk),
+    .rst_n (fe_side_rst_n),
+    .d     (fe_rst_n),
+    .q     (fe_seen_at_fe_n)
   );
+
+  assign fe_hold = ~(test_mode ? fe_rst_n : fe_seen_at_fe_n);
+
+  sync_bit u_fe_reset_at_core (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fe_rst_n),
+    .q     (fe_seen_at_core_n)
+  );
+
+  assign fe_in_reset = ~(test_mode ? fe_rst_n : fe_seen_at_core_n);
 
   reset_sync u_reg_side_reset (
     .clk       (reg_root_clk),
@@ -107,36 +128,14 @@ module ace #(
     .rst_out_n (reg_side_rst_n)
   );
 
-  reset_sync u_core_side_reset (
-    .clk       (clk),
-    .rst_in_n  (core_rst_n & reg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_side_rst_n)
-  );
-
-  reset_sync u_fe_seen_reset (
-    .clk       (clk),
-    .rst_in_n  (fe_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (fe_seen_rst_n)
-  );
-
-  assign fe_in_reset = ~fe_seen_rst_n;
-
-  // The result port takes the core reset through two more flops as a synchronous clear.
-  // The synchronizer's own clear is tied off, so the clear asserts on a clock edge as well as
-  // releasing on one, and res_valid and the queue pointers never see it move within a cycle.
-  logic result_sync_n;
-
-  sync_bit u_result_reset (
+  sync_bit u_reg_reset_at_core (
     .clk   (clk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (result_sync_n)
+    .rst_n (rst_n),
+    .d     (reg_rst_n),
+    .q     (reg_seen_at_core_n)
   );
 
-  // test_mode takes the clear from the pin, like every other reset
-  assign result_srst_n = test_mode ? rst_n : result_sync_n;
+  assign reg_in_reset = ~(test_mode ? reg_rst_n : reg_seen_at_core_n);
 
   // capture and sample FIFO
   logic       sample_valid;
@@ -148,6 +147,7 @@ module ace #(
   fe_capture u_fe_capture (
     .fe_clk       (fe_root_clk),
     .rst_n        (fe_side_rst_n),
+    .hold         (fe_hold),
     .fe_data      (fe_data),
     .sample_valid (sample_valid),
     .sample       (sample)
@@ -159,7 +159,8 @@ module ace #(
     .wr_en    (sample_valid),
     .wr_data  (sample),
     .rd_clk   (clk),
-    .rd_rst_n (fifo_rd_rst_n),
+    .rd_rst_n (rst_n),
+    .rd_clear (fe_in_reset),
     .rd_en    (fifo_rd_en),
     .rd_data  (fifo_data),
     .empty    (fifo_empty)
@@ -226,7 +227,7 @@ module ace #(
     .reg_rdata        (reg_rdata),
     .clk              (clk),
     .rst_n            (rst_n),
-    .core_side_rst_n  (core_side_rst_n),
+    .reg_in_reset     (reg_in_reset),
     .scan_en          (scan_en),
     .run              (run),
     .qshift           (qshift),
@@ -503,7 +504,7 @@ module ace #(
 
   result_port u_result_port (
     .clk        (clk),
-    .srst_n     (result_srst_n),
+    .srst_n     (rst_n),
     .push_valid (push_valid),
     .push_ready (push_ready),
     .push_data  (push_data),

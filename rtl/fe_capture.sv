@@ -2,6 +2,7 @@
 module fe_capture (
   input  logic       fe_clk,
   input  logic       rst_n,
+  input  logic       hold,
   input  logic [3:0] fe_data,
   output logic       sample_valid,
   output logic [7:0] sample
@@ -22,6 +23,9 @@ module fe_capture (
   // sample register, one pair a cycle
   always_ff @(posedge fe_clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample       <= 8'h00;
+    end else if (hold) begin
       sample_valid <= 1'b0;
       sample       <= 8'h00;
     end else begin

@@ -2,7 +2,8 @@
 // The request is registered on reg_clk and synchronized into core_clk, where the command
 // is captured once per request and performed in the following cycle. The acknowledge level
 // is synchronized back and registered as reg_ack, and read data are copied into reg_rdata
-// in the reg_clk cycle before reg_ack rises.
+// in the reg_clk cycle before reg_ack rises. The core side takes the register-port reset
+// from a synchronizer as a clear on its own edges, so an access cycle is never cut short.
 module regs_handshake (
   input  logic        reg_clk,
   input  logic        reg_side_rst_n,
@@ -13,7 +14,8 @@ module regs_handshake (
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   input  logic        clk,
-  input  logic        core_side_rst_n,
+  input  logic        rst_n,
+  input  logic        reg_in_reset,
   input  logic        scan_en,
   output logic        access,
   output logic        cmd_we,
@@ -26,6 +28,7 @@ module regs_handshake (
   logic        req_core;
   logic        ack_core;
   logic        ack_reg;
+  logic        ack_seen;
   logic        capture;
   logic        capture_clk;
   logic        hold_en;
@@ -45,13 +48,13 @@ module regs_handshake (
 
   sync_bit u_req_sync (
     .clk   (clk),
-    .rst_n (core_side_rst_n),
+    .rst_n (rst_n),
     .d     (req_held),
     .q     (req_core)
   );
 
   // command capture, once per request
-  assign capture = req_core & ~ack_core & ~access;
+  assign capture = req_core & ~ack_core & ~access & ~reg_in_reset;
 
   clock_gate u_gate_command (
     .clk     (clk),
@@ -68,8 +71,11 @@ module regs_handshake (
     cmd_wdata <= reg_wdata;
   end
 
-  always_ff @(posedge clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access   <= 1'b0;
+      ack_core <= 1'b0;
+    end else if (reg_in_reset) begin
       access   <= 1'b0;
       ack_core <= 1'b0;
     end else begin
@@ -96,10 +102,12 @@ module regs_handshake (
     read_hold <= read_value;
   end
 
-  // acknowledge back to reg_clk
+  // Acknowledge back to reg_clk. The synchronizer and ack_seen have no reset, so the gate of
+  // reg_rdata never sees a reset's assertion between edges. Every reset clears ack_core within
+  // a few core_clk cycles, far inside its 200 ns, so ack_reg is low when reg_ack leaves reset.
   sync_bit u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (reg_side_rst_n),
+    .rst_n (1'b1),
     .d     (ack_core),
     .q     (ack_reg)
   );
@@ -112,9 +120,13 @@ module regs_handshake (
     end
   end
 
+  always_ff @(posedge reg_clk) begin
+    ack_seen <= ack_reg;
+  end
+
   // read_hold has been still for two reg_clk edges when it is copied here. It changes only
   // on reads, so the copy made at the end of a write leaves reg_rdata as it was.
-  assign rdata_en = ack_reg & ~reg_ack;
+  assign rdata_en = ack_reg & ~ack_seen;
 
   clock_gate u_gate_rdata (
     .clk     (reg_clk),

@@ -2,6 +2,8 @@
 // Sixteen 8-bit entries in flops, with Gray-coded pointers that cross through two-flop
 // synchronizers each way. The read side is show-ahead: rd_data is the oldest entry
 // whenever empty is low, and rd_en pops it. A write that finds the FIFO full is dropped.
+// While rd_clear is high the read side shows empty and pops every entry, one a cycle, so
+// the pointers move only in Gray steps.
 module sample_fifo (
   input  logic       wr_clk,
   input  logic       wr_rst_n,
@@ -9,6 +11,7 @@ module sample_fifo (
   input  logic [7:0] wr_data,
   input  logic       rd_clk,
   input  logic       rd_rst_n,
+  input  logic       rd_clear,
   input  logic       rd_en,
   output logic [7:0] rd_data,
   output logic       empty
@@ -24,6 +27,7 @@ module sample_fifo (
   logic [4:0] wr_bin_next;
   logic [4:0] rd_bin_next;
   logic       full;
+  logic       drained;
   logic       push;
   logic       pop;
 
@@ -66,8 +70,9 @@ module sample_fifo (
   end
 
   // read side
-  assign empty       = (rd_gray == wr_gray_at_rd);
-  assign pop         = rd_en & ~empty;
+  assign drained     = (rd_gray == wr_gray_at_rd);
+  assign empty       = drained | rd_clear;
+  assign pop         = (rd_en | rd_clear) & ~drained;
   assign rd_bin_next = rd_bin + 5'd1;
   assign rd_data     = entry[rd_bin[3:0]];
 

@@ -6,6 +6,8 @@ module tb_fifo;
   logic       core_clk = 1'b0;
   logic       wr_rst_n = 1'b0;
   logic       rd_rst_n = 1'b0;
+  logic       hold = 1'b0;
+  logic       rd_clear = 1'b0;
   logic [3:0] fe_data = '0;
   logic       sample_valid;
   logic [7:0] sample;
@@ -27,6 +29,7 @@ module tb_fifo;
   fe_capture u_capture (
     .fe_clk       (fe_clk),
     .rst_n        (wr_rst_n),
+    .hold         (hold),
     .fe_data      (fe_data),
     .sample_valid (sample_valid),
     .sample       (sample)
@@ -39,6 +42,7 @@ module tb_fifo;
     .wr_data  (sample),
     .rd_clk   (core_clk),
     .rd_rst_n (rd_rst_n),
+    .rd_clear (rd_clear),
     .rd_en    (rd_en),
     .rd_data  (rd_data),
     .empty    (empty)
@@ -136,6 +140,36 @@ module tb_fifo;
     repeat (2000) @(posedge core_clk);
     if (gaps != 1) begin
       $display("FAIL %0d gaps after reset", gaps);
+      errors++;
+    end
+
+    // A front-end reset stops the writes on fe_clk and drains the read side on core_clk,
+    // each at its own time, and the pointers stay in step
+    @(negedge core_clk);
+    rd_clear = 1'b1;
+    repeat (3) @(posedge fe_clk);
+    #1;
+    hold = 1'b1;
+    repeat (40) @(posedge core_clk);
+    #1;
+    if (!empty) begin
+      $display("FAIL not empty while drained");
+      errors++;
+    end
+    if (u_fifo.rd_gray !== u_fifo.wr_gray_at_rd) begin
+      $display("FAIL read pointer not at the write pointer after the drain");
+      errors++;
+    end
+    before_stall = received;
+    @(negedge core_clk);
+    rd_clear = 1'b0;
+    repeat (2) @(posedge fe_clk);
+    #1;
+    started = 1'b0;
+    hold = 1'b0;
+    repeat (2000) @(posedge core_clk);
+    if (gaps != 1 || received - before_stall < 600) begin
+      $display("FAIL %0d gaps and %0d samples after a front-end reset", gaps, received - before_stall);
       errors++;
     end
 

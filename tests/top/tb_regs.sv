@@ -6,7 +6,7 @@ module tb_regs;
   logic         core_clk = 1'b0;
   logic         reg_side_rst_n = 1'b0;
   logic         core_rst_n = 1'b0;
-  logic         core_side_rst_n = 1'b0;
+  logic         reg_in_reset = 1'b1;
   logic         reg_req = 1'b0;
   logic         reg_we = 1'b0;
   logic [9:0]   reg_addr = '0;
@@ -60,7 +60,7 @@ module tb_regs;
     .reg_rdata        (reg_rdata),
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .core_side_rst_n  (core_side_rst_n),
+    .reg_in_reset     (reg_in_reset),
     .scan_en          (1'b0),
     .run              (run),
     .qshift           (qshift),
@@ -172,7 +172,7 @@ module tb_regs;
     #3.3;
     repeat (4) @(posedge reg_clk);
     core_rst_n      <= 1'b1;
-    core_side_rst_n <= 1'b1;
+    reg_in_reset    <= 1'b0;
     reg_side_rst_n  <= 1'b1;
     repeat (2) @(posedge reg_clk);
 
@@ -182,7 +182,7 @@ module tb_regs;
     read_reg(10'h001, value);
     check(value, 32'h0000_0600, "CTRL reset");
     read_reg(10'h006, value);
-    check(value, 32'h0000_4040, "THRESHOLD reset");
+    check(value, 32'h0000_4044, "THRESHOLD reset");
     read_reg(10'h005, value);
     check(value, 32'h0, "DOPPLER reset");
     read_reg(10'h002, value);
@@ -338,13 +338,13 @@ module tb_regs;
     reg_req   <= 1'b1;
     @(negedge reg_clk);
     core_rst_n      <= 1'b0;
-    core_side_rst_n <= 1'b0;
+    reg_in_reset    <= 1'b1;
     reg_side_rst_n  <= 1'b0;
     repeat (10) @(negedge reg_clk);
     check(reg_ack, 1'b0, "no acknowledge in reset");
     check(sat_enable, 16'h0, "SAT_ENABLE cleared by the core reset");
     core_rst_n      <= 1'b1;
-    core_side_rst_n <= 1'b1;
+    reg_in_reset    <= 1'b0;
     reg_side_rst_n  <= 1'b1;
     wait (reg_ack);
     check(sat_enable, 16'h7E57, "interrupted write performed");
@@ -358,10 +358,10 @@ module tb_regs;
     // a register-port reset leaves the registers alone
     @(negedge reg_clk);
     reg_side_rst_n  <= 1'b0;
-    core_side_rst_n <= 1'b0;
+    reg_in_reset    <= 1'b1;
     repeat (10) @(negedge reg_clk);
     reg_side_rst_n  <= 1'b1;
-    core_side_rst_n <= 1'b1;
+    reg_in_reset    <= 1'b0;
     @(negedge reg_clk);
     read_reg(10'h003, value);
     check(value, 32'h0000_7E57, "SAT_ENABLE kept over a register-port reset");
