@@ -6,8 +6,8 @@ and got only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second reading of
 the plan and the requirements added DR12 to DR16. The change to three lanes
 and its floorplan (plan, "Size" and "Floorplan") was reviewed the same way
-and added DR17 to DR31, and a reading of the interface against the RTL added
-DR32. Each row gives the
+and added DR17 to DR31, and readings of the interface and of the resets
+against the RTL added DR32 and DR33. Each row gives the
 failing case, its severity, the fix now in the plan and the interface, and
 the test or run that covers it.
 
@@ -208,7 +208,7 @@ the test or run that covers it.
      - minor
      - The interface did not state how long after the first sample's pin time the tag is taken.
      - Latency range stated in the interface.
-     - Bench lag check (3 half chips allowed).
+     - Bench lag check (0 to 3.5 half chips accepted).
    * - DR24
      - minor
      - A segment that crosses the end of a code period can straddle a data-symbol edge, and the data correlation then drops to about 4% for about 1.25% of detections.
@@ -256,9 +256,9 @@ the test or run that covers it.
        ``core_rst_n`` falls the clear reaches the D inputs of ``res_valid``
        and the queue pointers at any point of the cycle, and ``res_valid``
        can be metastable for one edge before it goes low.
-     - Fixed. The clear now comes from a two-flop ``core_clk`` synchronizer
-       that samples the core reset and has its own asynchronous clear tied
-       off, so it asserts and releases only on a clock edge. In
+     - Fixed. The clear comes from the two-flop ``core_clk`` synchronizer
+       of the core reset, whose own asynchronous clear is tied off (DR33),
+       so it asserts and releases only on a clock edge. In
        ``test_mode`` it comes from the pin, as every other reset does.
        ``res_valid`` is low from the third edge after the fall, and the
        interface allows the fourth for a fall that the first flop misses.
@@ -267,6 +267,30 @@ the test or run that covers it.
        edges, with a word waiting through such a fall in ``core_reset``.
        It fails on the former clear at the first edge. The check that
        ``res_valid`` is low from the fourth edge stays.
+   * - DR33
+     - serious
+     - Three resets asserted within a cycle reached registers of another
+       reset, which take the change at whichever edge it reaches each of
+       them. ``fe_rst_n`` just before the edge of a block's last sample:
+       the half-state registers take the sample and go FULL while the
+       others take the discard, so no chunk is built, capture waits for
+       that half forever and only a core reset recovers. ``core_rst_n``
+       just before a push: the queue's entries keep an older word while its
+       pointers take the push, and the host takes the older word as valid.
+       ``reg_rst_n`` in the access cycle of a KEY_COMMIT: the staged valid
+       bits clear while the key is not loaded and no key_error is set.
+     - The ``core_clk`` logic takes all three resets as levels through
+       two-flop ``core_clk`` synchronizers, so each acts right after an
+       edge. The sample register takes ``fe_rst_n`` through a ``fe_clk``
+       synchronizer, the FIFO's pointers are cleared by the core reset
+       alone and the read side drains the entries, and the gate of
+       ``reg_rdata`` is opened by flops without a reset (plan, Resets). The
+       interface gives the edges at which each reset acts.
+     - ``make reset-edges``: the testbench's ``fe_reset``, ``core_reset``,
+       ``reg_reset`` and ``resets_min`` runs under monitors that fail where
+       a signal that a reset changes reaches logic of another reset between
+       edges. All four runs fail on the former RTL and pass now. Register
+       port and FIFO unit tests (``make unit-tests``).
 
 The plan for release 1.3, which recovers the outline toward the
 specification's (plan, "Floorplan"), was read the same way against the

@@ -67,10 +67,16 @@ during capture, the block is discarded and STATUS.fe_lost is set.
 Resets
 ------
 
-Each reset is active low, asserted asynchronously and released through a
-two-flop synchronizer on every clock of the logic that it clears. Each must
-be held low for at least 200 ns with every clock running, because the
-release and the result port's clear need clock edges. The 200 ns cover 8
+Each reset is active low and asynchronous to every clock. It reaches the
+logic that it clears through two-flop synchronizers on that logic's clock.
+The ``core_clk`` logic takes all three as levels, so each acts there from
+the second ``core_clk`` edge after its pin falls, and the sample register
+takes ``fe_rst_n`` in the same way on ``fe_clk``. The ``reg_clk`` side of
+the register port (``reg_rst_n`` and ``core_rst_n``) and the ``fe_clk``
+side of the sample FIFO (``core_rst_n``) are cleared as soon as the pin
+falls and released on their own clock. Each reset must be held low for at
+least 200 ns with every clock running, because both the assertion and the
+release need clock edges. The 200 ns cover 8
 cycles of ``fe_clk``, the slowest functional clock. The resets may be
 asserted alone or together and in any order. At power-up all three are held
 low together for at least 200 ns.
@@ -100,10 +106,10 @@ low together for at least 200 ns.
      - every register and key, the search, ``reg_rdata``
 
 The tracking feedthrough and the capture flops at the ``fe_data`` pins
-have no reset. The result port takes ``core_rst_n`` through two more
-``core_clk`` flops as a synchronous clear that asserts on an edge (review
-DR32), so after ``core_rst_n`` falls the port goes on at the first two
-edges, and ``res_valid`` is low from the fourth edge at the latest.
+have no reset. The result port takes the synchronized core reset as a
+synchronous clear (review DR32 and DR33), so after ``core_rst_n`` falls the
+port goes on at the first two edges, and ``res_valid`` is low from the
+fourth edge at the latest.
 
 Test mode and scan
 ------------------

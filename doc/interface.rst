@@ -199,8 +199,8 @@ Front-end capture
 Each ``fe_clk`` cycle carries one complex sample. The rising edge carries
 I[3:0] and the following falling edge carries Q[3:0], both two's
 complement. The pair becomes one 8-bit sample word {I, Q} that enters the
-sample FIFO. Samples are taken while ``fe_rst_n`` and ``core_rst_n`` are both
-high. The core reads every sample as it arrives, so the FIFO never fills
+sample FIFO. Samples are taken while ``fe_rst_n``, as two ``fe_clk`` flops
+see it, and ``core_rst_n`` are both high. The core reads every sample as it arrives, so the FIFO never fills
 while ``core_clk`` runs, and a sample that finds it full is dropped.
 
 Time tag
@@ -508,10 +508,18 @@ wait for the sequencer or the result queue.
 Resets
 ------
 
-Each reset is asserted asynchronously and released on its own clock
-through a two-flop synchronizer. Each reset must be held low for at least
-200 ns with every clock running, which covers 8 cycles of the slowest clock
-and every synchronizer, pipeline and handshake that the reset clears.
+The three resets are asynchronous to every clock. The ``core_clk`` logic
+takes each of them as a level through a two-flop synchronizer on
+``core_clk``, so a reset acts there, and ends, right after a ``core_clk``
+edge: from the second edge after the pin changes, or from the third when
+the first flop takes the change late. The sample register takes
+``fe_rst_n`` in the same way on ``fe_clk``. The ``reg_clk`` side of the
+register port is cleared by ``reg_rst_n`` and ``core_rst_n``, and the
+``fe_clk`` side of the sample FIFO and the sample register by
+``core_rst_n``, as soon as the pin falls, and each is released on its own
+clock through two flops. Each reset must be held low for at least 200 ns
+with every clock running, which covers 8 cycles of the slowest clock and
+every synchronizer, pipeline and handshake that the reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -520,33 +528,36 @@ and every synchronizer, pipeline and handshake that the reset clears.
      - Clears
      - Leaves alone
    * - ``core_rst_n``
-     - every core register and key, the capture flops' sample register, the sample FIFO on both sides, the block being captured, the search, the result queue and ``res_valid``, the register handshake on both sides (the ``reg_req`` flop, ``reg_ack`` and the acknowledge synchronizers included)
+     - every core register and key, the capture flops' sample register, the sample FIFO on both sides, the block being captured, the search, the result queue and ``res_valid``, the register handshake on both sides (the ``reg_req`` flop and ``reg_ack`` included)
      - ``reg_rdata``, ``res_data``, ``trk_out``
    * - ``fe_rst_n``
-     - capture flops' sample register, the sample FIFO on both sides, the block being captured (capture of the same half restarts with a new tag, and fe_lost stays clear)
+     - capture flops' sample register, the entries of the sample FIFO (the read side drains them one a ``core_clk`` cycle), the block being captured (capture of the same half restarts with a new tag, and fe_lost stays clear)
      - the search of a captured block, every register
    * - ``reg_rst_n``
-     - the ``reg_req`` flop, the acknowledge synchronizers and ``reg_ack``, the core side of the handshake
+     - the ``reg_req`` flop and ``reg_ack`` at once, the core side of the handshake from the second ``core_clk`` edge
      - every register and key, the search, ``reg_rdata``
 
 While its own logic is in reset, a port accepts nothing: ``reg_ack`` and
-``res_valid`` stay low and no sample is written. The result port takes
-``core_rst_n`` through two ``core_clk`` flops as a synchronous clear, which
-changes only right after a ``core_clk`` edge. After ``core_rst_n`` falls,
-the port still works normally at the first two edges, and ``res_valid`` is
-low from the third (as the testbench's ``core_reset`` run shows). A fall
-too close to an edge for the first flop to take it cleanly can cost one
-more edge, so the host must count on ``res_valid`` being low only from the
-fourth edge after the fall. A word that moves before then is whole, because
-``res_data`` has no reset and changes only on an edge at which a word moves
-or ``res_valid`` is low.
+``res_valid`` stay low and no sample is written. After ``core_rst_n``
+falls, the core logic and the result port still work normally at the first
+two ``core_clk`` edges. The result port takes the synchronized reset as a
+synchronous clear, so ``res_valid`` is low from the third edge (as the
+testbench's ``core_reset`` run shows). A fall too close to an edge for the
+first flop to take it cleanly can cost one more edge, so the host must
+count on ``res_valid`` being low only from the fourth edge after the fall.
+A word that moves before then is whole, because ``res_data`` has no reset
+and changes only on an edge at which a word moves or ``res_valid`` is low,
+and a push into the queue is taken by all of its registers on one edge.
 
 A register transfer that a core reset interrupts is performed after the
 reset ends and is acknowledged only then, since the host still holds
 ``reg_req`` high. A register-port reset clears the handshake on both sides,
 so the transfer in progress ends without an acknowledge, whether or not it
-was already performed. The host drops ``reg_req`` while ``reg_rst_n`` is
-low and starts the transfer again after the reset. A host that holds
+was already performed. The core side takes it from the second or third
+``core_clk`` edge after the fall, so a transfer can still be performed at
+those edges, and its access cycle is never cut short: a KEY_COMMIT either
+copies the staged key or sets STATUS.key_error. The host drops ``reg_req``
+while ``reg_rst_n`` is low and starts the transfer again after the reset. A host that holds
 ``reg_req`` high instead has the transfer performed again and acknowledged
 once the reset ends. The host may start a transfer in the first
 ``reg_clk`` cycle after ``reg_rst_n`` rises.
@@ -565,9 +576,15 @@ Errors
   half with a new tag once samples return. The watchdog counts only after
   the block's first sample, so a silent front end sets fe_lost once and
   capture then waits armed. fe_lost is not set when CTRL.run is clear or
-  ``fe_rst_n`` holds capture in reset in the same cycle.
+  the synchronized ``fe_rst_n`` holds capture in reset in the same cycle.
 * A discard (the watchdog, CTRL.run cleared or ``fe_rst_n``) in the cycle
-  of a block's last sample wins. A discarded block takes no snapshot
+  of a block's last sample wins. ``fe_rst_n`` discards from the second
+  ``core_clk`` edge after it falls (the third if the first flop takes it
+  late). A block whose last sample is written before then is complete and
+  is searched, and all of its samples were taken at the pins before the
+  fall, because the last of the four input samples of a decimated sample
+  reaches the ping-pong about 14 ticks after its pin time (the tag latency
+  less three input samples). A discarded block takes no snapshot
   number and is never searched.
 * A commit with a missing staged word sets STATUS.key_error.
 

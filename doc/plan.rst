@@ -564,35 +564,54 @@ Crossings
   back into ``reg_clk``, each through two flops. Address, write data and
   read data are held stable by the protocol and sampled after the
   synchronized edge.
-* Resets: each released through two flops on the clock of the logic that it
-  clears.
+* Resets: each taken through two flops on the clock of the logic that it
+  clears (see Resets below).
 
 Resets
 ~~~~~~
 
-Each domain's reset is asserted asynchronously and released by a two-flop
-synchronizer on its own clock. In ``test_mode`` the reset comes straight
-from its pin through a mux after the synchronizer, so shifting a 0 through
-a synchronizer never resets logic. The result port and ``res_valid`` take
-``core_rst_n`` through two more ``core_clk`` flops without a clear of their
-own as a synchronous reset, so the clear asserts and releases on a clock
-edge and the queue's pointers and ``res_valid`` change only on an edge
-(review DR32).
-The cross-domain clears are:
+No register may take a reset's assertion between two edges of its own
+clock when registers of another reset read what that assertion changes,
+because some of them would then take the event a cycle apart from the
+others (review DR33). So the ``core_clk`` logic takes every reset as a
+level through a two-flop synchronizer on ``core_clk``. The core reset's
+synchronizer has its own clear tied off, and those of ``fe_rst_n`` and
+``reg_rst_n`` are cleared by the core reset, so the core logic is cleared
+right after a ``core_clk`` edge, from the second edge after ``core_rst_n``
+falls. The result port takes the same reset as a synchronous clear, so
+``res_valid`` and the queue's pointers change only on an edge (review
+DR32). In ``test_mode`` every reset comes straight from its pin through a
+mux after the synchronizer, so shifting a 0 through a synchronizer never
+resets logic.
+
+``fe_rst_n`` stops the sample register through a level synchronizer on
+``fe_clk`` and leaves the FIFO's pointers alone, which the core reset
+alone clears. The FIFO's entries have no reset. A core reset can catch a
+write to an entry halfway, but it clears both pointers, so such an entry is
+never read. While the synchronized ``fe_rst_n`` is high on ``core_clk``,
+the read side shows the carrier an empty FIFO and pops every entry, one a
+cycle, so both pointers move only in Gray steps and neither synchronizer
+ever sees a pointer jump. The ``reg_clk`` side of the handshake keeps its
+asynchronous clear, while the acknowledge synchronizer and the flop that
+opens the gate of ``reg_rdata`` have no reset, so that gate never sees a
+reset between edges. Every reset clears the core's acknowledge within a few
+``core_clk`` cycles, long before the ``reg_clk`` side leaves its reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Logic
      - Cleared by
-   * - sample FIFO write side (``fe_clk``)
-     - ``fe_rst_n`` or ``core_rst_n``, synchronized to ``fe_clk``
-   * - sample FIFO read side (``core_clk``)
-     - ``core_rst_n`` or ``fe_rst_n``, synchronized to ``core_clk``
-   * - handshake, ``reg_clk`` side
-     - ``reg_rst_n`` or ``core_rst_n``, synchronized to ``reg_clk``
-   * - handshake, ``core_clk`` side
-     - ``core_rst_n`` or ``reg_rst_n``, synchronized to ``core_clk``
+   * - ``core_clk`` logic, the FIFO read side and the result port included
+     - ``core_rst_n``, synchronized to ``core_clk`` as a level
+   * - the same, the block being captured and the FIFO's entries
+     - ``fe_rst_n``, synchronized to ``core_clk`` as a level (a discard and a drain)
+   * - the core side of the handshake
+     - ``reg_rst_n``, synchronized to ``core_clk`` as a level (a synchronous clear)
+   * - sample register and FIFO write side (``fe_clk``)
+     - ``core_rst_n`` at once, released on ``fe_clk``, and ``fe_rst_n`` synchronized to ``fe_clk`` as a level (the sample register alone)
+   * - handshake, ``reg_clk`` side (``reg_req`` flop, ``reg_ack``)
+     - ``reg_rst_n`` or ``core_rst_n`` at once, released on ``reg_clk``
 
 The 200 ns minimum of every reset covers 8 ``fe_clk`` cycles, the longest
 chain of two synchronizers and two clear flops.
