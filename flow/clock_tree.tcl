@@ -728,7 +728,7 @@ namespace eval clock_tree {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+            if {[regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} $master]} {
                 lappend found $inst
                 set loads [concat $loads [buffered_loads [[$inst findITerm X] getNet] found $inversions]]
             } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
@@ -742,7 +742,8 @@ namespace eval clock_tree {
     }
 
     # Signal nets driven by a cell other than a buffer, inverter or clock gate that reach more than a
-    # number of loads
+    # number of loads. Placement's repair also buffers with bufbuf cells, so a net behind one of them
+    # (scan_en once, 5,714 loads in r82) is a branch of a wider net, not a net of its own.
     proc wide_nets {least} {
         set found {}
         foreach net [[block] getNets] {
@@ -755,7 +756,7 @@ namespace eval clock_tree {
                     set driver [$iterm getInst]
                 }
             }
-            if {$driver eq "" || [regexp {__(buf|clkbuf|inv|clkinv|s?dlclkp)_[0-9]+$} [[$driver getMaster] getName]]} {
+            if {$driver eq "" || [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|s?dlclkp)_[0-9]+$} [[$driver getMaster] getName]]} {
                 continue
             }
             set cells {}
