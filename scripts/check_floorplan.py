@@ -479,9 +479,11 @@ def check_macros(report, design, masters, core, placed, slots, side_gap=SIDE_GAP
                 if row["count"] * row["step"] < ROW_PIECE]
     report.item("row_pieces", problems, f"no row piece under {ROW_PIECE} um")
 
-    # Soft blockages over each narrow gap between macros side by side, and the west and east insets
+    # Blockages over each narrow gap between macros side by side (soft) and over the west and east insets
+    # (soft, or hard once the taps are in)
     problems = []
     soft = [blockage["rect"] for blockage in design["blockages"] if blockage["soft"]]
+    every = [blockage["rect"] for blockage in design["blockages"]]
     gaps = []
     for name, box in placed.items():
         others = [other_box for other, other_box in placed.items() if other != name]
@@ -492,10 +494,12 @@ def check_macros(report, design, masters, core, placed, slots, side_gap=SIDE_GAP
             gaps.append((name, "west inset", (core[0], box[1], box[0], box[3])))
     for name, where, gap in gaps:
         area = (gap[2] - gap[0]) * (gap[3] - gap[1])
-        covered = sum(overlap(gap, rect) for rect in soft)
+        inset = where == "west inset" or gap[2] >= core[2] - 0.01
+        covered = sum(overlap(gap, rect) for rect in (every if inset else soft))
         if covered < 0.9 * area:
-            problems.append(f"{where} gap of {name} is {100 * covered / area:.0f}% under soft blockages")
-    report.item("soft_blockages", problems, f"{len(soft)} soft blockages over {len(gaps)} narrow gaps and insets")
+            problems.append(f"{where} gap of {name} is {100 * covered / area:.0f}% under blockages")
+    report.item("soft_blockages", problems,
+                f"{len(every)} blockages ({len(soft)} soft) over {len(gaps)} narrow gaps and insets")
 
 
 def check_pins(report, design, ports, placed, core, arrangement):
