@@ -76,7 +76,10 @@ the register port (``reg_rst_n`` and ``core_rst_n``) and the ``fe_clk``
 side of the sample FIFO (``core_rst_n``) are cleared as soon as the pin
 falls and released on their own clock. Each reset must be held low for at
 least 200 ns with every clock running, because both the assertion and the
-release need clock edges. The 200 ns cover 8
+release need clock edges. The one exception is ``fe_clk`` during a core
+reset: the ``fe_clk`` side is cleared at once and leaves its reset at the
+second ``fe_clk`` edge after the clock runs again, so ``fe_clk`` need not
+run during a core reset. The 200 ns cover 8
 cycles of ``fe_clk``, the slowest functional clock. The resets may be
 asserted alone or together and in any order. At power-up all three are held
 low together for at least 200 ns.

@@ -39,10 +39,15 @@ stay open (run records r27 to r31, r63 to r75, r76 to r80 and r81).
 
 The RTL was frozen at commit a81f7d4. From there on, an RTL change needs a
 reason from a report, a review row or a failing test, named in its commit.
-One change has come since, for review DR32: the result port's clear now
+Two changes have come since. For review DR32, the result port's clear
 comes from two `core_clk` flops without a clear of their own, so it asserts
 on a clock edge (run record r53, with the testbench rule that failed on the
-former clear). The outline is fixed by
+former clear). For review DR33, every reset reaches the `core_clk` logic
+through a level synchronizer on `core_clk`, the sample register takes
+`fe_rst_n` through one on `fe_clk`, the FIFO drains in Gray steps, and the
+gate of `reg_rdata` is opened by flops without a reset, so no register
+takes a reset's assertion between two edges of its clock (`make
+reset-edges`, which failed on the former RTL in all four of its runs). The outline is fixed by
 `flow/arrangements/pingpong_north_3060.tcl` (with its flow settings in
 `pingpong_north_3060.mk`), and the plan derives it:
 
@@ -176,7 +181,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests and `signoff run signoff/ace.toml --only
+It runs the model tests, the unit testbenches (`make unit-tests`), the
+reset-edge monitors (`make reset-edges`) and `signoff run signoff/ace.toml --only
 lock,design,bench,coverage,mutants` beside the flow at full size through detailed
 routing, the repairs after it, the final database and the GDS. On the placed
 design it runs the early sign-off (constraints, exceptions, taps) and the
