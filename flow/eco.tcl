@@ -699,6 +699,68 @@ proc scan_branch_delay {mux pattern lead} {
     return $count
 }
 
+# func: a leaf whose registers take an input port within 0.3 ns of its budget gets delay cells in front,
+# so that its registers come up to 0.2 ns after the mean arrival of the registers, which the ports'
+# budgets count from (300 ps either side of it are allowed at the ports). The snapshot's tag registers
+# came 0.14 ns before that mean on the flow's extraction and 0.53 ns before sign-off's mean, and
+# tag_time[37] missed setup at sign-off by 0.104 ns while the flow read +0.03 ns (r84). The delay cells'
+# own steps (0.2 ns and up, after 0.1 ns for the extra wire) set the least delay worth adding.
+proc input_register_delay {slack_limit} {
+    set arrivals {}
+    set sum 0.0
+    set count 0
+    foreach clock_pin [all_registers -clock core_clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        incr count
+        set name [[$iterm getNet] getName]
+        if {![dict exists $arrivals $name] || [dict get $arrivals $name] < $arrival} {
+            dict set arrivals $name $arrival
+        }
+    }
+    set mean [expr {$sum / $count}]
+
+    set leaves {}
+    foreach path [find_timing_paths -from [all_inputs] -to [all_registers -clock core_clk -data_pins] \
+                      -slack_max $slack_limit -group_path_count 1000 -endpoint_path_count 1] {
+        set flop [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+        set clock_iterm [$flop findITerm CLK]
+        if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+            set net [$clock_iterm getNet]
+            dict set leaves [$net getName] $net
+        }
+    }
+
+    set changes 0
+    dict for {name net} $leaves {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![clock_tree::tree_cell $driver] || ![dict exists $arrivals $name]} {
+            continue
+        }
+        set early [expr {$mean - [dict get $arrivals $name]}]
+        set input [$driver findITerm A]
+        set added 0.0
+        if {$early + 0.2 >= 0.3 && $input ne "NULL"} {
+            set added [clock_tree::delay_in_front $input [expr {$early + 0.2}]]
+        }
+        puts [format "eco: %s at %.3f ns, %.3f ns before the mean of %d registers; %.2f ns of delay in front of %s" \
+                  $name [dict get $arrivals $name] $early $count $added [$driver getName]]
+        if {$added > 0.0} {
+            incr changes
+        }
+    }
+    return $changes
+}
+
 if {$mode eq "func"} {
     foreach step {trim balance} {
         set before [instances]
@@ -730,7 +792,8 @@ set before [instances]
 set moved {}
 global_route -start_incremental
 if {$mode eq "func"} {
-    set changes [leaf_moves $::env(ECO_LEAF_SLEW)]
+    set changes [input_register_delay 0.3]
+    incr changes [leaf_moves $::env(ECO_LEAF_SLEW)]
 } else {
     # The core_clk tree rebuilt with its gates copied beside their registers (r56) put the core
     # registers 1.1 ns earlier than before, and the mean of the port registers with them, so that the
