@@ -64,8 +64,9 @@ the test or run that covers it.
        asynchronous clear of ``res_valid`` and ``res_data`` gave skewed
        values in the consumer's window.
      - ``reg_req`` through a flop cleared by ``reg_rst_n``. A core reset
-       clears the acknowledge synchronizers and ``reg_ack``, and the core
-       side of the handshake. Result port on a synchronized reset,
+       clears ``reg_ack`` at once and the core side of the handshake, whose
+       acknowledge the synchronizer then carries low long before
+       ``reg_ack`` leaves reset (DR33). Result port on a synchronized reset,
        ``res_data`` without reset. Minimum reset lengths specified.
      - Bench runs ``core_reset``, ``reg_reset`` and ``resets_min``.
    * - DR6

@@ -701,7 +701,8 @@ clock and select) of their neighbours. The ping-pong halves stand 40 um
 apart with their right edge 40 um west of the centre, and are centred in
 the middle band's height, so 103.7 um channels lie above and below them.
 Soft blockages keep the placer out of gaps under 60 um wide beside a
-macro.
+macro. The insets between a wide macro and the west or east core edge have
+no rows, so they carry wires alone.
 
 We tried the outline that the specification's 55% asks for (2,820 x 1,880
 um) with three arrangements and two larger outlines before this one (run

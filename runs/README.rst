@@ -696,6 +696,70 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - SIGNOFF OPEN, 28 passed, the die-area goal open (6.35 mm2); 37.2%; core_clk 3.889 and 0.396 ns on the own check; power 277.5 mW, IR 0.650%
+   * - r82
+     - make signoff on a clean checkout of 7ba4ade (the reset change); global route
+     - -
+     - -
+     - -
+     - 4,845
+     - -
+     - stopped at global route (GRT-0232): scan_en rebuilt as a 10-stage tree behind a bufbuf_8
+   * - r83
+     - r82 with bufbuf taken as a buffer; global route
+     - -
+     - -
+     - -
+     - over (GRT-0116)
+     - -
+     - 229 nets across the west inset of the upper tier against 234 tracks, 213 repair buffers in it
+   * - r84
+     - r83 with hard blockages over the insets beside the wide macros; routed; clocks, slack, electrical of sign-off
+     - +0.030
+     - 0
+     - +0.118
+     - 2
+     - 0
+     - 37.5%; clocks and electrical passed, slack failed: setup -0.104 ns at tag_time[37]
+   * - r85
+     - r84 with the tag registers beside their pins; clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped at the clock tree step: no free place beside the fe_clk mux for the capture drivers; not kept
+   * - r86
+     - r84's global route, input-port leaves delayed toward the mean (0d07dbf); routed; clocks, slack, electrical of sign-off
+     - +0.232
+     - 0
+     - +0.113
+     - 2
+     - 0
+     - 37.5%; clocks, slack (+0.059), electrical passed; core_clk 4.027 and 0.497 ns on the own check at sign-off
+   * - r87
+     - r86 with three inverters a part of the H-tree; repair stage
+     - -4.236
+     - -
+     - +0.111
+     - -
+     - -
+     - H-tree depth 3, balance toward 3.882 ns, repair stage ended 4.2 ns short; not kept
+   * - r88
+     - make signoff on a clean checkout of 0d07dbf (r86's layout); stopped in DRC
+     - +0.232
+     - 0
+     - +0.113
+     - 2
+     - 0
+     - placement (taps: 5 cells on untapped wells at the inset ends) and lvs (VDD in 4 pieces) failed; 24 other groups passed
+   * - r89
+     - rows cut before the taps; global route
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - taps passed on the early run; core_clk 4.08 to 4.83 ns at global route; not kept
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -718,8 +782,9 @@ r53c), ``r54_release.rst`` (r54 and r55, with ``r55_signoff_excerpt.txt``),
 report), ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``) and
 ``r63_channel_plan.rst`` (r63 to r75, the channel plan's counts and the
 outline candidates, with their pictures), ``r76_leaf_buffer.rst`` (r76
-to r80, the last clock pins at the least outline) and ``r81_release.rst``
-(with ``r81_signoff_excerpt.txt``).
+to r80, the last clock pins at the least outline), ``r81_release.rst``
+(with ``r81_signoff_excerpt.txt``) and ``r82_reset_crossings.rst`` (r82 to
+r89, the layout of the reset change) and ``r90_release.rst``.
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r81 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r81's whole sign-off.
