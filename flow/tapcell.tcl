@@ -18,8 +18,6 @@ tapcell \
 set block [ord::get_db_block]
 lassign [floorplan::core] core_left core_bottom core_right core_top
 set hardened 0
-set inset_taps 0
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
         continue
@@ -75,43 +73,5 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
     incr hardened
-
-    # The row pieces left at the inset's ends lost the taps of the rows beside them, which also served
-    # their wells: sign-off found five cells there on untapped wells and VDD in four pieces (r88). Each
-    # such piece gets taps of its own, at its ends and at most 14 um apart.
-    foreach row [$block getRows] {
-        set piece [$row getBBox]
-        if {[$piece xMax] <= $x0 || [$piece xMin] >= $x1 ||
-                [$piece yMax] < $y0 - 4 * $row_height || [$piece yMin] > $y1 + 4 * $row_height} {
-            continue
-        }
-        if {[$piece xMax] - [$piece xMin] > 2 * ($x1 - $x0)} {
-            continue
-        }
-        foreach inst [$block getInsts] {
-            if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
-                set cell [$inst getBBox]
-                if {[$cell xMin] >= [$piece xMin] && [$cell xMax] <= [$piece xMax] &&
-                        [$cell yMin] >= [$piece yMin] && [$cell yMax] <= [$piece yMax]} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-        }
-        set master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
-        set site [[$row getSite] getWidth]
-        set last [expr {[$piece xMax] - [$master getWidth]}]
-        set spacing [expr {int([floorplan::dbu 13.0] / $site) * $site}]
-        set positions {}
-        for {set x [$piece xMin]} {$x < $last - $spacing / 2} {incr x $spacing} {
-            lappend positions $x
-        }
-        lappend positions $last
-        foreach x $positions {
-            set tap [odb::dbInst_create $block $master "TAP_INSET_[incr inset_taps]"]
-            $tap setOrient [$row getOrient]
-            $tap setLocation $x [$piece yMin]
-            $tap setPlacementStatus FIRM
-        }
-    }
 }
-puts "tapcell: $hardened insets beside wide macros made hard, without rows; $inset_taps taps in the row pieces at their ends"
+puts "tapcell: $hardened insets beside wide macros made hard, without rows"
