@@ -56,7 +56,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(CORE) $(ARRANGEMENT) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/blockages.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS = flow/pre_detail_place.tcl flow/inset_taps.tcl flow/feedthrough.tcl flow/scan_stitch.tcl flow/gate_copies.tcl flow/padding.tcl flow/capture.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/scan_enable.tcl
+PLACE_SCRIPTS = flow/feedthrough.tcl flow/scan_stitch.tcl flow/gate_copies.tcl flow/padding.tcl flow/capture.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/scan_enable.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/shift.tcl flow/capture.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/antennas.tcl flow/clock_tree.tcl flow/capture.tcl
 LOGS = $(FLOW_WORK)/logs/sky130hd/ace/base

@@ -50,7 +50,7 @@ export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/feedthrough.tcl
 export POST_GLOBAL_PLACE_TCL = $(ACE_ROOT)/flow/scan_stitch.tcl
 export ACE_SCAN_CHAINS
-export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/pre_detail_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(ACE_ROOT)/flow/padding.tcl
 
 # Setup repair on the detailed placement, legalized again after it; then no scan_en tree net over the
 # floorplan check's fanout
