@@ -760,6 +760,30 @@ The r02 lines are the two-lane netlist.
      - 1
      - -
      - taps passed on the early run; core_clk 4.08 to 4.83 ns at global route; not kept
+   * - r90
+     - taps at the inset ends with the floorplan (69fbf1d); make signoff on a clean checkout, stopped after the flow
+     - -0.408
+     - -
+     - -
+     - -
+     - 0
+     - early run passed its tap item; core_clk skew 0.602 ns, latest 4.146 ns on the flow's report; not kept
+   * - r91
+     - taps at the inset ends before detailed placement (f374644); make signoff on a clean checkout, stopped after the flow
+     - -1.618
+     - -14.800
+     - +0.103
+     - 0
+     - 0
+     - early run passed its tap item; core_clk skew 0.678 ns on the flow's report; not kept
+   * - r92
+     - the flow of 5f16564 (r86's layout again); routed
+     - +0.232
+     - 0
+     - +0.113
+     - 2
+     - 0
+     - 37.5%; the same layout as r86 (101,210 cells after placement, the same delayed leaves); check-routed and check-floorplan passed, early run open on its tap item (listed)
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -784,7 +808,7 @@ report), ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``) and
 outline candidates, with their pictures), ``r76_leaf_buffer.rst`` (r76
 to r80, the last clock pins at the least outline), ``r81_release.rst``
 (with ``r81_signoff_excerpt.txt``) and ``r82_reset_crossings.rst`` (r82 to
-r89, the layout of the reset change) and ``r90_release.rst``.
+r92, the layout of the reset change).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r81 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r81's whole sign-off.

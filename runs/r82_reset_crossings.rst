@@ -1,5 +1,5 @@
-r82 to r90: the layout of the reset change
-=========================================
+r82 to r92: the layout of the reset change
+==========================================
 
 The RTL change for review DR33 (commits d7606f3 and 7ba4ade) makes every
 reset reach the ``core_clk`` logic through a level synchronizer on
@@ -153,22 +153,44 @@ at the ends of the hardened insets. The rows taken out beside them had
 carried the taps that also served their wells. The run was stopped in the
 DRC group, since these two failures decide it.
 
-r89 and r90: taps for the rows at the inset ends
-------------------------------------------------
+r89 to r91: taps for the rows at the inset ends
+-----------------------------------------------
 
 Keeping one more row with its taps at each end left three cells over 15 um
 from a tap on sign-off's early run. Cutting the rows before the taps (r89)
 passed that run, but it moved the whole placement, and global route read
 ``core_clk`` latencies of 4.08 to 4.83 ns (3.09 to 3.74 on r84), so that
-run was stopped. r90 (69fbf1d) keeps r84's method and gives each row piece
+run was stopped. r90 (69fbf1d) kept r84's method and gave each row piece
 left at an inset's end taps of its own, at both ends and at most 13 um
-apart (50 taps). Its placement passed sign-off's early run: placement 2 of
-2, constrained, exceptions and sdc. r90 is the release run, recorded in
-``r90_release.rst``.
+apart (50 taps), with the floorplan. Its placement passed sign-off's early
+run (placement 2 of 2, constrained, exceptions and sdc), but the added taps
+moved the placement as a whole: the flow's final report read setup
+-0.408 ns on 8 endpoints, ``core_clk`` skew 0.602 ns and the latest sink at
+4.146 ns, so its release run was stopped after the flow. r91 (f374644)
+adds the same taps before detailed placement instead, after global
+placement and its repair. It passed the early run too, and its placement
+moved as well: the flow's final report read setup -1.618 ns on 22
+endpoints (the code builder's ``job_sat`` into the cipher's key mux, the
+snapshot's ``arm`` into the carrier, the register read mux) and skew
+0.678 ns, so its release run was stopped after the flow as well.
+
+r92: back to r86's layout
+-------------------------
+
+The flow went back to 0d07dbf's floorplan and placement hooks (5f16564),
+and r92 rebuilt r86's layout: 101,210 cells after placement and the same
+four delayed leaves. ``make check-routed`` and ``make check-floorplan``
+pass on it, and sign-off's early run is open on its tap item (3 cells over
+15 um from a tap), which ``signoff/pending`` lists with the untapped wells
+and the LVS opens of r88 and the ``core_clk`` insertion of r86. Every way
+tried of adding the taps in the flow moved the placement, so the mend left
+to try is the same taps as an ECO on the routed layout, with the cells
+beside them legalized and their nets routed again.
 
 Not checked
 -----------
 
 r84 and r86 were not run through the whole sign-off, r88 stopped before its
-DRC, LVS record and goals, and r85, r87 and r89 were not routed. Why sign-off's extraction reads the latest ``core_clk`` sink
+DRC, LVS record and goals, r90 stopped after the flow, and r85, r87 and
+r89 were not routed. Why sign-off's extraction reads the latest ``core_clk`` sink
 0.30 ns later than the flow on r86 was not traced further.
