@@ -56,8 +56,9 @@ class Trace:
             mux = driver[1]
             if not CLOCK_MUX.search(self.netlist.master(mux)):
                 return None, f"clock of {instance} comes from {mux} ({self.netlist.master(mux)})"
-            select, _, _ = self.back(self.netlist.pin_net(mux, "S"), inverters=False)
-            if select != ("port", "test_mode"):
+            # Repairs may drive the select through inverter pairs, which select the same way
+            select, _, flips = self.back(self.netlist.pin_net(mux, "S"), inverters=True)
+            if select != ("port", "test_mode") or flips % 2:
                 return None, f"clock mux {mux} is not selected by test_mode"
             if self.netlist.master(mux).split("__")[1].startswith("mux2i"):
                 inversions += 1
