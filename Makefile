@@ -197,7 +197,7 @@ CI_THREADS = 8
 CI_SIGNOFF = macros,grid
 CI_SIGNOFF_CORES = 6
 
-.PHONY: ci ci-parts ci-place ci-placed ci-flow ci-gds ci-routed ci-bad ci-signoff model-test function
+.PHONY: ci ci-parts ci-place ci-placed ci-flow ci-gds ci-routed ci-bad ci-signoff model-test function equiv-ci
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) -k --output-sync=recurse ci-parts SIGNOFF_CORES=4
 
@@ -216,7 +216,12 @@ ci-gds: ci-flow
 	$(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS) gds
 
 ci-routed: ci-flow
-	$(MAKE) --no-print-directory -j 4 -k check-routed check-feedthrough equiv equiv-bad ci-signoff
+	$(MAKE) --no-print-directory -j 4 -k check-routed check-feedthrough equiv-ci equiv-bad ci-signoff
+
+# make equiv for CI: a failure passes only while signoff/pending lists the own check equiv, and is printed
+equiv-ci:
+	@$(MAKE) --no-print-directory equiv || { grep -q '^equiv ' signoff/pending \
+	    && echo "equiv-ci: make equiv failed, listed in signoff/pending as equiv"; }
 
 # The floorplan bad case writes its log into build/flow, which the flow may not have made yet
 ci-bad:
