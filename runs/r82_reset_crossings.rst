@@ -190,6 +190,14 @@ beside them legalized and their nets routed again.
 Not checked
 -----------
 
+``make equiv`` on r92's netlist ended INCONCLUSIVE twice, with the resets
+held four and eight ticks (no relation between the registers within the
+600 s budget); sign-off's equiv and rtl groups passed on the same layout
+in r88. The cause was not traced. CI on a clean clone of 5f16564 also
+failed ``make check-feedthrough``, whose trace of the ``trk_clk`` mux's
+select stopped at an inverter pair that the repair stage had put in the
+``test_mode`` tree; the check now accepts an even count (767e5c0).
+
 r84 and r86 were not run through the whole sign-off, r88 stopped before its
 DRC, LVS record and goals, r90 stopped after the flow, and r85, r87 and
 r89 were not routed. Why sign-off's extraction reads the latest ``core_clk`` sink

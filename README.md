@@ -20,8 +20,9 @@ a whole sign-off on a clean checkout of it (r88, stopped in its DRC group)
 passed every other group that ran but two: placement, where five cells in
 the row pieces at the ends of the hardened insets beside the wide macros
 lie on wells with no tap, and LVS, whose VDD opens come from those wells.
-Its `core_clk` insertion is 4.027 ns against 4.0. The three items stand in
-`signoff/pending`; the taps they need moved the whole placement when added
+Its `core_clk` insertion is 4.027 ns against 4.0, and the own equivalence
+check (`make equiv`) ends without a proof within its budget, while sign-off's
+equiv and rtl groups pass. These items stand in `signoff/pending`; the taps they need moved the whole placement when added
 in the flow (r90, r91), so the mend still to try is an ECO on the routed
 layout. There is therefore no release 1.4 yet, and the picture and the
 table below are release 1.3's, on the RTL before DR33.
