@@ -196,7 +196,9 @@ held four and eight ticks (no relation between the registers within the
 in r88. The cause was not traced. CI on a clean clone of 5f16564 also
 failed ``make check-feedthrough``, whose trace of the ``trk_clk`` mux's
 select stopped at an inverter pair that the repair stage had put in the
-``test_mode`` tree; the check now accepts an even count (767e5c0).
+``test_mode`` tree; the check now accepts an even count (767e5c0). CI on a
+clean clone of 39b6c04 passed in 1,082 s, with the listed ``make equiv``
+miss printed.
 
 r84 and r86 were not run through the whole sign-off, r88 stopped before its
 DRC, LVS record and goals, r90 stopped after the flow, and r85, r87 and
