@@ -14,15 +14,18 @@ core clock.
 **Status: not signed off.** The RTL has changed since the last release:
 review DR33 takes every reset into the `core_clk` logic through level
 synchronizers (see "RTL freeze and outline"). Its layout on release 1.3's
-outline and flow (runs r84 to r92, run record r82 to r91) passes sign-off's
-clocks, slack (+0.059 ns setup, +0.067 ns hold) and electrical groups, and
-a whole sign-off on a clean checkout of it (r88, stopped in its DRC group)
+outline and flow (run r86, commit 0d07dbf, built again unchanged by r92 on
+5f16564, whose flow inputs HEAD keeps; run record r82 to r92) passes
+sign-off's clocks, slack (+0.059 ns setup, +0.067 ns hold) and electrical
+groups, and a whole sign-off on a clean checkout of 0d07dbf (r88, stopped
+in its DRC group)
 passed every other group that ran but two: placement, where five cells in
 the row pieces at the ends of the hardened insets beside the wide macros
 lie on wells with no tap, and LVS, whose VDD opens come from those wells.
-Its `core_clk` insertion is 4.027 ns against 4.0, and the own equivalence
-check (`make equiv`) ends without a proof within its budget, while sign-off's
-equiv and rtl groups pass. These items stand in `signoff/pending`; the taps they need moved the whole placement when added
+Its `core_clk` insertion is 4.027 ns against 4.0 (own check on r86), and
+the own equivalence check (`make equiv` on r92's netlist) ends without a
+proof within its 600 s budget, while sign-off's equiv and rtl groups pass
+(r88). These items stand in `signoff/pending`; the taps they need moved the whole placement when added
 in the flow (r90, r91), so the mend still to try is an ECO on the routed
 layout. There is therefore no release 1.4 yet, and the picture and the
 table below are release 1.3's, on the RTL before DR33.
@@ -46,12 +49,13 @@ stay open (run records r27 to r31, r63 to r75, r76 to r80 and r81).
 
 ### Open
 
-| Item | Measured (r81, commit d3f8f76) | Target | Attempts |
+| Item | Measured (run, commit) | Target | Attempts |
 |---|---|---|---|
-| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
-| Starting utilization | 37.2% of the core less macros | 55% | as above |
-| Tap rule at the inset ends (current RTL) | 5 cells on untapped wells, VDD in 4 pieces (r88) | every cell tapped | taps with the floorplan (r90) and before detailed placement (r91) pass it but move the placement, which then misses setup by 0.4 and 1.6 ns |
-| core_clk insertion (current RTL) | 4.027 ns (r86, own check on sign-off's extraction) | at most 4.0 ns | H-tree depth 4 on this placement; three inverters a part of the H-tree (r87) made the top slower |
+| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r81, d3f8f76, and the same outline on r92) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
+| Starting utilization | 37.2% of the core less macros (r81, d3f8f76); 37.5% on r92 (5f16564) | 55% | as above |
+| Tap rule at the inset ends (current RTL) | 5 cells on untapped wells, VDD in 4 pieces (r88, commit 0d07dbf) | every cell tapped | taps with the floorplan (r90) and before detailed placement (r91) pass it but move the placement, which then misses setup by 0.4 and 1.6 ns |
+| core_clk insertion (current RTL) | 4.027 ns (r86, commit 0d07dbf, own check on sign-off's extraction) | at most 4.0 ns | H-tree depth 4 on this placement; three inverters a part of the H-tree (r87) made the top slower |
+| Own equivalence check (current RTL) | no proof: budget used at 518 s, no relation found (r92, commit 5f16564) | proved | resets held four and eight ticks; sign-off's equiv and rtl groups pass (r88) |
 
 ## RTL freeze and outline
 
