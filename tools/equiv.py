@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Proves a netlist of the flow equal to the RTL, by a reference from gatesyn and a proof by eqcheck."""
+"""Proves a netlist of the flow equal to the RTL, by a reference from gatesyn and two proofs by eqcheck:
+the reference against the synthesized netlist, guided by the stages of its synthesis, and that netlist
+against the layout's."""
 
 import argparse
 import json
@@ -31,9 +33,10 @@ def parse_arguments():
     parser.add_argument("--lib", action="append", default=[], help="Liberty of the cells and the macros")
     parser.add_argument("--hold", action="append", default=[], help="INPUT=VALUE held in both designs")
     parser.add_argument("--remove-port", action="append", default=[], help="output taken off both designs")
+    parser.add_argument("--synth-netlist", required=True, help="the flow's synthesized netlist")
     parser.add_argument("--patch", help="patch for -p1 applied to a copy of the RTL first")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--budget", type=int, default=600, help="wall-clock seconds for the proof")
+    parser.add_argument("--budget", type=int, default=600, help="wall-clock seconds for both proofs")
     parser.add_argument("rtl", nargs="+")
     return parser.parse_args()
 
@@ -85,6 +88,29 @@ def strip_ports(text, top, ports):
     return text
 
 
+def prove(work, name, golden, candidate, hints, substitutes, budget):
+    """Runs one eqcheck job and returns its exit status and report, or stops without a report."""
+    with open(JOB_TEMPLATE) as stream:
+        job = string.Template(stream.read()).substitute(
+            substitutes, golden=golden, candidate=candidate, hints=hints, budget=budget,
+            report=f"report_{name}.json", log=f"eqcheck_{name}.log")
+    with open(os.path.join(work, f"job_{name}.yaml"), "w") as stream:
+        stream.write(job)
+
+    # A guard in case the budget is not kept
+    log = os.path.join(work, f"eqcheck_{name}.out")
+    status = run(["eqcheck", "--config", f"job_{name}.yaml"], log, cwd=work, timeout=budget + 300)
+    report_path = os.path.join(work, f"report_{name}.json")
+    try:
+        with open(report_path) as stream:
+            report = json.load(stream)
+        report["verdict"], report["comparison"]["differences"], report["comparison"]["compare_points_compared"]
+    except (OSError, ValueError, KeyError) as error:
+        print(tail(log))
+        stop(f"eqcheck exited {status} without a readable report ({report_path}: {error})")
+    return status, report
+
+
 def main():
     arguments = parse_arguments()
     start = time.time()
@@ -111,8 +137,8 @@ def main():
     os.makedirs(work, exist_ok=True)
     for name in ("in", "rtl"):
         shutil.rmtree(os.path.join(work, name), ignore_errors=True)
-    for name in ("report.json", "eqcheck.log", "eqcheck.out", "job.yaml", "ref.log", "patch.log"):
-        if os.path.exists(os.path.join(work, name)):
+    for name in os.listdir(work):
+        if re.fullmatch(r"(report\w*\.json|eqcheck\w*\.(log|out)|job\w*\.yaml|(ref|patch|stages)\.log)", name):
             os.remove(os.path.join(work, name))
     os.makedirs(os.path.join(work, "in"))
     libraries = [os.path.realpath(path) for path in arguments.lib]
@@ -134,56 +160,68 @@ def main():
         print(tail(log))
         stop(f"no reference was written from the RTL ({log})")
 
-    # Candidate: a copy of the netlist without the removed ports
-    with open(arguments.netlist) as stream:
-        netlist = stream.read()
-    with open(os.path.join(work, "in", "net.v"), "w") as stream:
-        stream.write(strip_ports(netlist, top, arguments.remove_port))
+    # Stages of the synthesis of the unpatched RTL, so that they describe the netlist. make passes the
+    # flow's SYNTH_ settings, and the same inputs give the same netlist byte for byte.
+    synth = os.path.join(work, "in", "synth")
+    os.makedirs(synth)
+    environment = dict(os.environ, EQUIV_STAGES=os.path.join(work, "in", "st"), SYNTH_THREADS=str(arguments.threads),
+                       SYNTH_NETLIST=os.path.join(synth, "synth.v"), SYNTH_REPORTS=synth)
+    log = os.path.join(work, "stages.log")
+    with open(log, "w") as stream:
+        status = subprocess.run(["gatesyn", "tools/equiv_stages.tcl"], stdout=stream, stderr=subprocess.STDOUT,
+                                cwd=ROOT, env=environment).returncode
+    if status != 0 or not os.path.isfile(os.path.join(work, "in", "st", "hints.lec")):
+        print(tail(log))
+        stop(f"synthesis wrote no stages ({log})")
+    with open(os.path.join(synth, "synth.v"), "rb") as stream, open(arguments.synth_netlist, "rb") as flow:
+        if stream.read() != flow.read():
+            print(f"equiv: note: the stages come from a netlist other than {arguments.synth_netlist}, so they may not guide")
 
-    # Job
-    with open(JOB_TEMPLATE) as stream:
-        job = string.Template(stream.read()).substitute(
-            top=top,
-            libraries=", ".join(f"'{library}'" for library in libraries),
-            clocks=", ".join(clocks),
-            constants=", ".join(f"{name}: {value}" for name, value in held.items()),
-            budget=arguments.budget,
-            threads=arguments.threads)
-    with open(os.path.join(work, "job.yaml"), "w") as stream:
-        stream.write(job)
+    # Both netlists without the removed ports
+    for source, copy in ((arguments.synth_netlist, "synth.v"), (arguments.netlist, "net.v")):
+        with open(source) as stream:
+            netlist = stream.read()
+        with open(os.path.join(work, "in", copy), "w") as stream:
+            stream.write(strip_ports(netlist, top, arguments.remove_port))
 
-    # Proof, with a guard in case the budget is not kept
-    log = os.path.join(work, "eqcheck.out")
-    status = run(["eqcheck", "--config", "job.yaml"], log, cwd=work, timeout=arguments.budget + 300)
-    elapsed = time.time() - start
-    report_path = os.path.join(work, "report.json")
-    try:
-        with open(report_path) as stream:
-            report = json.load(stream)
+    # Proofs: the RTL against the synthesized netlist, then that netlist against the layout's
+    substitutes = dict(
+        top=top,
+        libraries=", ".join(f"'{library}'" for library in libraries),
+        clocks=", ".join(clocks),
+        constants=", ".join(f"{name}: {value}" for name, value in held.items()),
+        threads=arguments.threads)
+    steps = (("synth", "in/ref.v", "in/synth.v", "hints: [in/st]", arguments.synth_netlist),
+             ("layout", "in/synth.v", "in/net.v", "", arguments.netlist))
+    what = f"{arguments.netlist} against the RTL with {', '.join(f'{name}={value}' for name, value in held.items())}"
+    points = 0
+    for name, golden, candidate, hints, netlist in steps:
+        status, report = prove(work, name, golden, candidate, hints, substitutes, arguments.budget // len(steps))
         verdict = report["verdict"]
         differences = report["comparison"]["differences"]
-        points = report["comparison"]["compare_points_compared"]
-    except (OSError, ValueError, KeyError) as error:
-        print(tail(log))
-        stop(f"eqcheck exited {status} without a readable report ({report_path}: {error})")
+        print(f"equiv: {name}: {golden} against {candidate}, {verdict} after {report['resources']['wall_s']:.0f} s")
+        if report.get("claim"):
+            print(f"equiv: {name}: claim: {report['claim']}")
+        if status == 1 and verdict == "NOT-EQUIVALENT" and differences:
+            for difference in differences:
+                point = difference["golden"]
+                if difference["candidate"] != point:
+                    point += f" (netlist {difference['candidate']})"
+                source = "the RTL" if name == "synth" else arguments.synth_netlist
+                print(f"FAIL equiv: {point} differs between {source} and the netlist, {difference['frames']} frames in")
+            print(f"equiv: differences shown: {len(differences)}, the trace is in {work}/eqcheck_{name}.log")
+            return DIFFERENT
+        if status != 0 or verdict != "EQUIVALENT":
+            print(tail(os.path.join(work, f"eqcheck_{name}.out"), 5))
+            stop(f"no proof: eqcheck exited {status} with {verdict} on {netlist}: {report.get('why', '')} "
+                 f"({work}/report_{name}.json)")
+        if name == "synth":
+            points = report["comparison"]["compare_points_compared"]
 
-    what = f"{arguments.netlist} against the RTL with {', '.join(f'{name}={value}' for name, value in held.items())}"
-    print(f"equiv: {what}, {len(clocks)} clocks ({' '.join(clocks)}), {elapsed:.0f} s")
-    if report.get("claim"):
-        print(f"equiv: claim: {report['claim']}")
-    if status == 0 and verdict == "EQUIVALENT":
-        print(f"PASS equiv: {arguments.netlist} equals the RTL at all {points} compare points ({work}/report.json)")
-        return PROVED
-    if status == 1 and verdict == "NOT-EQUIVALENT" and differences:
-        for difference in differences:
-            name = difference["golden"]
-            if difference["candidate"] != name:
-                name += f" (netlist {difference['candidate']})"
-            print(f"FAIL equiv: {name} differs between the RTL and the netlist, {difference['frames']} frames in")
-        print(f"equiv: differences shown: {len(differences)}, the trace is in {work}/eqcheck.log")
-        return DIFFERENT
-    print(tail(log, 5))
-    stop(f"no proof: eqcheck exited {status} with {verdict}: {report.get('why', '')} ({work}/report.json)")
+    print(f"equiv: {what}, {len(clocks)} clocks ({' '.join(clocks)}), {time.time() - start:.0f} s")
+    print(f"PASS equiv: {arguments.netlist} equals the RTL at all {points} compare points, through "
+          f"{arguments.synth_netlist} ({work}/report_synth.json, report_layout.json)")
+    return PROVED
 
 
 if __name__ == "__main__":
