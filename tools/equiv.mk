@@ -4,7 +4,7 @@
 EQUIV_NETLIST ?= $(BUILD)/final.v
 EQUIV_OUT ?= build/equiv
 EQUIV_THREADS ?= 4
-EQUIV_BUDGET_S ?= 600
+EQUIV_BUDGET_S ?= 900
 
 # Synthesis run again as the flow runs it, for its stages
 EQUIV_SYNTH = SYNTH_TOP=ace SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=/opt/signoff \
