@@ -463,11 +463,14 @@ define eco
 	@grep -E '^(eco:|time|worst slack)' $(BUILD)/eco/$(1).log
 endef
 
-$(BUILD)/routed.odb: $(BUILD)/grt.odb $(call stamped,flow/eco.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/capture.tcl constraints/shift.sdc $(ARRANGEMENT_SETTINGS))
+$(BUILD)/routed.odb: $(BUILD)/grt.odb $(call stamped,flow/eco.tcl flow/clock_tree.tcl flow/floorplan.tcl flow/capture.tcl flow/inset_taps.tcl constraints/shift.sdc $(ARRANGEMENT_SETTINGS))
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(LOGS)/5_2_* $(LOGS)/5_3_* $(LOGS)/6_*
 	$(TIME) $(FLOW) do-5_2_route
 	$(call eco,func,$(RESULTS)/5_2_route.odb,$(BUILD)/eco/func.odb,$(ROOT)/$(SDC),0.03)
-	$(call eco,shift,$(BUILD)/eco/func.odb,$(RESULTS)/5_2_route.odb,$(ROOT)/constraints/shift.sdc,0.05)
+	$(call eco,shift,$(BUILD)/eco/func.odb,$(BUILD)/eco/shift.odb,$(ROOT)/constraints/shift.sdc,0.05)
+	DB=$(BUILD)/eco/shift.odb OUT_DB=$(RESULTS)/5_2_route.odb $(ROUTER) flow/inset_taps.tcl > $(BUILD)/eco/inset_taps.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/inset_taps.log; exit 1; }
+	@grep -E '^inset_taps: [0-9]' $(BUILD)/eco/inset_taps.log
 	$(TIME) $(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 	cp $(RESULTS)/5_route.sdc $(BUILD)/routed.sdc

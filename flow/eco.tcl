@@ -761,6 +761,25 @@ proc input_register_delay {slack_limit} {
     return $changes
 }
 
+# func: the core_clk mux at the root of the tree at drive 8. On sign-off's extraction of r86 the mux2_4
+# there took 0.455 ns at ss_100C_1v60 and the latest register came at 4.027 ns, over the 4.0 ns limit;
+# a mux2_8 in its place put every core_clk register 0.093 ns earlier on the same parasitics. Every
+# register moves by the same time, so skew and the paths between them stay as they were.
+proc root_mux_drive {} {
+    set inst [[ord::get_db_block] findInst u_core_clk_mux.u_cell]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "eco: no core_clk mux or no mux2_8 in the library"
+    }
+    if {[$inst getMaster] eq $master} {
+        return 0
+    }
+    $inst swapMaster $master
+    lappend ::moved [$inst getName]
+    puts "eco: u_core_clk_mux.u_cell now [$master getName]"
+    return 1
+}
+
 if {$mode eq "func"} {
     foreach step {trim balance} {
         set before [instances]
@@ -794,6 +813,7 @@ global_route -start_incremental
 if {$mode eq "func"} {
     set changes [input_register_delay 0.3]
     incr changes [leaf_moves $::env(ECO_LEAF_SLEW)]
+    incr changes [root_mux_drive]
 } else {
     # The core_clk tree rebuilt with its gates copied beside their registers (r56) put the core
     # registers 1.1 ns earlier than before, and the mean of the port registers with them, so that the

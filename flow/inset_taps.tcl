@@ -1,0 +1,118 @@
+# Well taps for the row pieces at the ends of the hardened insets, on the routed layout
+
+read_db $::env(DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The insets beside the wide macros lose their rows with the taps in them (flow/tapcell.tcl), and those
+# taps had also served the wells of the rows kept at each end of an inset. Taps added there with the
+# floorplan, before detailed placement or after it all moved the layout as a whole (r90, r91, r93), so
+# each such piece gets its taps here, after the route and before the filler cells, on free sites only.
+# A tap has no signal pin and only the rails on met1, so nothing moves and nothing is routed again.
+# Every point of a piece is kept within 13 um of a tap, under the 15 um of the kit's rule.
+set reach 13.0
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tap_width [$tap_master getWidth]
+
+# Supplies and placement status of the taps that tapcell put in
+set power ""
+set ground ""
+set status ""
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+        set power [[$inst findITerm VPWR] getNet]
+        set ground [[$inst findITerm VGND] getNet]
+        set status [$inst getPlacementStatus]
+        break
+    }
+}
+if {$power eq "" || $power eq "NULL" || $ground eq "NULL"} {
+    error "inset_taps: no connected tap cell to take the supplies from"
+}
+
+# Occupied spans of each row, by its bottom edge
+set spans [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_at {spans y x width} {
+    if {![dict exists $spans $y]} {
+        return 1
+    }
+    foreach span [dict get $spans $y] {
+        lassign $span left right
+        if {$x < $right && $x + $width > $left} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The hardened insets are the hard blockages at the west and east core edges
+set core [$block getCoreArea]
+set added 0
+set pieces 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    if {[$box xMin] != [$core xMin] && [$box xMax] != [$core xMax]} {
+        continue
+    }
+    foreach row [$block getRows] {
+        set piece [$row getBBox]
+        if {[$piece xMin] < [$box xMin] || [$piece xMax] > [$box xMax]} {
+            continue
+        }
+        if {[$piece yMin] != [$box yMax] && [$piece yMax] != [$box yMin]} {
+            continue
+        }
+        incr pieces
+        set site [[$row getSite] getWidth]
+        set left [$piece xMin]
+        set right [$piece xMax]
+        set y [$piece yMin]
+        set count [expr {int(ceil(($right - $left) / (2.0 * $reach * $dbu)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            # Free site nearest the middle of this tap's share of the piece
+            set middle [expr {$left + ($right - $left) * (2 * $index + 1) / (2.0 * $count)}]
+            set best ""
+            for {set x $left} {$x + $tap_width <= $right} {incr x $site} {
+                if {[free_at $spans $y $x $tap_width]} {
+                    set distance [expr {abs($x + $tap_width / 2.0 - $middle)}]
+                    if {$best eq "" || $distance < [lindex $best 1]} {
+                        set best [list $x $distance]
+                    }
+                }
+            }
+            if {$best eq ""} {
+                error [format "inset_taps: no free site in the row piece at (%.2f, %.2f)" \
+                           [expr {double($left) / $dbu}] [expr {double($y) / $dbu}]]
+            }
+            set x [lindex $best 0]
+            set tap [odb::dbInst_create $block $tap_master "TAP_inset_$added"]
+            $tap setOrient [$row getOrient]
+            $tap setLocation $x $y
+            $tap setPlacementStatus $status
+            [$tap findITerm VPWR] connect $power
+            [$tap findITerm VGND] connect $ground
+            dict lappend spans $y [list $x [expr {$x + $tap_width}]]
+            puts [format "inset_taps: TAP_inset_%d at (%.2f, %.2f) in the piece %.2f to %.2f um" \
+                      $added [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                      [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
+            incr added
+        }
+    }
+}
+if {$pieces == 0} {
+    error "inset_taps: no row piece at the end of a hardened inset"
+}
+puts "inset_taps: $added taps in $pieces row pieces at the ends of the hardened insets"
+
+write_db $::env(OUT_DB)
