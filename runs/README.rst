@@ -784,6 +784,22 @@ The r02 lines are the two-lane netlist.
      - 2
      - 0
      - 37.5%; the same layout as r86 (101,210 cells after placement, the same delayed leaves); check-routed and check-floorplan passed, early run open on its tap item (listed)
+   * - r93
+     - r92's placement with taps in the eight row pieces at the inset ends, added after the placement stage; routed
+     - -1.619
+     - -10.636
+     - +0.109
+     - 2
+     - -
+     - the tree, the routes and the repairs all came out differently (repair stage from -0.888 ns); not kept
+   * - r94
+     - r92's placement; taps at the inset ends on the routed layout and the core_clk root mux at drive 8 (fcbb80e); routed; clocks, slack, electrical, placement, lvs of sign-off
+     - +0.234
+     - 0
+     - +0.113
+     - 2
+     - 0
+     - 37.5%; sign-off setup +0.066 (tag_time[37]), hold +0.067 ns, placement's tap item and LVS passed; core_clk 3.949 and 0.501 ns on the own check at sign-off; make equiv passed (85 s)
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -807,8 +823,9 @@ report), ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``) and
 ``r63_channel_plan.rst`` (r63 to r75, the channel plan's counts and the
 outline candidates, with their pictures), ``r76_leaf_buffer.rst`` (r76
 to r80, the last clock pins at the least outline), ``r81_release.rst``
-(with ``r81_signoff_excerpt.txt``) and ``r82_reset_crossings.rst`` (r82 to
-r92, the layout of the reset change).
+(with ``r81_signoff_excerpt.txt``), ``r82_reset_crossings.rst`` (r82 to
+r92, the layout of the reset change) and ``r93_inset_taps_and_clock_root.rst``
+(r93 and r94, the taps at the inset ends and the ``core_clk`` root mux).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r81 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r81's whole sign-off.

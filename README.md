@@ -14,21 +14,18 @@ core clock.
 **Status: not signed off.** The RTL has changed since the last release:
 review DR33 takes every reset into the `core_clk` logic through level
 synchronizers (see "RTL freeze and outline"). Its layout on release 1.3's
-outline and flow (run r86, commit 0d07dbf, built again unchanged by r92 on
-5f16564, whose flow inputs HEAD keeps; run record r82 to r92) passes
-sign-off's clocks, slack (+0.059 ns setup, +0.067 ns hold) and electrical
-groups, and a whole sign-off on a clean checkout of 0d07dbf (r88, stopped
-in its DRC group)
-passed every other group that ran but two: placement, where five cells in
-the row pieces at the ends of the hardened insets beside the wide macros
-lie on wells with no tap, and LVS, whose VDD opens come from those wells.
-Its `core_clk` insertion is 4.027 ns against 4.0 (own check on r86), and
-the own equivalence check (`make equiv` on r92's netlist) ends without a
-proof within its 600 s budget, while sign-off's equiv and rtl groups pass
-(r88). These items stand in `signoff/pending`; the taps they need moved the whole placement when added
-in the flow (r90, r91), so the mend still to try is an ECO on the routed
-layout. There is therefore no release 1.4 yet, and the picture and the
-table below are release 1.3's, on the RTL before DR33.
+outline (run r94, commit af52bec; run records r82 to r92 and r93 to r94)
+adds well taps to the row pieces at the ends of the hardened insets after
+the route and makes the `core_clk` root mux a `mux2_8`. On r94 sign-off's
+clocks, slack (+0.066 ns setup, +0.067 ns hold), electrical, placement and
+LVS groups pass, the own clock check gives `core_clk` insertion 3.949 ns
+against 4.0 (4.027 before the mux change), and `make equiv` proves the
+netlist equal to the RTL in two proofs through the synthesized netlist.
+Sign-off's early run still fails its tap item on the placement, which has
+no taps in those pieces yet (listed in `signoff/pending`). A whole
+sign-off of this layout on a clean checkout has not been run yet, so there
+is no release 1.4, and the picture and the table below are release 1.3's,
+on the RTL before DR33.
 
 Release 1.3 is commit d3f8f76. `make signoff`
 on a clean checkout of it (run r81) gave **SIGNOFF OPEN**: 28 of sign-off's
@@ -53,9 +50,7 @@ stay open (run records r27 to r31, r63 to r75, r76 to r80 and r81).
 |---|---|---|---|
 | Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r81, d3f8f76, and the same outline on r92) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
 | Starting utilization | 37.2% of the core less macros (r81, d3f8f76); 37.5% on r92 (5f16564) | 55% | as above |
-| Tap rule at the inset ends (current RTL) | 5 cells on untapped wells, VDD in 4 pieces (r88, commit 0d07dbf) | every cell tapped | taps with the floorplan (r90) and before detailed placement (r91) pass it but move the placement, which then misses setup by 0.4 and 1.6 ns |
-| core_clk insertion (current RTL) | 4.027 ns (r86, commit 0d07dbf, own check on sign-off's extraction) | at most 4.0 ns | H-tree depth 4 on this placement; three inverters a part of the H-tree (r87) made the top slower |
-| Own equivalence check (current RTL) | no proof: budget used at 518 s, no relation found (r92, commit 5f16564) | proved | resets held four and eight ticks; sign-off's equiv and rtl groups pass (r88) |
+| Tap rule on the placed design, sign-off's early run (current RTL) | 3 cells over 15 um from a tap at the inset ends (r92, whose placement r94 keeps) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r94) |
 
 ## RTL freeze and outline
 
