@@ -519,26 +519,29 @@ clock gate.
 Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
-Figures are those of r81 (commit d3f8f76, release 1.3) at ss_100C_1v60 on sign-off's
-extraction, from the project's clock check and the tree report
-(``make clock-tree-report``); the run record r56 to r62 gives the budget and
-the attempts on release 1.2's die, where the insertion was 4.438 ns and the
-skew 0.521 ns (r62).
+Figures are those of r95 (commit 3842109, the layout of r94) at
+ss_100C_1v60 on sign-off's extraction, from the project's clock check and
+the tree report (``make clock-tree-report``); the run record r56 to r62
+gives the budget and the attempts on release 1.2's die, where the insertion
+was 4.438 ns and the skew 0.521 ns (r62), and the run record r93 and r94
+the root mux.
 
-* ``core_clk``: mux at the north pin, a ``clkinv_16`` trunk down to the
-  middle of the die, an H-tree of depth 3 over the box of the branches,
-  then ``clkinv_16`` branches built from the leaves up, then the leaves
-  (nine stages below the trunk, 422 cells). Each clock gate whose registers
-  spread over more than one leaf is copied beside them (64 gates, 2,338
-  copies), so the gate is the leaf and drives up to 12 registers; where a
-  copy's registers lie far apart, a ``clkbuf_8`` among them takes them
-  (twelve copies on r81). Ungated registers have ``clkbuf_16`` leaves.
-  Delay cells in front of early branches balance the tree. The 24 SRAM
-  clock pins in use are leaf loads of the same tree and sit at the
-  balance's one target. Insertion 3.889 ns against 4.0, skew 0.396 ns
-  against 0.6. The latest sink of each group of registers takes 0.46 ns in
-  the mux, 1.9 to 2.2 ns in the inverters, 0.5 to 0.8 ns in buffers, 0.3 to
-  0.5 ns in the gate and up to 0.32 ns in delay cells.
+* ``core_clk``: a ``mux2_8`` at the north pin, a ``clkinv_16`` trunk down
+  to the middle of the die, an H-tree of depth 4 over the box of the
+  branches, then ``clkinv_16`` branches built from the leaves up, then the
+  leaves (nine stages below the trunk, 424 cells). Each clock gate whose
+  registers spread over more than one leaf is copied beside them (65 gates,
+  2,323 copies), so the gate is the leaf and drives up to 12 registers;
+  where a copy's registers lie far apart, a ``clkbuf_8`` among them takes
+  them (nine copies). Ungated registers have ``clkbuf_16`` leaves. Delay
+  cells in front of early branches balance the tree. The 24 SRAM clock
+  pins in use are leaf loads of the same tree and sit at the balance's one
+  target. Insertion 3.949 ns against 4.0, skew 0.501 ns against 0.6. The
+  latest sink of each group of registers takes 0.41 ns in the mux, 2.4 to
+  2.7 ns in the inverters, up to 0.21 ns in buffers, 0.3 to 0.4 ns in the
+  gate and 0.25 to 0.74 ns in delay cells. The mux is a ``mux2_4`` until
+  the repairs after routing, which swap it: on the same layout that
+  ``mux2_4`` left the latest register at 4.027 ns (r86).
 * ``trk_clk``: from the west pin through repeaters to the mux, which stands
   among the feedthrough's two stages in the middle of the upper band, then
   the tree builder; skew 0.014 ns.
@@ -853,6 +856,6 @@ stripes and straps follow from their pitch over whatever core the
 arrangement gives, so the grid is derived again with the outline; only the
 IR check's feed points in the sign-off configuration are written by
 ``make supply-points`` from the final layout (east edge at x = 3,079.82 um
-since release 1.3). On r81 the block drew 277.5 mW on the workload and the
-IR drop was 0.650% (11.7 mV) on VDD and 0.606% on VSS, against 286.6 mW and
-0.723% on release 1.2's larger die (r62).
+since release 1.3). On r95 (release 1.4) the block drew 277.4 mW on the
+workload and the IR drop was 0.644% (11.6 mV) on VDD and 0.600% on VSS,
+against 286.6 mW and 0.723% on release 1.2's larger die (r62).

@@ -796,10 +796,18 @@ The r02 lines are the two-lane netlist.
      - r92's placement; taps at the inset ends on the routed layout and the core_clk root mux at drive 8 (fcbb80e); routed; clocks, slack, electrical, placement, lvs of sign-off
      - +0.234
      - 0
-     - +0.113
+     - +0.112
      - 2
      - 0
      - 37.5%; sign-off setup +0.066 (tag_time[37]), hold +0.067 ns, placement's tap item and LVS passed; core_clk 3.949 and 0.501 ns on the own check at sign-off; make equiv passed (85 s)
+   * - r95
+     - make signoff on a clean checkout of 3842109 (release 1.4); whole sign-off
+     - +0.234
+     - 0
+     - +0.112
+     - 2
+     - 0
+     - 37.5%; SIGNOFF OPEN, 28 groups passed, only the die-area goal open; setup +0.066, hold +0.067 ns at sign-off; core_clk 3.949 ns; make equiv proved; the own checks failed only on the utilization start value
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -824,11 +832,12 @@ report), ``r62_release.rst`` (with ``r62_signoff_excerpt.txt``) and
 outline candidates, with their pictures), ``r76_leaf_buffer.rst`` (r76
 to r80, the last clock pins at the least outline), ``r81_release.rst``
 (with ``r81_signoff_excerpt.txt``), ``r82_reset_crossings.rst`` (r82 to
-r92, the layout of the reset change) and ``r93_inset_taps_and_clock_root.rst``
-(r93 and r94, the taps at the inset ends and the ``core_clk`` root mux).
+r92, the layout of the reset change), ``r93_inset_taps_and_clock_root.rst``
+(r93 and r94, the taps at the inset ends and the ``core_clk`` root mux) and
+``r95_release.rst`` (with ``r95_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
-the routed layout of r81 (``flow/images.tcl``, as ``make run-images`` runs
-it), and ``signoff.csv`` holds the main figures of r81's whole sign-off.
+the routed layout of r95 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r95's whole sign-off.
 For r56 to r61b, WNS and hold are the flow's on its final extraction, and the
 sign-off groups named were run alone on the run's layout with an output
 folder of their own.

@@ -93,7 +93,7 @@ build/signoff/r94`` and the own clock check on its extraction:
      - passed
    * - flow's final report, setup / hold
      - +0.232 / +0.113 ns
-     - +0.234 / +0.113 ns
+     - +0.234 / +0.112 ns
 
 The placement and LVS groups failed only on their pending rows
 (``ace:placement:taps`` and ``ace:lvs:opens``), which no longer matched a

@@ -9,48 +9,36 @@ leave on a 64-bit valid/ready port. The block is one flat level, `ace`, in
 sky130 (`sky130_fd_sc_hd` and 14 of the kit's SRAM macros) at a 102.3 MHz
 core clock.
 
-![Routed layout of r81, commit d3f8f76](runs/layout.png)
+![Routed layout of r95, commit 3842109](runs/layout.png)
 
-**Status: not signed off.** The RTL has changed since the last release:
-review DR33 takes every reset into the `core_clk` logic through level
-synchronizers (see "RTL freeze and outline"). Its layout on release 1.3's
-outline (run r94, commit af52bec; run records r82 to r92 and r93 to r94)
-adds well taps to the row pieces at the ends of the hardened insets after
-the route and makes the `core_clk` root mux a `mux2_8`. On r94 sign-off's
-clocks, slack (+0.066 ns setup, +0.067 ns hold), electrical, placement and
-LVS groups pass, the own clock check gives `core_clk` insertion 3.949 ns
-against 4.0 (4.027 before the mux change), and `make equiv` proves the
-netlist equal to the RTL in two proofs through the synthesized netlist.
-Sign-off's early run still fails its tap item on the placement, which has
-no taps in those pieces yet (listed in `signoff/pending`). A whole
-sign-off of this layout on a clean checkout has not been run yet, so there
-is no release 1.4, and the picture and the table below are release 1.3's,
-on the RTL before DR33.
-
-Release 1.3 is commit d3f8f76. `make signoff`
-on a clean checkout of it (run r81) gave **SIGNOFF OPEN**: 28 of sign-off's
+**Status: not signed off.** Release 1.4 is commit 3842109. `make signoff`
+on a clean checkout of it (run r95) gave **SIGNOFF OPEN**: 28 of sign-off's
 checks passed, among them setup and hold in both modes, the clocks group,
-slew, capacitance and port buffers, antennas, DRC, LVS, power, IR drop,
-equivalence, the bench, coverage and mutants. The one open group is the
-die-area goal, listed in `signoff/pending`. Release 1.3 moves the layout to
-the least outline that a channel plan allows, 3,060 x 2,040 um (die
-6.35 mm2, 7.38 on release 1.2). The plan sizes the bands and tier gaps from
-the nets that cross them (`make channel-cuts`, plan section "Channel
-plan"), and the cut that sets the width is the south tier's gap beside the
-south pins (303 crossings). On this die the `core_clk` tree of release 1.2's
-method meets its 4.0 ns insertion target (3.889 ns, 4.438 on release 1.2)
-and its skew target (0.396 ns). The outline that the specification's 55%
-utilization asks for, 2,820 x 1,880 um, would leave 17.5 um for that gap's
-crossings, six times its tracks, so the die-area goal and the utilization
-stay open (run records r27 to r31, r63 to r75, r76 to r80 and r81).
+slew, capacitance and port buffers, the tap rule, antennas, DRC, LVS,
+power, IR drop, equivalence, the bench, coverage and mutants. The one open
+group is the die-area goal, listed in `signoff/pending`. The own checks
+passed but for the utilization's start value (listed), and `make equiv`
+proved the netlist equal to the RTL. Release 1.4 carries the RTL of review
+DR33, which takes every reset into the `core_clk` logic through level
+synchronizers (see "RTL freeze and outline"), on release 1.3's outline,
+3,060 x 2,040 um (die 6.35 mm2). Its repairs after routing add well taps to
+the row pieces at the ends of the hardened insets and make the `core_clk`
+root mux a `mux2_8`, which brings the insertion to 3.949 ns against 4.0
+(4.027 ns before; run records r82 to r92, r93 and r94, and r95). The
+outline that the specification's 55% utilization asks for, 2,820 x 1,880
+um, would leave 17.5 um for the crossings of the south tier's gap beside
+the south pins, six times its tracks, so the die-area goal and the
+utilization stay open (run records r27 to r31, r63 to r75, r76 to r80 and
+r81). Sign-off's early run on the placement fails its tap item, because
+those taps come after the route; CI passes it as listed.
 
 ### Open
 
 | Item | Measured (run, commit) | Target | Attempts |
 |---|---|---|---|
-| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r81, d3f8f76, and the same outline on r92) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
-| Starting utilization | 37.2% of the core less macros (r81, d3f8f76); 37.5% on r92 (5f16564) | 55% | as above |
-| Tap rule on the placed design, sign-off's early run (current RTL) | 3 cells over 15 um from a tap at the inset ends (r92, whose placement r94 keeps) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r94) |
+| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r95, 3842109, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
+| Starting utilization | 37.5% of the core less macros (r95, 3842109); 37.2% on r81 (d3f8f76) | 55% | as above |
+| Tap rule on the placed design, sign-off's early run (current RTL) | 3 cells over 15 um from a tap at the inset ends (r92, whose placement r94 and r95 keep) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r94, r95) |
 
 ## RTL freeze and outline
 
@@ -87,45 +75,59 @@ where the south tier's gap beside the south pins carries 303 crossings in
 
 ## Targets and results
 
-Every figure below comes from r81, `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of commit d3f8f76 (excerpt in `runs/r81_signoff_excerpt.txt`,
-record in `runs/r81_release.rst`), unless the source column says otherwise.
+Every figure below comes from r95, `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of commit 3842109 (excerpt in `runs/r95_signoff_excerpt.txt`,
+record in `runs/r95_release.rst`), unless the source column says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r81 |
-| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.113 ns | sign-off, r81 |
-| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.092 ns | sign-off, r81 |
-| Slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, r81 |
-| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 144.9 ps at most | sign-off, r81 |
-| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.246 ns at most | sign-off, r81 |
-| core_clk insertion | 4.0 ns | 3.889 ns | own check, r81 |
-| core_clk skew | 0.6 ns | 0.396 ns | own check, r81 |
-| trk_clk skew | 0.6 ns | 0.014 ns | own check, r81 |
-| fe_clk insertion at the capture flops | 2.0 ns | 0.748 ns at most | own check, r81 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.004 ns (rise), 0.004 ns (fall) at ss, 0.002 ns at ff | capture table, r81 |
-| Capture table slack, ss and ff | positive | positive on every lane and edge | capture table, r81 |
-| Power and static IR drop | 3% a rail | 277.5 mW on the workload; IR drop 0.65% (11.7 mV) at most | sign-off, r81 |
-| DRC, LVS, antennas | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r81 |
-| Router DRC, overflow | 0 | 0, 0 | flow, r81 |
-| Starting utilization | 55% of the core less macros | 37.2% after placement (open, review DR18) | own check, r81 |
-| Die area (goal) | at most 5.41 mm2 | 6.35 mm2 (open, review DR18) | sign-off, r81 |
-| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r81 |
-| Scan shift, every chain | length exact | all eight chains | own check, r81 |
-| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r81 |
-| Equivalence, final netlist against RTL | proved | sign-off's groups passed; `make equiv` proved 1,205 compare points after the resets | sign-off's equiv and rtl checks and `make equiv`, r81 |
-| Cells | 82,000 planned | 62,134 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r81 |
-| Mutants caught | at least 85%, 70% in control | 26 of 30 (86.7%), 19 of 20 in control (95%) | sign-off, r81 |
+| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r95 |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.066 ns | sign-off, r95 |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.067 ns | sign-off, r95 |
+| Slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, r95 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 142.1 ps at most | sign-off, r95 |
+| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.795 ns at most | sign-off, r95 |
+| core_clk insertion | 4.0 ns | 3.949 ns | own check, r95 |
+| core_clk skew | 0.6 ns | 0.501 ns | own check, r95 |
+| trk_clk skew | 0.6 ns | 0.032 ns | own check, r95 |
+| fe_clk insertion at the capture flops | 2.0 ns | 0.748 ns at most | own check, r95 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.015 ns (rise), 0.015 ns (fall) at ss, 0.005 ns at ff | capture table, r95 |
+| Capture table slack, ss and ff | positive | positive on every lane and edge | capture table, r95 |
+| Power and static IR drop | 3% a rail | 277.4 mW on the workload; IR drop 0.64% (11.6 mV) at most | sign-off, r95 |
+| DRC, LVS, antennas, taps | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r95 |
+| Router DRC, overflow | 0 | 0 violations; 2 tracks over on 2 gcell edges in the global route's last report | flow, r95 |
+| Starting utilization | 55% of the core less macros | 37.5% after placement (open, review DR18) | own check, r95 |
+| Die area (goal) | at most 5.41 mm2 | 6.35 mm2 (open, review DR18) | sign-off, r95 |
+| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r95 |
+| Scan shift, every chain | length exact | all eight chains | own check, r95 |
+| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r95 |
+| Equivalence, final netlist against RTL | proved | sign-off's groups passed; `make equiv` proved 1,205 compare points through the synthesized netlist | sign-off's equiv and rtl checks and `make equiv`, r95 |
+| Cells | 82,000 planned | 62,202 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r95 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control (90%); 25 of 30 by the top-level bench alone | sign-off, r95 |
 
 The own utilization check prints two lines: the miss against the 55% start
-value (37.2%, -17.8 points on r81), which stays listed, and the 66% ceiling
-that routing allows, which it passes. Against release 1.2 (r62, commit
-da21e0e) the smaller die took power from 286.6 to 277.5 mW, static IR drop
-from 0.72% to 0.65%, `core_clk` insertion from 4.438 to 3.889 ns and setup
-slack from +0.341 to +0.113 ns; the slowest clock pin at tt rose from 133.4
-to 144.9 ps (run record r81).
+value (37.5%, -17.5 points on r95), which stays listed, and the 66% ceiling
+that routing allows, which it passes. Against release 1.3 (r81, commit
+d3f8f76) the reset change and the two repairs took setup slack from +0.113
+to +0.066 ns, hold from +0.092 to +0.067 ns, `core_clk` insertion from
+3.889 to 3.949 ns and skew from 0.396 to 0.501 ns (run record r95).
 
 ## Releases
+
+Release 1.4 is tagged `v1.4`. Its `make signoff` is run r95, on a clean
+checkout of commit 3842109: SIGNOFF OPEN, with only the die-area goal open
+(6.35 mm2 against 5.41), so sign-off was not run with `--release`; the own
+checks failed only on the utilization's start value (37.5% against 55%,
+listed), and `make equiv` proved the netlist at 1,205 compare points.
+Against release 1.3 it carries the RTL of review DR33 (every reset into the
+`core_clk` logic through level synchronizers), well taps for the row
+pieces at the ends of the hardened insets, put in on the routed layout, a
+`mux2_8` at the `core_clk` root, and an equivalence check in two proofs
+through the synthesized netlist (run records r82 to r92, r93 and r94, and
+r95). `make views` on r95 built every hand-off view into `build/ace/views`
+(sizes in the run record), and the capture table and the pin order in
+`doc/` were generated from r95; the pins keep release 1.3's order and
+places.
 
 Release 1.3 is tagged `v1.3`. Its `make signoff` is run r81, on a clean
 checkout of commit d3f8f76: SIGNOFF OPEN, with only the die-area goal open
@@ -212,8 +214,8 @@ cases. CI starts from an empty `build/` and runs the flow with 8 threads
 beside up to five other parts.
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
-the whole sign-off, the own checks and the equivalence check, in one and a
-half to two hours (86 minutes on r81, 104 on r62, 110 on r55). With
+the whole sign-off, the own checks and the equivalence check, in one to
+two hours (65 minutes on r95, 86 on r81, 104 on r62). With
 `SIGNOFF_ARGS=--record` sign-off writes the run's figures to
 `runs/signoff.csv`, which its record check compares with later runs. Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
