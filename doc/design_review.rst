@@ -291,7 +291,8 @@ the test or run that covers it.
        ``reg_reset`` and ``resets_min`` runs under monitors that fail where
        a signal that a reset changes reaches logic of another reset between
        edges. All four runs fail on the former RTL and pass now. Register
-       port and FIFO unit tests (``make unit-tests``).
+       port and FIFO unit tests (``make unit-tests``). Whole sign-off of
+       the changed RTL: r95 (release 1.4).
 
 The plan for release 1.3, which recovers the outline toward the
 specification's (plan, "Floorplan"), was read the same way against the
