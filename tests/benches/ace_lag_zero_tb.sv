@@ -123,7 +123,7 @@ module ace_lag_zero_tb;
     for (int k = 0; k < FE_DEPTH; k++) begin
       fe_memory[k] = 8'd0;
     end
-    $readmemh("tests/benches/ace_lag_zero_fe.hex", fe_memory);
+    $readmemh("tests/cases/lag_zero/fe.hex", fe_memory);
   end
 
   initial begin
