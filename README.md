@@ -59,10 +59,10 @@ reset-edges`, which failed on the former RTL in all four of its runs). The outli
 
 | Item | Width x height | Area |
 |---|---|---|
-| Die | 3,080.62 x 2,061.76 um | 6.35 mm2 (goal: at most 5.41 mm2) |
-| Core (3:2) | 3,060.38 x 2,040.00 um | 6.24 mm2 |
-| Macros | 14 SRAMs: a north row of six, the ping-pong among them, and two tiers of four | 3.45 mm2 |
-| Cells after placement (r81) | | 37.2% of the core less the macros |
+| Die (r95, 3842109) | 3,080.62 x 2,061.76 um | 6.35 mm2 (goal: at most 5.41 mm2) |
+| Core (3:2, r95) | 3,060.38 x 2,040.00 um | 6.24 mm2 |
+| Macros (r95) | 14 SRAMs: a north row of six, the ping-pong among them, and two tiers of four | 3.45 mm2 |
+| Cells after placement (r95, 3842109) | | 37.5% of the core less the macros (37.2% on r81) |
 
 At 55% of the core less the macros, the cells of the frozen design after
 routing (1.021 mm2, r23) set a core of about 2,820 x 1,880 um. There, one
@@ -238,9 +238,9 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, sign-off's SPEF at each corner,
 and stand-alone `func` and `shift` constraints with every exception's reason.
 The SRAMs have a typical view only, so the models away from tt are estimates.
 `make views-bad` plants a miss in each kind of view and expects exactly those
-to fail. The views of release 1.3 come from r81. The chip team's notes are in
+to fail. The views of release 1.4 come from r95 (commit 3842109). The chip team's notes are in
 `doc/integration.rst`, the front end's page in `doc/front_end.rst`, with the
-capture table and the pin order of every edge (both r81).
+capture table and the pin order of every edge (both r95).
 
 ## Open items
 
