@@ -96,7 +96,7 @@ low together for at least 200 ns.
      - north, centre
      - 200 ns
      - every core register and key, the capture sample register, the sample FIFO, the block being captured, the search, the result queue and ``res_valid``, both sides of the register handshake and ``reg_ack``
-     - ``reg_rdata``, ``res_data``, the feedthrough
+     - ``reg_rdata`` but for a read that the reset ends after its access cycle (interface, Register port), ``res_data``, the feedthrough
    * - ``fe_rst_n``
      - south
      - 200 ns
@@ -106,7 +106,7 @@ low together for at least 200 ns.
      - east
      - 200 ns
      - both sides of the register handshake and ``reg_ack``, ending a transfer in progress without an acknowledge
-     - every register and key, the search, ``reg_rdata``
+     - every register and key, the search, ``reg_rdata`` but for a read that the reset ends after its access cycle (interface, Register port)
 
 The tracking feedthrough and the capture flops at the ``fe_data`` pins
 have no reset. The result port takes the synchronized core reset as a

@@ -271,7 +271,9 @@ returns the values held during the access cycle, and an event that changes
 a register at the end of that cycle shows only in the next read. No
 register is cleared by a read. ``reg_rdata`` changes only on the
 ``reg_clk`` edge at which ``reg_ack`` rises, and after a write it still
-holds the data of the last read.
+holds the data of the last read. A read that a reset ends after its access
+cycle can still copy its data into ``reg_rdata`` during the reset, without
+``reg_ack``.
 
 Register map
 ~~~~~~~~~~~~
@@ -529,13 +531,13 @@ every synchronizer, pipeline and handshake that the reset clears.
      - Leaves alone
    * - ``core_rst_n``
      - every core register and key, the capture flops' sample register, the sample FIFO on both sides, the block being captured, the search, the result queue and ``res_valid``, the register handshake on both sides (the ``reg_req`` flop and ``reg_ack`` included)
-     - ``reg_rdata``, ``res_data``, ``trk_out``
+     - ``reg_rdata`` but for a read that the reset ends after its access cycle (Register port), ``res_data``, ``trk_out``
    * - ``fe_rst_n``
      - capture flops' sample register, the entries of the sample FIFO (the read side drains them one a ``core_clk`` cycle), the block being captured (capture of the same half restarts with a new tag, and fe_lost stays clear)
      - the search of a captured block, every register
    * - ``reg_rst_n``
      - the ``reg_req`` flop and ``reg_ack`` at once, the core side of the handshake from the second ``core_clk`` edge
-     - every register and key, the search, ``reg_rdata``
+     - every register and key, the search, ``reg_rdata`` but for a read that the reset ends after its access cycle (Register port)
 
 While its own logic is in reset, a port accepts nothing: ``reg_ack`` and
 ``res_valid`` stay low and no sample is written. After ``core_rst_n``

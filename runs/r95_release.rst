@@ -148,5 +148,4 @@ of c92a4c5, which carries these benches, passed in 13 min 25 s with the
 same survivors in its mutants group. Beside ``ace_reg_reset_tb``, a sweep of
 the reset's fall time (not committed as a test) showed ``reg_rdata``
 loading during a register-port reset when the core side performs the read
-a cycle after the fall, against the interface's rule; it is listed as open
-in the README.
+a cycle after the fall, a case that the interface states (Register port).

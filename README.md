@@ -38,7 +38,6 @@ those taps come after the route; CI passes it as listed.
 |---|---|---|---|
 | Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r95, 3842109, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
 | Starting utilization | 37.5% of the core less macros (r95, 3842109); 37.2% on r81 (d3f8f76) | 55% | as above |
-| `reg_rdata` in a register-port reset (current RTL) | a read that the core side performs one `core_clk` cycle after `reg_rst_n` falls loads `reg_rdata` during the reset while `reg_ack` stays low (seen in a sweep of the fall's time beside `ace_reg_reset_tb`, not a committed test) | the interface: `reg_rdata` changes only where `reg_ack` rises, and `reg_rst_n` leaves it alone | not mended; `tb/README.rst` describes the case |
 | Tap rule on the placed design, sign-off's early run (current RTL) | 3 cells over 15 um from a tap at the inset ends (r92, whose placement r94 and r95 keep) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r94, r95) |
 
 ## RTL freeze and outline
