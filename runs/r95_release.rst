@@ -149,3 +149,15 @@ same survivors in its mutants group. Beside ``ace_reg_reset_tb``, a sweep of
 the reset's fall time (not committed as a test) showed ``reg_rdata``
 loading during a register-port reset when the core side performs the read
 a cycle after the fall, a case that the interface states (Register port).
+
+The top-level bench then took the cases of two extra benches (commit
+084e5a2, ``tb/README.rst``): ``reg_reset`` has eight rounds of a
+register-port reset in a read's access cycle, and ``fe_stop`` ends with a
+core reset while ``fe_clk`` is stopped. On that tree ``--only design,bench``
+passed (14 and 18 items, ``rtl_simulation_s`` 20.9 s), ``--only mutants``
+(422 s) caught 28 of 30 and 19 of 20, and 26 of 30 (86.7%) and 19 of 20
+(95%) by the top-level bench alone, which meets both bars that bind at a
+release (mutant 29 caught by ``fe_stop``, 102 by ``reg_reset``), and
+``--only coverage,gatesim`` passed (lines 99.6%, branches 99.0% by the
+top-level bench; the eleven runs on the synthesized and the final netlist
+of r94's layout, whose final DEF r95's equals, 22 of 22, 986 s).

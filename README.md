@@ -103,7 +103,7 @@ record in `runs/r95_release.rst`), unless the source column says otherwise.
 | Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r95 |
 | Equivalence, final netlist against RTL | proved | sign-off's groups passed; `make equiv` proved 1,205 compare points through the synthesized netlist | sign-off's equiv and rtl checks and `make equiv`, r95 |
 | Cells | 82,000 planned | 62,202 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r95 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control (90%); 25 of 30 by the top-level bench alone; 28 of 30 and 19 of 20 with the extra benches of ab1e771 (`--only mutants` on that tree) | sign-off, r95 and ab1e771 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control (90%), 25 of 30 by the top-level bench alone (r95); with the bench of 084e5a2, 28 of 30 and 19 of 20, and 26 of 30 and 19 of 20 by the top-level bench alone (`--only mutants` on that tree) | sign-off, r95 and 084e5a2 |
 
 The own utilization check prints two lines: the miss against the 55% start
 value (37.5%, -17.5 points on r95), which stays listed, and the 66% ceiling
