@@ -835,8 +835,8 @@ to r80, the last clock pins at the least outline), ``r81_release.rst``
 r92, the layout of the reset change), ``r93_inset_taps_and_clock_root.rst``
 (r93 and r94, the taps at the inset ends and the ``core_clk`` root mux) and
 ``r95_release.rst`` (with ``r95_signoff_excerpt.txt``, and the CI,
-bench, mutants, coverage and gate-level runs after the release, up to the
-bench of 084e5a2).
+bench and mutants runs after the release, with the top-level bench change
+of 084e5a2 and its revert).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
 the routed layout of r95 (``flow/images.tcl``, as ``make run-images`` runs
 it), and ``signoff.csv`` holds the main figures of r95's whole sign-off.

@@ -150,14 +150,21 @@ the reset's fall time (not committed as a test) showed ``reg_rdata``
 loading during a register-port reset when the core side performs the read
 a cycle after the fall, a case that the interface states (Register port).
 
-The top-level bench then took the cases of two extra benches (commit
-084e5a2, ``tb/README.rst``): ``reg_reset`` has eight rounds of a
-register-port reset in a read's access cycle, and ``fe_stop`` ends with a
-core reset while ``fe_clk`` is stopped. On that tree ``--only design,bench``
-passed (14 and 18 items, ``rtl_simulation_s`` 20.9 s), ``--only mutants``
-(422 s) caught 28 of 30 and 19 of 20, and 26 of 30 (86.7%) and 19 of 20
-(95%) by the top-level bench alone, which meets both bars that bind at a
-release (mutant 29 caught by ``fe_stop``, 102 by ``reg_reset``), and
-``--only coverage,gatesim`` passed (lines 99.6%, branches 99.0% by the
-top-level bench; the eleven runs on the synthesized and the final netlist
-of r94's layout, whose final DEF r95's equals, 22 of 22, 986 s).
+The top-level bench then took the cases of ``ace_reg_reset_tb`` and
+``ace_clock_stop_tb`` in its ``reg_reset`` and ``fe_stop`` runs (commit
+084e5a2). On that tree ``--only mutants`` caught 26 of the 30 and 19 of
+the 20 by the top-level bench alone. CI on 0740d3e failed (exit 2 after
+902 s; its printed excerpt does not name the failing part). A CI run from
+a clone of 0740d3e beside the locked files showed why: the top-level bench
+is a locked file, and sign-off's lock item, which CI's function group and
+early run include, found ``tb/ace_tb.sv`` changed (1 of 38 locked files).
+The CI runs made here before had run from clones without the locked
+files, where sign-off reports that nothing was compared. The bench change was reverted, so the bench equals the locked one again
+and the top-level bench alone catches 25 of the 30, one under the bar of
+26 that binds at a release (listed in the README's Open table). On the
+reverted tree ``signoff run signoff/ace.toml --only
+lock,design,bench,mutants`` passed in the main checkout, beside the locked
+files: lock 3 of 3 items, design 14, bench 18 (``rtl_simulation_s``
+23.0 s), mutants (505 s) 28 of the 30 and 19 of the 20, and 25 of the 30
+(83.3%) and 18 of the 20 (90%) by the top-level bench alone; survivors 3,
+8 and 109.

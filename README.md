@@ -38,6 +38,7 @@ those taps come after the route; CI passes it as listed.
 |---|---|---|---|
 | Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r95, 3842109, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
 | Starting utilization | 37.5% of the core less macros (r95, 3842109); 37.2% on r81 (d3f8f76) | 55% | as above |
+| Mutants over all modules caught by the top-level bench alone, which binds at a release | 25 of 30 (83.3%), 18 of 20 in control (r95, 3842109, and `--only lock,design,bench,mutants` after the revert below); 28 of 30 and 19 of 20 with the extra benches | 26 of 30 | the cases of `ace_clock_stop_tb` and `ace_reg_reset_tb` in the top-level bench caught 26 of 30 (084e5a2, `--only mutants`), but the bench is locked, so sign-off's lock item failed in CI and they were reverted; they stay in the extra benches |
 | Tap rule on the placed design, sign-off's early run (current RTL) | 3 cells over 15 um from a tap at the inset ends (r92, whose placement r94 and r95 keep) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r94, r95) |
 
 ## RTL freeze and outline
@@ -103,7 +104,7 @@ record in `runs/r95_release.rst`), unless the source column says otherwise.
 | Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r95 |
 | Equivalence, final netlist against RTL | proved | sign-off's groups passed; `make equiv` proved 1,205 compare points through the synthesized netlist | sign-off's equiv and rtl checks and `make equiv`, r95 |
 | Cells | 82,000 planned | 62,202 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r95 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control (90%), 25 of 30 by the top-level bench alone (r95); with the bench of 084e5a2, 28 of 30 and 19 of 20, and 26 of 30 and 19 of 20 by the top-level bench alone (`--only mutants` on that tree) | sign-off, r95 and 084e5a2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control (90%); 25 of 30 by the top-level bench alone; 28 of 30 and 19 of 20 with the extra benches of ab1e771 (`--only mutants` on that tree) | sign-off, r95 and ab1e771 |
 
 The own utilization check prints two lines: the miss against the 55% start
 value (37.5%, -17.5 points on r95), which stays listed, and the 66% ceiling
