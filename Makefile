@@ -198,8 +198,17 @@ CI_SIGNOFF = macros,grid
 CI_SIGNOFF_CORES = 6
 
 .PHONY: ci ci-parts ci-place ci-placed ci-flow ci-gds ci-routed ci-bad ci-signoff model-test function equiv-ci
+# The last lines name every part that failed, since the parts print in the order they end
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) -k --output-sync=recurse ci-parts SIGNOFF_CORES=4
+	@mkdir -p build
+	@set -o pipefail; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -k --output-sync=recurse ci-parts SIGNOFF_CORES=4 2>&1 \
+	    | tee build/ci.log; status=$$?; \
+	echo "ci: $$(nproc) cores, $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -ne 0 ]; then \
+	    grep -E '^make(\[[0-9]+\])?: \*\*\* ' build/ci.log | sed 's/^/ci: failed: /' \
+	        || echo "ci: failed, and make named no target"; \
+	fi; exit $$status
 
 ci-parts: model-test function unit-tests reset-edges ci-bad ci-placed ci-gds ci-routed
 

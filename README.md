@@ -212,7 +212,9 @@ final netlist, the equivalence check of the final netlist against the RTL
 (`make equiv`) and `signoff run signoff/ace.toml --only macros,grid`. The
 floorplan, routed-design and equivalence checks also run their bad-input
 cases. CI starts from an empty `build/` and runs the flow with 8 threads
-beside up to five other parts.
+beside up to five other parts. Each part prints its output in one piece as
+it ends, and the last lines give the machine's core count, the time, the
+exit status and every part that failed (all of it is also in `build/ci.log`).
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
 the whole sign-off, the own checks and the equivalence check, in one to
