@@ -1833,6 +1833,50 @@ module ace_tb;
     end
   endtask
 
+  // Register-port reset that reaches the core side in the access cycle of a read. The request
+  // and the reset each reach the core side at the second core_clk edge after the edge that takes
+  // them, so a fall halfway between the first and second core_clk edges after the reg_clk edge
+  // that takes reg_req does so. The read is then not performed: it ends without an acknowledge
+  // and reg_rdata keeps the data of the last completed read (interface, Register port). The
+  // reg_clk cycles waited before the read set the phase of reg_clk against core_clk.
+  bit watch_reg_ack = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (watch_reg_ack && reg_ack !== 1'b0) begin
+      fail("reg_ack high in a read that a register-port reset ended in its access cycle");
+    end
+  end
+
+  task automatic reg_reset_in_access(int round, int wait_cycles);
+    logic [31:0] last_read;
+
+    reg_read(ADDR_ID, last_read);
+    wait_reg(wait_cycles);
+    // The request is driven here, 1 ns after a rising edge, so the next edge takes it without a
+    // race between the bench's assignment and the port's flop at the same edge.
+    @(posedge reg_clk);
+    #1.0;
+    reg_we = 1'b0;
+    reg_addr = ADDR_DELAY + 10'd15;
+    reg_req = 1'b1;
+    watch_reg_ack = 1'b1;
+    @(posedge reg_clk);
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    reg_rst_n = 1'b0;
+    #20.0;
+    reg_req = 1'b0;
+    #(RESET_MIN + 80.0);
+    reg_rst_n = 1'b1;
+    wait_ns(300.0);
+    watch_reg_ack = 1'b0;
+    checks++;
+    if (reg_rdata !== last_read) begin
+      fail($sformatf("round %0d: reg_rdata 0x%08h after a read that a register-port reset ended in its access cycle, expected the last read's 0x%08h",
+                     round, reg_rdata, last_read));
+    end
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] status;
     int sat;
@@ -1854,6 +1898,10 @@ module ace_tb;
       reg_reset_in_transfer(1'b0, cycle, 260.0, 8.9 + cycle * 0.7);
     end
     pass("register-port reset in every cycle of a transfer, restarted in the first cycle after");
+    for (int round = 0; round < 8; round++) begin
+      reg_reset_in_access(round, 3 * round);
+    end
+    pass("register-port reset in the access cycle of a read at eight phases of reg_clk, reg_rdata kept");
 
     // the register file and the search are left alone
     check_read(ADDR_CTRL, written_ctrl, "CTRL after register-port resets");
@@ -2112,6 +2160,52 @@ module ace_tb;
       fail($sformatf("STATUS 0x%08h: fe_lost not cleared by W1C", status));
     end
     check_epoch(1, 1'b1);
+    core_reset_with_fe_stopped();
+  endtask
+
+  // A core reset while fe_clk is stopped clears the fe_clk side of the sample FIFO as soon as the
+  // pin falls (interface, Resets), so after fe_clk restarts the first block starts with the first
+  // new sample. The fe_clk side leaves reset at the second edge after the restart and the sample
+  // register's synchronizer passes fe_rst_n at the fourth, so the first new sample is written at
+  // the fifth edge (12.5 ticks) and the tag needs three more input samples (7.5 ticks) at least.
+  task automatic core_reset_with_fe_stopped();
+    logic [31:0] status;
+    logic [31:0] high;
+    logic [31:0] low;
+    logic [47:0] returned;
+    longint ticks;
+
+    fe_running = 1'b0;
+    wait_ns(100.0);
+    pulse_core_reset(RESET_MIN + 100.0);
+    forget_configuration();
+    wait_ns(500.0);
+    reg_write(ADDR_CTRL, 32'h0000_0601);
+    wait_ns(2000.0);
+    reg_read(ADDR_STATUS, status);
+    checks++;
+    if (status[0] !== 1'b0 || status[8] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h with fe_clk stopped after a core reset: expected capture armed, fe_lost clear", status));
+    end
+    @(posedge core_clk);
+    returned = tag_time;
+    fe_running = 1'b1;
+    wait_ns(30000.0);
+    reg_read(ADDR_TAG_HI, high);
+    reg_read(ADDR_TAG_LO, low);
+    ticks = tag_ticks({high[15:0], low}) - tag_ticks(returned);
+    checks++;
+    if (ticks < 20 || ticks > 200) begin
+      fail($sformatf("block tag %s, %0d ticks after fe_clk restarted at %s following a core reset, expected 20 to 200",
+                     tag_text({high[15:0], low}), ticks, tag_text(returned)));
+    end else begin
+      pass($sformatf("core reset with fe_clk stopped: the first block's tag is %0d ticks after the restart", ticks));
+    end
+    reg_read(ADDR_STATUS, status);
+    checks++;
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("STATUS 0x%08h: fe_lost after fe_clk restarted", status));
+    end
   endtask
 
   // core_clk stops for 700 ns late in block 0 while fe_clk runs on. The
