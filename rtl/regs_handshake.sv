@@ -1,6 +1,7 @@
 // Register port handshake between reg_clk and core_clk.
-// The request is registered on reg_clk and synchronized into core_clk, where the command
-// is captured once per request and performed in the following cycle. The acknowledge level
+// The request is registered on reg_clk and synchronized into core_clk. The command is registered
+// on reg_clk at the edge at which the request flop rises, and captured from there on core_clk once
+// per request and performed in the following cycle. The acknowledge level
 // is synchronized back and registered as reg_ack, and read data are copied into reg_rdata
 // in the reg_clk cycle before reg_ack rises. The core side takes the register-port reset
 // from a synchronizer as a clear on its own edges, so an access cycle is never cut short.
@@ -25,6 +26,9 @@ module regs_handshake (
 );
 
   logic        req_held;
+  logic        held_we;
+  logic [9:0]  held_addr;
+  logic [31:0] held_wdata;
   logic        req_core;
   logic        ack_core;
   logic        ack_reg;
@@ -46,6 +50,22 @@ module regs_handshake (
     end
   end
 
+  // The command as it stands at the edge at which the request flop rises. These flops change only
+  // at that edge, so they hold the command that the request carries until the next request, whatever
+  // the host drives once it has dropped reg_req, a register-port reset included. They load on
+  // reg_clk's own edge, like the request flop, and have no reset. While a reset holds the request
+  // flop low, a load can take only the command of the request that the reset ended, which the host
+  // holds until the first reg_clk edge of the reset. The load condition reads reg_req in this block,
+  // as the request flop does, so that a simulation in which the host's change at an edge reaches the
+  // request flop at that edge gives the same edge to these flops.
+  always_ff @(posedge reg_clk) begin
+    if (reg_req && !req_held) begin
+      held_we    <= reg_we;
+      held_addr  <= reg_addr;
+      held_wdata <= reg_wdata;
+    end
+  end
+
   sync_bit u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -63,12 +83,12 @@ module regs_handshake (
     .gclk    (capture_clk)
   );
 
-  // The host holds these still from before reg_req rises until it sees reg_ack, so they
-  // are stable when the synchronized request captures them.
+  // The held command is still from the reg_clk edge at which the request flop rose, at least two
+  // core_clk edges before the synchronized request captures it.
   always_ff @(posedge capture_clk) begin
-    cmd_we    <= reg_we;
-    cmd_addr  <= reg_addr;
-    cmd_wdata <= reg_wdata;
+    cmd_we    <= held_we;
+    cmd_addr  <= held_addr;
+    cmd_wdata <= held_wdata;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

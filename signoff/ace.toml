@@ -117,12 +117,12 @@ scheme = "synchroniser"
 from = ["u_regs.u_handshake.req_held", "u_regs.u_handshake.ack_core"]
 reason = "request and acknowledge levels of the four-phase handshake"
 
-# In shift these pins are timed against scan_clk like every other data pin.
+# In shift every register runs on scan_clk, so these are no crossings there.
 [[crossing]]
 scheme = "qualified"
-from = ["reg_addr", "reg_wdata", "u_regs.u_handshake.read_hold"]
+from = ["u_regs.u_handshake.held_*", "u_regs.u_handshake.read_hold"]
 modes = ["func"]
-reason = "held by the protocol and captured behind a clock gate that the synchronized request or acknowledge enables"
+reason = "the command, held on reg_clk from the edge at which the request flop rises until the next request, and the read data, held until the next read; each is captured behind a clock gate that the synchronized request or acknowledge enables"
 
 # The check takes a named scalar pin as asynchronous, so reg_we can't be qualified like reg_addr. It is timed
 # against reg_clk, and its reg_clk load (the read data gate) is no crossing.
