@@ -26,6 +26,8 @@ module regs_handshake (
 );
 
   logic        req_held;
+  logic [2:0]  req_history;
+  logic        load;
   logic        held_we;
   logic [9:0]  held_addr;
   logic [31:0] held_wdata;
@@ -50,16 +52,24 @@ module regs_handshake (
     end
   end
 
-  // The command as it stands at the edge at which the request flop rises. These flops change only
-  // at that edge, so they hold the command that the request carries until the next request, whatever
-  // the host drives once it has dropped reg_req, a register-port reset included. They load on
-  // reg_clk's own edge, like the request flop, and have no reset. While a reset holds the request
-  // flop low, a load can take only the command of the request that the reset ended, which the host
-  // holds until the first reg_clk edge of the reset. The load condition reads reg_req in this block,
-  // as the request flop does, so that a simulation in which the host's change at an edge reaches the
-  // request flop at that edge gives the same edge to these flops.
+  // Copy of the command. The copy follows the pins only after reg_req has been low at three edges in
+  // a row, which the handshake gives between any two transfers, so it takes the command at the first
+  // edge that sees reg_req high, the edge at which the request flop rises, and then holds it until
+  // three edges after the host drops reg_req, whatever the host drives meanwhile. A core reset, in
+  // which the host holds reg_req and the command, leaves the copy as it is. A register-
+  // port reset clears the request flop at once, but the core side can still capture the copy at up
+  // to three core_clk edges after the reset reaches its synchronizer, within 40 ns of the fall at the
+  // pin. The host drops reg_req at the earliest as the reset falls, so the copy can change no sooner
+  // than 60 ns after the fall. The load depends on flops alone, and neither these flops nor the
+  // history of reg_req has a reset.
   always_ff @(posedge reg_clk) begin
-    if (reg_req && !req_held) begin
+    req_history <= {req_history[1:0], reg_req};
+  end
+
+  assign load = ~|req_history;
+
+  always_ff @(posedge reg_clk) begin
+    if (load) begin
       held_we    <= reg_we;
       held_addr  <= reg_addr;
       held_wdata <= reg_wdata;
