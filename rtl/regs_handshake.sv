@@ -28,6 +28,7 @@ module regs_handshake (
   logic        req_held;
   logic [2:0]  req_history;
   logic        load;
+  logic        load_clk;
   logic        held_we;
   logic [9:0]  held_addr;
   logic [31:0] held_wdata;
@@ -60,20 +61,25 @@ module regs_handshake (
   // port reset clears the request flop at once, but the core side can still capture the copy at up
   // to three core_clk edges after the reset reaches its synchronizer, within 40 ns of the fall at the
   // pin. The host drops reg_req at the earliest as the reset falls, so the copy can change no sooner
-  // than 60 ns after the fall. The load depends on flops alone, and neither these flops nor the
-  // history of reg_req has a reset.
+  // than 60 ns after the fall. The gate's enable depends on flops alone, so it is settled long before
+  // each edge, and neither these flops nor the history of reg_req has a reset.
   always_ff @(posedge reg_clk) begin
     req_history <= {req_history[1:0], reg_req};
   end
 
   assign load = ~|req_history;
 
-  always_ff @(posedge reg_clk) begin
-    if (load) begin
-      held_we    <= reg_we;
-      held_addr  <= reg_addr;
-      held_wdata <= reg_wdata;
-    end
+  clock_gate u_gate_load (
+    .clk     (reg_clk),
+    .en      (load),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    held_we    <= reg_we;
+    held_addr  <= reg_addr;
+    held_wdata <= reg_wdata;
   end
 
   sync_bit u_req_sync (
