@@ -1,6 +1,7 @@
 // Register-port reset in the first cycles of a transfer. The reset falls at a point stepped over
-// the first 70 ns after reg_req rises; at the next reg_clk edge the host drops reg_req, as the
-// interface asks, and sets reg_we, reg_addr and reg_wdata up for another transfer. The engine may
+// the first 70 ns after reg_req rises; the host drops reg_req, as the interface asks, and sets
+// reg_we, reg_addr and reg_wdata up for another transfer, either at the next reg_clk edge or at
+// the fall itself, as a host whose port logic the same reset clears would. The engine may
 // perform the interrupted transfer or none, but never the one that the host set up afterwards:
 // no other register changes, and reg_rdata changes only to the data of an interrupted read.
 `timescale 1ns / 1ps
@@ -145,6 +146,7 @@ module ace_reg_cmd_reset_tb;
     logic [31:0] last_read;
     logic        first_write;
     logic        then_write;
+    logic        at_fall;
     real         fall_ns;
     int          errors_before;
 
@@ -158,12 +160,14 @@ module ace_reg_cmd_reset_tb;
     transfer(1'b1, ADDR_DOPPLER, DOPPLER_VALUE, value);
     transfer(1'b1, ADDR_THRESHOLD, THRESHOLD_VALUE, value);
 
-    for (int round = 0; round < 4 * STEPS; round++) begin
+    for (int round = 0; round < 8 * STEPS; round++) begin
       // rounds 0 to 56: a write of DOPPLER, then a write of SAT_ENABLE set up; 57 to 113: the same
       // write, then a read of THRESHOLD set up; 114 to 170: a read of DOPPLER, then the write;
-      // 171 to 227: the read, then the read of THRESHOLD
-      first_write = (round / STEPS) < 2;
+      // 171 to 227: the read, then the read of THRESHOLD. The host changes its outputs at the next
+      // reg_clk edge in rounds 0 to 227, and at the fall in rounds 228 to 455.
+      first_write = ((round / STEPS) % 4) < 2;
       then_write = ((round / STEPS) % 2) == 0;
+      at_fall = round >= 4 * STEPS;
       fall_ns = STEP_NS * (round % STEPS);
       round_id = round;
       watch_failed = 1'b0;
@@ -183,9 +187,11 @@ module ace_reg_cmd_reset_tb;
       watch = 1'b1;
       #(fall_ns);
       reg_rst_n = 1'b0;
-      // the first reg_clk edge of the reset: drop reg_req and set up another transfer
-      @(posedge reg_clk);
-      #1;
+      // at the fall or at the first reg_clk edge of the reset: drop reg_req and set up another transfer
+      if (!at_fall) begin
+        @(posedge reg_clk);
+        #1;
+      end
       reg_req = 1'b0;
       reg_we = then_write;
       reg_addr = then_write ? ADDR_SAT_ENABLE : ADDR_THRESHOLD;
@@ -220,7 +226,7 @@ module ace_reg_cmd_reset_tb;
     end
 
     $display("ace_reg_cmd_reset_tb: %0d rounds, %0d failed, the interrupted write performed in %0d",
-             4 * STEPS, failed_rounds, performed);
+             8 * STEPS, failed_rounds, performed);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
