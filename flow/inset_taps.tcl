@@ -78,24 +78,28 @@ foreach blockage [$block getBlockages] {
         set left [$piece xMin]
         set right [$piece xMax]
         set y [$piece yMin]
-        set count [expr {int(ceil(($right - $left) / (2.0 * $reach * $dbu)))}]
-        for {set index 0} {$index < $count} {incr index} {
-            # Free site nearest the middle of this tap's share of the piece
-            set middle [expr {$left + ($right - $left) * (2 * $index + 1) / (2.0 * $count)}]
+        # Cover the piece from its west end: the next tap goes on the free site farthest east that
+        # still lies within reach of the first point not yet covered. Taps at the free site nearest
+        # the middle of equal shares left a clock gate 22.08 um from a tap where cells filled the
+        # middle of a share (r96).
+        set reach_dbu [expr {round($reach * $dbu)}]
+        set covered $left
+        while {$covered < $right} {
             set best ""
             for {set x $left} {$x + $tap_width <= $right} {incr x $site} {
+                if {$x - $covered > $reach_dbu} {
+                    break
+                }
                 if {[free_at $spans $y $x $tap_width]} {
-                    set distance [expr {abs($x + $tap_width / 2.0 - $middle)}]
-                    if {$best eq "" || $distance < [lindex $best 1]} {
-                        set best [list $x $distance]
-                    }
+                    set best $x
                 }
             }
-            if {$best eq ""} {
-                error [format "inset_taps: no free site in the row piece at (%.2f, %.2f)" \
-                           [expr {double($left) / $dbu}] [expr {double($y) / $dbu}]]
+            if {$best eq "" || $best < $covered - $reach_dbu} {
+                error [format "inset_taps: no free site within %.1f um of (%.2f, %.2f) in the row piece %.2f to %.2f um" \
+                           $reach [expr {double($covered) / $dbu}] [expr {double($y) / $dbu}] \
+                           [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
             }
-            set x [lindex $best 0]
+            set x $best
             set tap [odb::dbInst_create $block $tap_master "TAP_inset_$added"]
             $tap setOrient [$row getOrient]
             $tap setLocation $x $y
@@ -107,6 +111,7 @@ foreach blockage [$block getBlockages] {
                       $added [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
                       [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
             incr added
+            set covered [expr {$x + $reach_dbu + 1}]
         }
     }
 }
