@@ -269,9 +269,11 @@ by a ``sky130_fd_sc_hd__buf_4``, and every output carries 10 fF.
 
 The ``fe_data`` delays mean that each word is valid from 2.5 ns before to
 2.5 ns after every ``fe_clk`` edge at the pins. ``reg_we``, ``reg_addr``
-and ``reg_wdata`` are taken by ``core_clk`` flops once the synchronized
-request arrives, so the host must hold them from before ``reg_req`` rises
-until it sees ``reg_ack`` high, as the handshake requires. The reset pins
+and ``reg_wdata`` are taken by ``reg_clk`` flops at the edge that takes
+``reg_req``, within the same budget, and the host holds them until it
+drops ``reg_req`` (interface, Register port). The core side performs the
+transfer from that copy, so a transfer that a reset ends, which is never
+acknowledged, performs the command that its request carried or none. The reset pins
 are bounded to one ``core_clk`` period up to their synchronizers.
 ``test_mode`` and ``scan_en`` are held constant in each mode and have no
 budget.

@@ -258,6 +258,11 @@ The port is a four-phase handshake on ``reg_clk`` with word addresses.
 4. The engine drops ``reg_ack``. The host may raise ``reg_req`` again at
    the edge at which it samples ``reg_ack`` low.
 
+The engine takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` at the
+``reg_clk`` edge that takes ``reg_req`` and performs the transfer from
+that copy, so what the host drives after that edge is never performed as
+part of the transfer.
+
 A transfer takes about 10 ``reg_clk`` cycles. Reads of an
 unused or write-only address (KEY_COMMIT, KEY_STAGE0 to 3) return 0, and
 writes to an unused or read-only address are acknowledged and have no
@@ -558,7 +563,9 @@ so the transfer in progress ends without an acknowledge, whether or not it
 was already performed. The core side takes it from the second or third
 ``core_clk`` edge after the fall, so a transfer can still be performed at
 those edges, and its access cycle is never cut short: a KEY_COMMIT either
-copies the staged key or sets STATUS.key_error. The host drops ``reg_req``
+copies the staged key or sets STATUS.key_error. A transfer performed
+there is always the one that the interrupted request carried, whatever
+the host drives once it has dropped ``reg_req`` (Register port). The host drops ``reg_req``
 while ``reg_rst_n`` is low and starts the transfer again after the reset. A host that holds
 ``reg_req`` high instead has the transfer performed again and acknowledged
 once the reset ends. The host may start a transfer in the first

@@ -564,9 +564,11 @@ Crossings
 
 * Sample FIFO: Gray pointers through two-flop synchronizers each way.
 * Register handshake: ``reg_req`` into ``core_clk`` and the acknowledge
-  back into ``reg_clk``, each through two flops. Address, write data and
-  read data are held stable by the protocol and sampled after the
-  synchronized edge.
+  back into ``reg_clk``, each through two flops. The command (write
+  enable, address, write data) is copied into ``reg_clk`` flops at the
+  edge at which the request flop rises and held there until three
+  ``reg_clk`` edges after ``reg_req`` falls; it and the read data are
+  sampled after the synchronized edge.
 * Resets: each taken through two flops on the clock of the logic that it
   clears (see Resets below).
 
@@ -597,7 +599,10 @@ cycle, so both pointers move only in Gray steps and neither synchronizer
 ever sees a pointer jump. The ``reg_clk`` side of the handshake keeps its
 asynchronous clear, while the acknowledge synchronizer and the flop that
 opens the gate of ``reg_rdata`` have no reset, so that gate never sees a
-reset between edges. Every reset clears the core's acknowledge within a few
+reset between edges. The copy of the command has no reset either: its
+clock gate opens only while ``reg_req`` has been low at the last three
+``reg_clk`` edges, a history kept in three flops without reset, so a
+reset never changes the copy or its enable between edges. Every reset clears the core's acknowledge within a few
 ``core_clk`` cycles, long before the ``reg_clk`` side leaves its reset.
 
 .. list-table::

@@ -122,7 +122,7 @@ reason = "request and acknowledge levels of the four-phase handshake"
 scheme = "qualified"
 from = ["u_regs.u_handshake.held_*", "u_regs.u_handshake.read_hold"]
 modes = ["func"]
-reason = "the command, held on reg_clk from the edge at which the request flop rises until the next request, and the read data, held until the next read; each is captured behind a clock gate that the synchronized request or acknowledge enables"
+reason = "the command, held on reg_clk from the edge at which the request flop rises until three reg_clk edges after reg_req falls, and the read data, held until the next read; each is captured behind a clock gate that the synchronized request or acknowledge enables"
 
 # The check takes a named scalar pin as asynchronous, so reg_we can't be qualified like reg_addr. It is timed
 # against reg_clk, and its reg_clk load (the read data gate) is no crossing.
