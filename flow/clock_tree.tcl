@@ -496,31 +496,15 @@ namespace eval clock_tree {
         return $nodes
     }
 
-    # Longer side of the parts of a box at a depth
-    proc part_side {box depth} {
-        for {set level 0} {$level < $depth} {incr level} {
-            set box [lindex [halves $box] 0]
-        }
-        lassign $box x0 y0 x1 y1
-        return [expr {max($x1 - $x0, $y1 - $y0)}]
-    }
-
-    # The depth is also at least the one at which no part is longer than h_part_side um. Fitting
-    # alone had given the core_clk tree depth 4 on this outline (parts of about 765 x 510 um), until
-    # r96 fitted its branches at depth 2: parts of 1,530 x 1,020 um, whose long arms the balancing
-    # made up with 4,544 delay cells against r95's 2,607, for an insertion of 4.598 ns and a skew of
-    # 0.670 ns at sign-off (3.949 and 0.501 ns on r95).
-    variable h_part_side 800.0
     proc h_tree {net height} {
         variable h_depth
-        variable h_part_side
         set items [lmap item [loads $net] {lreplace $item 2 2 $height}]
         set xs [lmap item $items {lindex $item 0}]
         set ys [lmap item $items {lindex $item 1}]
         set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
                       [expr {[tcl::mathfunc::max {*}$xs] + 0.01}] [expr {[tcl::mathfunc::max {*}$ys] + 0.01}]]
         set depth 1
-        while {$depth < 8 && (![fits $items $box $depth] || [part_side $box $depth] > $h_part_side)} {
+        while {$depth < 8 && ![fits $items $box $depth]} {
             incr depth
         }
         set h_depth $depth
