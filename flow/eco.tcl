@@ -244,6 +244,90 @@ proc split_tree_nets {limit} {
     return [expr {[llength $slow] + [llength $single]}]
 }
 
+# Well taps for the row pieces at the ends of the hardened insets. Those insets lose their rows with
+# the taps in them (flow/tapcell.tcl), and those taps had also served the wells of the rows kept at
+# each end of an inset. Taps added with the floorplan, before detailed placement or after it moved
+# the layout as a whole (r90, r91, r93), and taps put on free sites after the route left a clock gate
+# 22.08 um from a tap where cells filled a piece (r96). So each piece gets its taps here, on the routed
+# layout, at the middle of equal shares of the piece, so that every point of it lies within 13 um of
+# a tap; the cells under a tap are moved aside by the placement and their nets routed again.
+proc inset_taps {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach 13.0
+    set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+    set tap_width [$tap_master getWidth]
+    set power ""
+    set ground ""
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $tap_master} {
+            set power [[$inst findITerm VPWR] getNet]
+            set ground [[$inst findITerm VGND] getNet]
+            break
+        }
+    }
+    if {$power eq "" || $power eq "NULL" || $ground eq "NULL"} {
+        error "eco: no connected tap cell to take the supplies from"
+    }
+    set core [$block getCoreArea]
+    set added 0
+    set pieces 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        if {[$box xMin] != [$core xMin] && [$box xMax] != [$core xMax]} {
+            continue
+        }
+        foreach row [$block getRows] {
+            set piece [$row getBBox]
+            if {[$piece xMin] < [$box xMin] || [$piece xMax] > [$box xMax]} {
+                continue
+            }
+            if {[$piece yMin] != [$box yMax] && [$piece yMax] != [$box yMin]} {
+                continue
+            }
+            incr pieces
+            set site [[$row getSite] getWidth]
+            set left [$piece xMin]
+            set right [$piece xMax]
+            set y [$piece yMin]
+            set count [expr {int(ceil(($right - $left) / (2.0 * $reach * $dbu)))}]
+            for {set index 0} {$index < $count} {incr index} {
+                set middle [expr {$left + ($right - $left) * (2 * $index + 1) / (2.0 * $count)}]
+                set x [expr {$left + int(round(($middle - $tap_width / 2.0 - $left) / $site)) * $site}]
+                set x [expr {min(max($x, $left), $right - $tap_width)}]
+                # The cells under the tap move aside
+                foreach inst [$block getInsts] {
+                    if {![$inst isPlaced] || [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+                        continue
+                    }
+                    set cell [$inst getBBox]
+                    if {[$cell yMin] == $y && [$cell xMin] < $x + $tap_width && [$cell xMax] > $x} {
+                        lappend ::moved [$inst getName]
+                    }
+                }
+                set tap [odb::dbInst_create $block $tap_master "TAP_inset_$added"]
+                $tap setOrient [$row getOrient]
+                $tap setLocation $x $y
+                $tap setPlacementStatus FIRM
+                [$tap findITerm VPWR] connect $power
+                [$tap findITerm VGND] connect $ground
+                puts [format "eco: TAP_inset_%d at (%.2f, %.2f) in the piece %.2f to %.2f um" \
+                          $added [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                          [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
+                incr added
+            }
+        }
+    }
+    if {$pieces == 0} {
+        error "eco: no row piece at the end of a hardened inset"
+    }
+    puts "eco: $added taps in $pieces row pieces at the ends of the hardened insets, [llength $::moved] cells moved aside"
+    return $added
+}
+
 # Only new and resized cells move: the rest stay where they were routed. The nets whose pins changed
 # or moved lose their wires and are routed again, and new long wires get their antenna repair.
 proc settle {before mode label tag} {
@@ -864,6 +948,35 @@ if {$changes > 0} {
     puts "eco: $mode clock changes leave [slew_misses] slew misses"
 } else {
     global_route -end_incremental
+}
+
+# The balance and the clock changes above can leave a tree net slow that the rounds did not split: on
+# r96 the balance hung eight delay chains on one clkinv_16 whose input a delay cell had fed during the
+# rounds, so the rounds left it alone, and its net read 0.422 ns here but 0.556 ns at sign-off, past
+# the 0.5 ns limit. This last split applies the rounds' rule once more. A lower limit here (0.36 ns)
+# split six nets on a trial of r96's layout and took the flow's skew from 0.479 to 0.937 ns, since no
+# balance follows.
+if {$mode eq "func"} {
+    set before [instances]
+    set moved {}
+    global_route -start_incremental
+    set late [split_tree_nets $::env(ECO_TREE_SLEW)]
+    puts "eco: $late clock tree nets split after the balance"
+    if {$late > 0} {
+        settle $before $mode "late tree splits" late_splits
+        extract late_splits
+    } else {
+        global_route -end_incremental
+    }
+}
+
+if {$mode eq "func"} {
+    set before [instances]
+    set moved {}
+    global_route -start_incremental
+    inset_taps
+    settle $before $mode "inset taps" inset_taps
+    extract inset_taps
 }
 
 check_antennas -report_file $::env(OUT_DIR)/antennas.log

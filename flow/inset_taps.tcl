@@ -5,12 +5,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The insets beside the wide macros lose their rows with the taps in them (flow/tapcell.tcl), and those
-# taps had also served the wells of the rows kept at each end of an inset. Taps added there with the
-# floorplan, before detailed placement or after it all moved the layout as a whole (r90, r91, r93), so
-# each such piece gets its taps here, after the route and before the filler cells, on free sites only.
-# A tap has no signal pin and only the rails on met1, so nothing moves and nothing is routed again.
-# Every point of a piece is kept within 13 um of a tap, under the 15 um of the kit's rule.
-set reach 13.0
+# taps had also served the wells of the rows kept at each end of an inset. The repair stage puts taps
+# into those pieces on the routed layout (flow/eco.tcl, inset_taps). This stage, after the route and
+# before the filler cells, checks that every point of each piece lies within reach of a tap, and where
+# one does not, adds a tap on a free site; it fails where there is none. A tap has no signal pin and
+# only the rails on met1, so nothing moves and nothing is routed again.
+set reach 14.5
 set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
 set tap_width [$tap_master getWidth]
 
@@ -38,6 +38,14 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Taps already in each row, by its bottom edge
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master && [$inst isPlaced]} {
+        dict lappend taps [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
 }
 
 proc free_at {spans y x width} {
@@ -78,13 +86,24 @@ foreach blockage [$block getBlockages] {
         set left [$piece xMin]
         set right [$piece xMax]
         set y [$piece yMin]
-        # Cover the piece from its west end: the next tap goes on the free site farthest east that
-        # still lies within reach of the first point not yet covered. Taps at the free site nearest
-        # the middle of equal shares left a clock gate 22.08 um from a tap where cells filled the
-        # middle of a share (r96).
+        # Cover the piece from its west end with the taps that are there, and where none is within
+        # reach of the first point not yet covered, with one on the free site farthest east that is
         set reach_dbu [expr {round($reach * $dbu)}]
         set covered $left
         while {$covered < $right} {
+            # A tap already there, the farthest east within reach of the first point not yet covered
+            set found ""
+            if {[dict exists $taps $y]} {
+                foreach x [dict get $taps $y] {
+                    if {abs($x - $covered) <= $reach_dbu && ($found eq "" || $x > $found)} {
+                        set found $x
+                    }
+                }
+            }
+            if {$found ne ""} {
+                set covered [expr {$found + $reach_dbu + 1}]
+                continue
+            }
             set best ""
             for {set x $left} {$x + $tap_width <= $right} {incr x $site} {
                 if {$x - $covered > $reach_dbu} {
@@ -100,14 +119,14 @@ foreach blockage [$block getBlockages] {
                            [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
             }
             set x $best
-            set tap [odb::dbInst_create $block $tap_master "TAP_inset_$added"]
+            set tap [odb::dbInst_create $block $tap_master "TAP_inset_late_$added"]
             $tap setOrient [$row getOrient]
             $tap setLocation $x $y
             $tap setPlacementStatus $status
             [$tap findITerm VPWR] connect $power
             [$tap findITerm VGND] connect $ground
             dict lappend spans $y [list $x [expr {$x + $tap_width}]]
-            puts [format "inset_taps: TAP_inset_%d at (%.2f, %.2f) in the piece %.2f to %.2f um" \
+            puts [format "inset_taps: TAP_inset_late_%d at (%.2f, %.2f) in the piece %.2f to %.2f um" \
                       $added [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
                       [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
             incr added
@@ -118,6 +137,6 @@ foreach blockage [$block getBlockages] {
 if {$pieces == 0} {
     error "inset_taps: no row piece at the end of a hardened inset"
 }
-puts "inset_taps: $added taps in $pieces row pieces at the ends of the hardened insets"
+puts "inset_taps: $pieces row pieces at the ends of the hardened insets covered, $added taps added"
 
 write_db $::env(OUT_DB)
