@@ -328,6 +328,44 @@ proc inset_taps {} {
     return $added
 }
 
+# Slowest load of each clock tree net of a 16-drive cell whose slowest load edge is over limit, met
+# half way (see meet_half_way). Unlike a split, this leaves the feeding cell's load as it was.
+proc far_loads {limit} {
+    set block [ord::get_db_block]
+    set strong {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+    set slow {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $strong} {
+            continue
+        }
+        set out [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]]
+        set net [$out getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0.0
+        set far ""
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set iterm [sta::sta_to_db_pin $pin]
+                set far [concat [clock_tree::pin_xy $iterm] [list $iterm]]
+            }
+        }
+        if {$worst > $limit && $far ne ""} {
+            lappend slow [list $inst $net $far $worst]
+        }
+    }
+    foreach entry $slow {
+        meet_half_way {*}$entry
+    }
+    return [llength $slow]
+}
+
 # Only new and resized cells move: the rest stay where they were routed. The nets whose pins changed
 # or moved lose their wires and are routed again, and new long wires get their antenna repair.
 proc settle {before mode label tag} {
@@ -953,18 +991,30 @@ if {$changes > 0} {
 # The balance and the clock changes above can leave a tree net slow that the rounds did not split: on
 # r96 the balance hung eight delay chains on one clkinv_16 whose input a delay cell had fed during the
 # rounds, so the rounds left it alone, and its net read 0.422 ns here but 0.556 ns at sign-off, past
-# the 0.5 ns limit. This last split applies the rounds' rule once more. A lower limit here (0.36 ns)
-# split six nets on a trial of r96's layout and took the flow's skew from 0.479 to 0.937 ns, since no
-# balance follows.
-if {$mode eq "func"} {
+# the 0.5 ns limit, at a delay cell 440 um north of the other seven. Trials on r96's layout, each
+# judged at sign-off: a split by the rounds' rule left 0.554 ns at that cell, the split's new driver
+# half way to its loads 0.528 ns, and that cell met half way alone 0.522 ns at the new repeater's input
+# on the long net of the other seven. So the rounds' split comes first, and then the slowest load of
+# each tree net over ECO_FAR_SLEW is met half way. That limit is lower than the rounds' because the
+# flow's extraction reads clock nets 17 to 36% lighter than sign-off's (0.5 ns less 36% is 0.32 to
+# 0.37 ns); a split at such a limit instead took six nets and the flow's skew from 0.479 to 0.937 ns.
+foreach {pass limit} [list split $::env(ECO_TREE_SLEW) far $::env(ECO_FAR_SLEW)] {
+    if {$mode ne "func"} {
+        break
+    }
     set before [instances]
     set moved {}
     global_route -start_incremental
-    set late [split_tree_nets $::env(ECO_TREE_SLEW)]
-    puts "eco: $late clock tree nets split after the balance"
+    if {$pass eq "split"} {
+        set late [split_tree_nets $limit]
+        puts "eco: $late clock tree nets split after the balance"
+    } else {
+        set late [far_loads $limit]
+        puts "eco: $late slow clock tree loads met half way after the balance"
+    }
     if {$late > 0} {
-        settle $before $mode "late tree splits" late_splits
-        extract late_splits
+        settle $before $mode "late $pass" late_$pass
+        extract late_$pass
     } else {
         global_route -end_incremental
     }
