@@ -991,30 +991,21 @@ if {$changes > 0} {
 # The balance and the clock changes above can leave a tree net slow that the rounds did not split: on
 # r96 the balance hung eight delay chains on one clkinv_16 whose input a delay cell had fed during the
 # rounds, so the rounds left it alone, and its net read 0.422 ns here but 0.556 ns at sign-off, past
-# the 0.5 ns limit, at a delay cell 440 um north of the other seven. Trials on r96's layout, each
-# judged at sign-off: a split by the rounds' rule left 0.554 ns at that cell, the split's new driver
-# half way to its loads 0.528 ns, and that cell met half way alone 0.522 ns at the new repeater's input
-# on the long net of the other seven. So the rounds' split comes first, and then the slowest load of
-# each tree net over ECO_FAR_SLEW is met half way. That limit is lower than the rounds' because the
-# flow's extraction reads clock nets 17 to 36% lighter than sign-off's (0.5 ns less 36% is 0.32 to
-# 0.37 ns); a split at such a limit instead took six nets and the flow's skew from 0.479 to 0.937 ns.
-foreach {pass limit} [list split $::env(ECO_TREE_SLEW) far $::env(ECO_FAR_SLEW)] {
-    if {$mode ne "func"} {
-        break
-    }
+# the 0.5 ns limit, at a delay cell 440 um north of the other seven. So the slowest load of each tree
+# net over the rounds' limit is met half way (0.522 ns at sign-off at the new repeater's input on r96's
+# layout, r101). Trials that were not kept: a split by the rounds' rule, 0.554 ns (r99); the split's new
+# driver half way to its loads, 0.528 ns (r100); a split at 0.36 ns, six nets split and the flow's skew
+# from 0.479 to 0.937 ns (r98); the split and then this pass at 0.36 ns, which moved tree cells and left
+# 0.66 ns edges on the flow's extraction and stopped the shift repairs (r102).
+if {$mode eq "func"} {
     set before [instances]
     set moved {}
     global_route -start_incremental
-    if {$pass eq "split"} {
-        set late [split_tree_nets $limit]
-        puts "eco: $late clock tree nets split after the balance"
-    } else {
-        set late [far_loads $limit]
-        puts "eco: $late slow clock tree loads met half way after the balance"
-    }
+    set late [far_loads $::env(ECO_TREE_SLEW)]
+    puts "eco: $late slow clock tree loads met half way after the balance"
     if {$late > 0} {
-        settle $before $mode "late $pass" late_$pass
-        extract late_$pass
+        settle $before $mode "late far loads" late_far_loads
+        extract late_far_loads
     } else {
         global_route -end_incremental
     }
