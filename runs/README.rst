@@ -809,6 +809,71 @@ The r02 lines are the two-lane netlist.
      - 0
      - 37.5%; SIGNOFF OPEN, 28 groups passed, only the die-area goal open; setup +0.066, hold +0.067 ns at sign-off; core_clk 3.949 ns; make equiv proved; the own checks failed only on the utilization start value
 
+   * - r96
+     - make signoff on a clean checkout of 8712ee5 (the register port's command copy); whole sign-off
+     - +0.486
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 37.7%; SIGNOFF FAIL: tap item (a clock gate copy 22.08 um from a tap) and slew (0.556 ns at a delay cell); core_clk 4.598 and 0.670 ns on the own check; make equiv inconclusive on the routed netlist
+   * - r97
+     - r96's placement, H-tree halved to parts of at most 800 um (0e3980f); stopped in the repairs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - H-tree depth 3, eleven stages, balance aimed at 3.988 ns (3.760 on r96); the inset taps found no free site at a piece's west end; not kept
+   * - r98
+     - r96's placement, inset taps in the last func repair and a late tree split at 0.36 ns; routed
+     - +0.285
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - six nets split, flow skew 0.937 ns (0.479 without); not kept
+   * - r99
+     - r96's placement, late split by the rounds' rule (4a48567); routed; placement, parasitics, electrical, slack, clocks of sign-off
+     - +0.474
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - tap item passed; slew 0.554 ns at core_clk_delay_2261/A
+   * - r100
+     - as r99, the split's new driver half way to its loads; the same sign-off groups
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - slew 0.528 ns at the same pin
+   * - r101
+     - r96's placement, the slowest load of each slow tree net met half way; the same sign-off groups and the own clock check
+     - +0.479
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - slew 0.522 ns at the new repeater's input; sign-off setup +0.406, hold +0.074 ns; core_clk 4.602 and 0.714 ns on the own check
+   * - r102
+     - make signoff on a clean checkout of 0051ca3 (split, then far loads at 0.36 ns); stopped in the shift repairs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - six loads met half way moved tree cells and left 0.64 to 0.66 ns edges on the flow's extraction; not kept
+   * - r103
+     - make signoff on a clean checkout of adeeebc (r101's repairs); whole sign-off
+     - +0.479
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 37.7%; SIGNOFF OPEN, 27 groups passed, open the listed slew item (0.522 ns) and the die-area goal; sign-off setup +0.406, hold +0.074 ns; core_clk 4.602 and 0.714 ns on the own check (listed); make equiv inconclusive (listed)
+
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
 ``r06_repair_on_150.rst``, ``r07_density_050.rst``, ``r08_band_b_195.rst``, ``r09_repipelined_placement.rst``,
@@ -836,10 +901,12 @@ r92, the layout of the reset change), ``r93_inset_taps_and_clock_root.rst``
 (r93 and r94, the taps at the inset ends and the ``core_clk`` root mux) and
 ``r95_release.rst`` (with ``r95_signoff_excerpt.txt``, and the CI,
 bench and mutants runs after the release, with the top-level bench change
-of 084e5a2 and its revert).
+of 084e5a2 and its revert) and ``r96_register_command.rst`` (r96 to r103,
+the layout of the register port's command copy, with
+``r103_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
-the routed layout of r95 (``flow/images.tcl``, as ``make run-images`` runs
-it), and ``signoff.csv`` holds the main figures of r95's whole sign-off.
+the routed layout of r103 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r103's whole sign-off.
 For r56 to r61b, WNS and hold are the flow's on its final extraction, and the
 sign-off groups named were run alone on the run's layout with an output
 folder of their own.

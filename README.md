@@ -9,43 +9,48 @@ leave on a 64-bit valid/ready port. The block is one flat level, `ace`, in
 sky130 (`sky130_fd_sc_hd` and 14 of the kit's SRAM macros) at a 102.3 MHz
 core clock.
 
-![Routed layout of r95, commit 3842109](runs/layout.png)
+![Routed layout of r103, commit adeeebc](runs/layout.png)
 
-**Status: not signed off.** Release 1.4 is commit 3842109. `make signoff`
-on a clean checkout of it (run r95) gave **SIGNOFF OPEN**: 28 of sign-off's
-checks passed, among them setup and hold in both modes, the clocks group,
-slew, capacitance and port buffers, the tap rule, antennas, DRC, LVS,
-power, IR drop, equivalence, the bench, coverage and mutants. The one open
-group is the die-area goal, listed in `signoff/pending`. The own checks
-passed but for the utilization's start value (listed), and `make equiv`
-proved the netlist equal to the RTL. Release 1.4 carries the RTL of review
-DR33, which takes every reset into the `core_clk` logic through level
-synchronizers (see "RTL freeze and outline"), on release 1.3's outline,
-3,060 x 2,040 um (die 6.35 mm2). Its repairs after routing add well taps to
-the row pieces at the ends of the hardened insets and make the `core_clk`
-root mux a `mux2_8`, which brings the insertion to 3.949 ns against 4.0
-(4.027 ns before; run records r82 to r92, r93 and r94, and r95). The
-outline that the specification's 55% utilization asks for, 2,820 x 1,880
-um, would leave 17.5 um for the crossings of the south tier's gap beside
-the south pins, six times its tracks, so the die-area goal and the
-utilization stay open (run records r27 to r31, r63 to r75, r76 to r80 and
-r81). Sign-off's early run on the placement fails its tap item, because
-those taps come after the route; CI passes it as listed.
+**Status: not signed off.** The last release is 1.4 (commit 3842109,
+run r95). The current RTL adds the register port's copy of the command on
+`reg_clk`, and `make signoff` on a clean checkout of commit adeeebc (run
+r103) gave **SIGNOFF OPEN**: 27 of sign-off's groups passed, among them
+setup and hold in both modes, the clocks group, the tap rule, antennas, DRC, LVS, power, IR drop, equivalence, the
+bench, coverage and mutants. Two groups are open, each item listed in
+`signoff/pending`: the die-area goal (6.35 mm2 against 5.41) and one pin's
+slew in the electrical group, 0.522 ns against 0.5 at a repeater on the
+`core_clk` tree, after four repairs tried (run records r96 to r103); the
+group's other items, capacitance, fanout and port buffers among them,
+passed. The own
+checks miss the `core_clk` insertion (4.602 ns against 4.0) and skew
+(0.714 ns against 0.6) and the utilization's start value, all listed, and
+`make equiv` found no proof on the routed netlist (listed); sign-off's own
+equivalence and rtl groups passed. This layout is therefore not released.
+The outline is release 1.3's, 3,060 x 2,040 um (die 6.35 mm2). The outline
+that the specification's 55% utilization asks for, 2,820 x 1,880 um, would
+leave 17.5 um for the crossings of the south tier's gap beside the south
+pins, six times its tracks, so the die-area goal and the utilization stay
+open (run records r27 to r31, r63 to r75, r76 to r80 and r81). Sign-off's
+early run on the placement fails its tap item, because the taps at the
+inset ends go in on the routed layout; CI passes it as listed.
 
 ### Open
 
 | Item | Measured (run, commit) | Target | Attempts |
 |---|---|---|---|
-| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r95, 3842109, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
-| Starting utilization | 37.5% of the core less macros (r95, 3842109); 37.2% on r81 (d3f8f76) | 55% | as above |
-| Mutants over all modules caught by the top-level bench alone, which binds at a release | 25 of 30 (83.3%), 18 of 20 in control (r95, 3842109, and `--only lock,design,bench,mutants` after the revert below); 28 of 30 and 19 of 20 with the extra benches | 26 of 30 | the cases of `ace_clock_stop_tb` and `ace_reg_reset_tb` in the top-level bench caught 26 of 30 (084e5a2, `--only mutants`), but the bench is locked, so sign-off's lock item failed in CI and they were reverted; they stay in the extra benches |
-| Tap rule on the placed design, sign-off's early run (current RTL) | 3 cells over 15 um from a tap at the inset ends (r92, whose placement r94 and r95 keep) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r94, r95) |
+| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r103, adeeebc, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
+| Starting utilization | 37.7% of the core less macros (r103, adeeebc); 37.5% on r95 (3842109) | 55% | as above |
+| Slew, sign-off's electrical group, both modes | 0.522 ns at `core_clk_tree_276_repeat_4550/A` (r103, adeeebc; 0.556 ns at a delay cell on r96, 8712ee5) | at most 0.5 ns | after the balance: a split by the repair rounds' rule (0.554, r99), the split's new driver half way (0.528, r100), the far load met half way (0.522, r101 and r103), the split and far loads at 0.36 ns (stopped the shift repairs, r102) |
+| `core_clk` insertion and skew (own check) | 4.602 and 0.714 ns (r103, adeeebc; 4.598 and 0.670 ns on r96) | 4.0 and 0.6 ns | the placement of this RTL gives an H-tree of depth 2; halving it to parts of at most 800 um aimed the balance later still (r97); the repairs of r99 to r103 at the slew item |
+| `make equiv` (own check) | no proof on the routed netlist: no relation between the registers within 450 s (r96), 1,200 s (r101) or the 273 s of its share on r103 (adeeebc); the proof to the synthesized netlist passes | a proof | a budget of 1,200 s for the second proof (r101); sign-off's own equiv and rtl groups pass (r103) |
+| Mutants over all modules caught by the top-level bench alone, which binds at a release | 25 of 30 (83.3%), 19 of 20 in control (95%) (r103, adeeebc); 28 of 30 and 19 of 20 with the extra benches | 26 of 30 (85%) | the locked bench, now with the cases of 084e5a2, catches mutants 29 and 102; it misses 3, 5, 8, 10 and 22, of which the extra benches catch 5, 10 and 22 |
+| Tap rule on the placed design, sign-off's early run | 6 cells over 15 um from a tap at the inset ends (CI on adeeebc) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r99 to r103) |
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit a81f7d4. From there on, an RTL change needs a
 reason from a report, a review row or a failing test, named in its commit.
-Two changes have come since. For review DR32, the result port's clear
+Three changes have come since. For review DR32, the result port's clear
 comes from two `core_clk` flops without a clear of their own, so it asserts
 on a clock edge (run record r53, with the testbench rule that failed on the
 former clear). For review DR33, every reset reaches the `core_clk` logic
@@ -53,16 +58,23 @@ through a level synchronizer on `core_clk`, the sample register takes
 `fe_rst_n` through one on `fe_clk`, the FIFO drains in Gray steps, and the
 gate of `reg_rdata` is opened by flops without a reset, so no register
 takes a reset's assertion between two edges of its clock (`make
-reset-edges`, which failed on the former RTL in all four of its runs). The outline is fixed by
+reset-edges`, which failed on the former RTL in all four of its runs). For
+the extra bench `ace_reg_cmd_reset_tb`, which failed 72 of its 456 rounds,
+the register port copies `reg_we`, `reg_addr` and `reg_wdata` into `reg_clk`
+flops at the edge at which the request flop rises, behind a clock gate
+whose enable is `reg_req` low at the last three edges, and the core side
+performs the transfer from that copy, so a register-port reset in the
+first cycles of a transfer never lets the engine perform a transfer that
+the host set up after dropping `reg_req` (run record r96 to r103). The outline is fixed by
 `flow/arrangements/pingpong_north_3060.tcl` (with its flow settings in
 `pingpong_north_3060.mk`), and the plan derives it:
 
 | Item | Width x height | Area |
 |---|---|---|
-| Die (r95, 3842109) | 3,080.62 x 2,061.76 um | 6.35 mm2 (goal: at most 5.41 mm2) |
-| Core (3:2, r95) | 3,060.38 x 2,040.00 um | 6.24 mm2 |
-| Macros (r95) | 14 SRAMs: a north row of six, the ping-pong among them, and two tiers of four | 3.45 mm2 |
-| Cells after placement (r95, 3842109) | | 37.5% of the core less the macros (37.2% on r81) |
+| Die (r103, adeeebc) | 3,080.62 x 2,061.76 um | 6.35 mm2 (goal: at most 5.41 mm2) |
+| Core (3:2, r103) | 3,060.38 x 2,040.00 um | 6.24 mm2 |
+| Macros (r103) | 14 SRAMs: a north row of six, the ping-pong among them, and two tiers of four | 3.45 mm2 |
+| Cells after placement (r103, adeeebc) | | 37.7% of the core less the macros (37.5% on r95) |
 
 At 55% of the core less the macros, the cells of the frozen design after
 routing (1.021 mm2, r23) set a core of about 2,820 x 1,880 um. There, one
@@ -76,44 +88,56 @@ where the south tier's gap beside the south pins carries 303 crossings in
 
 ## Targets and results
 
-Every figure below comes from r95, `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of commit 3842109 (excerpt in `runs/r95_signoff_excerpt.txt`,
-record in `runs/r95_release.rst`), unless the source column says otherwise.
+Every figure below comes from r103, `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit adeeebc (excerpt in
+`runs/r103_signoff_excerpt.txt`, record in `runs/r96_register_command.rst`),
+unless the source column says otherwise. This layout is not a release;
+release 1.4's figures are in `runs/r95_release.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r95 |
-| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.066 ns | sign-off, r95 |
-| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.067 ns | sign-off, r95 |
-| Slew, capacitance, fanout, port buffers | within the limits | pass | sign-off, r95 |
-| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 142.1 ps at most | sign-off, r95 |
-| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.795 ns at most | sign-off, r95 |
-| core_clk insertion | 4.0 ns | 3.949 ns | own check, r95 |
-| core_clk skew | 0.6 ns | 0.501 ns | own check, r95 |
-| trk_clk skew | 0.6 ns | 0.032 ns | own check, r95 |
-| fe_clk insertion at the capture flops | 2.0 ns | 0.748 ns at most | own check, r95 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.015 ns (rise), 0.015 ns (fall) at ss, 0.005 ns at ff | capture table, r95 |
-| Capture table slack, ss and ff | positive | positive on every lane and edge | capture table, r95 |
-| Power and static IR drop | 3% a rail | 277.4 mW on the workload; IR drop 0.64% (11.6 mV) at most | sign-off, r95 |
-| DRC, LVS, antennas, taps | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r95 |
-| Router DRC, overflow | 0 | 0 violations; 2 tracks over on 2 gcell edges in the global route's last report | flow, r95 |
-| Starting utilization | 55% of the core less macros | 37.5% after placement (open, review DR18) | own check, r95 |
-| Die area (goal) | at most 5.41 mm2 | 6.35 mm2 (open, review DR18) | sign-off, r95 |
-| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r95 |
-| Scan shift, every chain | length exact | all eight chains | own check, r95 |
-| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r95 |
-| Equivalence, final netlist against RTL | proved | sign-off's groups passed; `make equiv` proved 1,205 compare points through the synthesized netlist | sign-off's equiv and rtl checks and `make equiv`, r95 |
-| Cells | 82,000 planned | 62,202 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r95 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control (90%); 25 of 30 by the top-level bench alone; 28 of 30 and 19 of 20 with the extra benches of ab1e771 (`--only mutants` on that tree) | sign-off, r95 and ab1e771 |
+| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r103 |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.406 ns | sign-off, r103 |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.074 ns | sign-off, r103 |
+| Slew | at most 0.5 ns | 0.522 ns at one pin of the `core_clk` tree (open, listed) | sign-off, r103 |
+| Capacitance, fanout, port buffers | within the limits | pass | sign-off, r103 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 144.4 ps at most | sign-off, r103 |
+| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.243 ns at most | sign-off, r103 |
+| core_clk insertion | 4.0 ns | 4.602 ns (open, listed) | own check, r103 |
+| core_clk skew | 0.6 ns | 0.714 ns (open, listed) | own check, r103 |
+| trk_clk skew | 0.6 ns | 0.025 ns | own check, r103 |
+| fe_clk insertion at the capture flops | 2.0 ns | 0.825 ns at most | own check, r103 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.012 ns (rise), 0.011 ns (fall) at ss, 0.004 ns at ff | capture table, r103 |
+| Capture table slack, ss and ff | positive | positive on every lane and edge | capture table, r103 |
+| Power and static IR drop | 3% a rail | 288.0 mW on the workload; IR drop 0.66% (11.8 mV) at most | sign-off, r103 |
+| DRC, LVS, antennas, taps | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r103 |
+| Router DRC, overflow | 0 | 0 violations; 0 tracks over at the end of the global route (2 tracks on 2 gcell edges the iteration before) | flow, r103 |
+| Starting utilization | 55% of the core less macros | 37.7% after placement (open, review DR18) | own check, r103 |
+| Die area (goal) | at most 5.41 mm2 | 6.35 mm2 (open, review DR18) | sign-off, r103 |
+| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r103 |
+| Scan shift, every chain | length exact | all eight chains (13,162 flops) | own check, r103 |
+| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r103 |
+| Equivalence, final netlist against RTL | proved | sign-off's equiv and rtl groups passed; `make equiv` proved the RTL equal to the synthesized netlist and found no proof from there to the routed one (open, listed) | sign-off and `make equiv`, r103 |
+| Cells | 82,000 planned | 62,274 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r103 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%); 25 of 30 and 19 of 20 by the top-level bench alone | sign-off, r103 |
 
 The own utilization check prints two lines: the miss against the 55% start
-value (37.5%, -17.5 points on r95), which stays listed, and the 66% ceiling
-that routing allows, which it passes. Against release 1.3 (r81, commit
-d3f8f76) the reset change and the two repairs took setup slack from +0.113
-to +0.066 ns, hold from +0.092 to +0.067 ns, `core_clk` insertion from
-3.889 to 3.949 ns and skew from 0.396 to 0.501 ns (run record r95).
+value (37.7%, -17.3 points on r103), which stays listed, and the 66% ceiling
+that routing allows, which it passes. Against release 1.4 (r95, commit
+3842109) the command copy's RTL and its repairs took setup slack from
++0.066 to +0.406 ns and hold from +0.067 to +0.074 ns, but `core_clk`
+insertion from 3.949 to 4.602 ns and skew from 0.501 to 0.714 ns, and power
+from 277.4 to 288.0 mW (run record r96 to r103).
 
 ## Releases
+
+No release has been made since 1.4. The layout of the current RTL, with the
+register port's command copy, is run r103 on commit adeeebc: SIGNOFF OPEN
+with the slew item and the die-area goal open, the own checks' `core_clk`
+insertion and skew missed, and no proof from `make equiv` on the routed
+netlist (all listed in `signoff/pending`), so it is not tagged. The capture
+table and the pin order in `doc/` were generated from r103; the pins keep
+release 1.4's order and places.
 
 Release 1.4 is tagged `v1.4`. Its `make signoff` is run r95, on a clean
 checkout of commit 3842109: SIGNOFF OPEN, with only the die-area goal open
@@ -126,9 +150,8 @@ pieces at the ends of the hardened insets, put in on the routed layout, a
 `mux2_8` at the `core_clk` root, and an equivalence check in two proofs
 through the synthesized netlist (run records r82 to r92, r93 and r94, and
 r95). `make views` on r95 built every hand-off view into `build/ace/views`
-(sizes in the run record), and the capture table and the pin order in
-`doc/` were generated from r95; the pins keep release 1.3's order and
-places.
+(sizes in the run record), and the capture table and the pin order were
+then generated from r95; the pins keep release 1.3's order and places.
 
 Release 1.3 is tagged `v1.3`. Its `make signoff` is run r81, on a clean
 checkout of commit d3f8f76: SIGNOFF OPEN, with only the die-area goal open
@@ -218,7 +241,7 @@ exit status and every part that failed (all of it is also in `build/ci.log`).
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
 the whole sign-off, the own checks and the equivalence check, in one to
-two hours (65 minutes on r95, 86 on r81, 104 on r62). With
+two hours (78 minutes on r103, 65 on r95, 86 on r81, 104 on r62). With
 `SIGNOFF_ARGS=--record` sign-off writes the run's figures to
 `runs/signoff.csv`, which its record check compares with later runs. Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
@@ -240,9 +263,10 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, sign-off's SPEF at each corner,
 and stand-alone `func` and `shift` constraints with every exception's reason.
 The SRAMs have a typical view only, so the models away from tt are estimates.
 `make views-bad` plants a miss in each kind of view and expects exactly those
-to fail. The views of release 1.4 come from r95 (commit 3842109). The chip team's notes are in
+to fail. The views of release 1.4 come from r95 (commit 3842109); the
+layout of the current RTL (r103) is not released. The chip team's notes are in
 `doc/integration.rst`, the front end's page in `doc/front_end.rst`, with the
-capture table and the pin order of every edge (both r95).
+capture table and the pin order of every edge (both r103).
 
 ## Open items
 
