@@ -146,7 +146,13 @@ to 0.243 ns, ``core_clk`` insertion 3.949 to 4.602 ns and skew 0.501 to
 
 After the run, in its checkout: ``make capture-table RUN=r103``, ``make
 pin-order RUN=r103``, ``make run-images`` and ``make views``; the pictures
-in ``runs/`` show this layout.
+in ``runs/`` show this layout. ``make views`` wrote every view and passed its
+9,486 checks: ``ace.gds`` 211,617,142 bytes, ``ace.lef`` 226,883, ``ace.v``
+15,912,214, ``ace_power.v`` 48,952,554, Liberty at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95 1,108,025, 1,233,570 and 1,274,752, SPEF
+149,778,259, 147,384,752 and 145,470,138, and the ``func`` and ``shift``
+constraints 217,372 and 250,080. They are views of this layout, not of a
+release.
 
 CI (``.ci/run`` with an empty HOME) on a clean clone of adeeebc beside the
 locked files, while r103's sign-off ran: exit 0 in 955 s. The early run on
@@ -154,4 +160,6 @@ the placement was OPEN only on its listed tap item (6 cells over 15 um);
 the function group passed (lock, design, bench, coverage 99.6% and 99.0%,
 mutants with survivors 3, 8 and 109); ``make equiv`` failed and passed as
 listed; the bad cases of the floorplan, routed-design, capture,
-supply-point, pin-order and equivalence checks failed as expected.
+supply-point, pin-order and equivalence checks failed as expected. CI on
+a clean clone of 54fd57f, which adds only r103's records and documents,
+passed the same way in 922 s.
