@@ -834,7 +834,7 @@ The r02 lines are the two-lane netlist.
      - 0
      - six nets split, flow skew 0.937 ns (0.479 without); not kept
    * - r99
-     - r96's placement, late split by the rounds' rule (4a48567); routed; placement, parasitics, electrical, slack, clocks of sign-off
+     - r96's placement, late split by the rounds' rule (acec351); routed; placement, parasitics, electrical, slack, clocks of sign-off
      - +0.474
      - 0
      - +0.088

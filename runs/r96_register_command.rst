@@ -70,13 +70,13 @@ byte for byte.
   depth 3 and eleven stages, and the balance aimed at 3.988 ns, later than
   r96's; the inset taps by a cover from each piece's west end found no
   free site within 13 um of the piece's west end at (3046.58, 87.04) and
-  stopped the flow. The H-tree rule was taken back (4a48567).
+  stopped the flow. The H-tree rule was taken back (acec351).
 * r98: taps fixed in place at the middle of equal shares of each inset-end
   piece in the last ``func`` repair, with the cells under them moved aside
   and their nets routed again (8 taps, 6 cells moved, 17 nets), and a late
   split at 0.36 ns: six nets split, and the flow's ``core_clk`` skew went
   from 0.479 to 0.937 ns. Not judged at sign-off.
-* r99, 4a48567 (the late split by the rounds' rule, 0.42 ns): one net
+* r99, acec351 (the late split by the rounds' rule, 0.42 ns): one net
   split; sign-off's placement group passed, slack passed, and the slew
   item failed at 0.554 ns at ``core_clk_delay_2261/A``.
 * r100: the split's new driver half way to its loads: 0.528 ns at the same
