@@ -749,7 +749,11 @@ proc tree_sinks {net} {
         }
         set inst [$iterm getInst]
         if {[clock_tree::tree_cell $inst] || [regexp {__(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
-            set sinks [concat $sinks [tree_sinks [[clock_tree::output_of $inst] getNet]]]
+            # The antenna repair's load cells have no output net
+            set out [[clock_tree::output_of $inst] getNet]
+            if {$out ne "NULL"} {
+                set sinks [concat $sinks [tree_sinks $out]]
+            }
         } else {
             lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
         }
