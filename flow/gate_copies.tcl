@@ -53,13 +53,20 @@ namespace eval gate_copies {
         $inst setPlacementStatus PLACED
     }
 
+    # The gate of the register port's command copy stays whole. Its enable comes from flops without
+    # reset, and with seven copies beside its 43 registers the equivalence checker found no relation
+    # between the registers of the synthesized and routed netlists (r96 to r103), while r103's routed
+    # netlist with those copies joined back into the gate was proved in 47 s.
+    variable whole {u_regs.u_handshake.u_gate_load.u_cell}
+
     # The gate and its copies, one a cluster of its registers; returns the copies made
     proc copy {gate} {
         variable copy_fanout
         variable copy_load
         variable pair_span
+        variable whole
         set gclk [[$gate findITerm GCLK] getNet]
-        if {$gclk eq "NULL"} {
+        if {$gclk eq "NULL" || [$gate getName] in $whole} {
             return {}
         }
         set clock_tree::packing 1
