@@ -467,6 +467,87 @@ namespace eval clock_tree {
         return 1
     }
 
+    # Macros as {left bottom right top} in um
+    proc macro_list {} {
+        variable macro_boxes
+        if {$macro_boxes eq ""} {
+            across_macro {{0 0} {0 0}}
+        }
+        return $macro_boxes
+    }
+
+    proc in_macro {x y} {
+        foreach box [macro_list] {
+            lassign $box left bottom right top
+            if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+                return $box
+            }
+        }
+        return {}
+    }
+
+    # Whether a vertical wire at x from y0 to y1 passes beside every macro
+    proc column_free {x y0 y1} {
+        set low [expr {min($y0, $y1)}]
+        set high [expr {max($y0, $y1)}]
+        foreach box [macro_list] {
+            lassign $box left bottom right top
+            if {$x > $left && $x < $right && $low < $top && $high > $bottom} {
+                return 0
+            }
+        }
+        return 1
+    }
+
+    # Place of an H-tree node near a box's centre. The centre can fall on a macro, and the node's wires
+    # to its parts above and below a macro row can pass only through the gaps between its macros: on
+    # r106 a node above the lane banks took its input from one below them, 748 um apart, over
+    # 1,796 um of routed wire, and its stage took 0.92 ns. The node moves off any macro across the
+    # nearer edge, then to the column within the box, at the centre or beside a macro's side, from which
+    # a vertical wire clear of macros reaches every item that it drives, the column with the least wire.
+    variable node_clearance 3.0
+    proc node_place {cx cy items box} {
+        variable node_clearance
+        lassign $box x0 y0 x1 y1
+        set macro [in_macro $cx $cy]
+        if {$macro ne ""} {
+            lassign $macro left bottom right top
+            set cy [expr {$cy - $bottom < $top - $cy ? $bottom - $node_clearance : $top + $node_clearance}]
+        }
+        set ys [lmap item $items {lindex $item 1}]
+        set candidates [list $cx]
+        foreach box [macro_list] {
+            lassign $box left bottom right top
+            foreach x [list [expr {$left - $node_clearance}] [expr {$right + $node_clearance}]] {
+                if {$x > $x0 && $x < $x1} {
+                    lappend candidates $x
+                }
+            }
+        }
+        set best $cx
+        set best_wire 1e12
+        foreach x $candidates {
+            if {[in_macro $x $cy] ne ""} {
+                continue
+            }
+            set clear 1
+            set wire [expr {abs($x - $cx)}]
+            foreach item $items {
+                lassign $item ix iy
+                if {![column_free $x $cy $iy]} {
+                    set clear 0
+                    break
+                }
+                set wire [expr {$wire + abs($x - $ix) + abs($cy - $iy)}]
+            }
+            if {$clear && $wire < $best_wire} {
+                set best $x
+                set best_wire $wire
+            }
+        }
+        return [list $best $cy]
+    }
+
     # Nodes of the H-tree below a box, as items on net, each the input of an inverter at the box's centre
     proc h_node {net items box depth} {
         variable branch_cell
@@ -487,6 +568,7 @@ namespace eval clock_tree {
             set below [concat {*}$children]
             set groups [expr {[star_load $below $box] <= $branch_load ? [list $below] : $children}]
         }
+        lassign [node_place $cx $cy [concat {*}$groups] $box] cx cy
         set nodes {}
         foreach group $groups {
             set node [gather $net $group $branch_cell]
