@@ -622,8 +622,9 @@ proc leaf_moves {limit} {
 # wires sets its target at the latest register of its first pass, and its delay cells are sized there;
 # on the routed tree of r56 307 of the 450 latest registers sat behind such a cell, and the repair
 # rounds, which split slow tree nets, left no round for the balance on extracted wires. Here delay
-# chains whose registers all arrive later than the latest register behind no delay cell come out,
-# and then every branch earlier than the new latest by more than ECO_TREE_TOLERANCE gets delay in front.
+# chains whose registers all arrive later than the latest register behind no delay cell are shortened
+# by that excess, and then every branch earlier than the new latest by more than ECO_TREE_TOLERANCE
+# gets delay in front.
 
 # Latest arrival at the registers below a net that no delay cell delays
 proc natural_latest {net delayed} {
@@ -705,6 +706,82 @@ proc remove_chain {head} {
     return [llength $cells]
 }
 
+# Shortens a delay chain by about excess ns, and at most by excess and the tolerance: from its end,
+# each delay cell steps down to the next smaller delay cell, and the last cells, down to clkbuf_2,
+# come out. The head stays unless its loads are light. Taking whole chains out put their loads back
+# onto the tree nets and slowed those nets' drivers: on r107 the latest register went from 4.012 to
+# 4.177 ns after 330 chains came out. Returns the count of cells changed or taken out.
+proc shorten_chain {head excess} {
+    set cells [list $head]
+    set net [[clock_tree::output_of $head] getNet]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [string match core_clk_delay* [[[lindex $loads 0] getInst] getName]]} {
+            set cell [[lindex $loads 0] getInst]
+            lappend cells $cell
+            set net [[clock_tree::output_of $cell] getNet]
+        } else {
+            break
+        }
+    }
+    set steps {}
+    foreach {master step} $clock_tree::delay_cells {
+        lappend steps $master $step
+    }
+    set masters [dict keys $steps]
+    set limit [expr {$excess + $::env(ECO_TREE_TOLERANCE)}]
+    set reduced 0.0
+    set changed 0
+    set last [expr {[llength $cells] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        set cell [lindex $cells $index]
+        while {1} {
+            set master [[$cell getMaster] getName]
+            set position [lsearch -exact $masters $master]
+            if {$position < 0} {
+                break
+            }
+            if {$position == [llength $masters] - 1} {
+                # The smallest cell comes out where it ends the chain, and the head too where its
+                # loads are light, such as a gate copy's clock pin
+                set light [expr {[tcl::mathop::+ 0.0 {*}[lmap iterm $loads {clock_tree::pin_cap $iterm}]] <= 0.01}]
+                if {$index == $last && ($index > 0 || $light) && $reduced + [dict get $steps $master] <= $limit} {
+                    set reduced [expr {$reduced + [dict get $steps $master]}]
+                    set end [expr {$index > 0 ? [[clock_tree::output_of [lindex $cells [expr {$index - 1}]]] getNet] : [[$cell findITerm A] getNet]}]
+                    set out [[clock_tree::output_of $cell] getNet]
+                    foreach iterm $loads {
+                        $iterm disconnect
+                        $iterm connect $end
+                    }
+                    odb::dbInst_destroy $cell
+                    odb::dbNet_destroy $out
+                    incr last -1
+                    incr changed
+                }
+                break
+            }
+            set smaller [lindex $masters [expr {$position + 1}]]
+            set step [expr {[dict get $steps $master] - [dict get $steps $smaller]}]
+            if {$reduced + $step > $limit} {
+                break
+            }
+            $cell swapMaster [[ord::get_db] findMaster $smaller]
+            lappend ::moved [$cell getName]
+            set reduced [expr {$reduced + $step}]
+            incr changed
+        }
+        if {$index < $last} {
+            break
+        }
+    }
+    return $changed
+}
+
 proc trim_and_balance {} {
     set root [clock_tree::output_net u_core_clk_mux.u_cell X]
     set latest {}
@@ -721,12 +798,16 @@ proc trim_and_balance {} {
         return 0
     }
     foreach head [chain_heads $root] {
-        if {[dict get $latest [$head getName]] > $natural + $::env(ECO_TREE_TOLERANCE)} {
-            incr removed [remove_chain $head]
-            incr chains
+        set excess [expr {[dict get $latest [$head getName]] - $natural}]
+        if {$excess > $::env(ECO_TREE_TOLERANCE)} {
+            set cells [shorten_chain $head $excess]
+            if {$cells > 0} {
+                incr removed $cells
+                incr chains
+            }
         }
     }
-    puts [format "eco: core_clk latest %.3f ns, %.3f ns behind no delay cell; %d delay cells of %d chains taken out" \
+    puts [format "eco: core_clk latest %.3f ns, %.3f ns behind no delay cell; %d delay cells of %d chains made smaller or taken out" \
               $top $natural $removed $chains]
     return $removed
 }
@@ -906,12 +987,24 @@ proc root_mux_drive {} {
     return 1
 }
 
+# The leaves go first, since a leaf buffer puts its registers a stage later: on r108 the
+# latest registers sat behind the leaf buffers that came after the balance, 0.08 ns after the rest.
 if {$mode eq "func"} {
-    foreach step {trim balance} {
+    foreach step {leaves trim balance} {
         set before [instances]
         set moved {}
         global_route -start_incremental
-        set done [expr {$step eq "trim" ? [trim_and_balance] : [balance_routed]}]
+        switch $step {
+            leaves {
+                set done [leaf_moves $::env(ECO_LEAF_SLEW)]
+            }
+            trim {
+                set done [trim_and_balance]
+            }
+            balance {
+                set done [balance_routed]
+            }
+        }
         if {$done > 0} {
             settle $before $mode "core_clk $step" $step
             extract $step
@@ -938,7 +1031,6 @@ set moved {}
 global_route -start_incremental
 if {$mode eq "func"} {
     set changes [input_register_delay 0.3]
-    incr changes [leaf_moves $::env(ECO_LEAF_SLEW)]
     incr changes [root_mux_drive]
 } else {
     # The core_clk tree rebuilt with its gates copied beside their registers (r56) put the core
