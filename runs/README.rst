@@ -873,6 +873,62 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 37.7%; SIGNOFF OPEN, 27 groups passed, open the listed slew item (0.522 ns) and the die-area goal; sign-off setup +0.406, hold +0.074 ns; core_clk 4.602 and 0.714 ns on the own check (listed); make equiv inconclusive (listed)
+   * - r104
+     - r103's checkout, macro test with a 20 um margin (new placement); routed after the walk fix of 01218ba
+     - -
+     - -
+     - -
+     - -
+     - -
+     - H-tree depth 4; latest 4.594 ns, spread 0.761 ns on the router's extraction, behind a far-load repeater; not kept
+   * - r105
+     - as r104, every bottom-up level on one side of each macro; routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eleven stages below the trunk; latest 4.412 ns, spread 0.624 ns; not kept
+   * - r106
+     - fd457fd and 01218ba on r103's tree (the command copy's gate whole, new placement); routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - H-tree depth 2, routed balance toward 4.984 ns; latest 5.065 ns, spread 0.727 ns; make equiv proved both steps in 96 s
+   * - r107
+     - r106's placement, H-tree nodes off the macros (58566c1); routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 330 chains taken out by the trim; latest 4.247 ns, spread 0.538 ns
+   * - r108
+     - r107 with chains shortened by their excess; routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latest 4.133 ns, spread 0.457 ns, behind leaf buffers added after the balance
+   * - r109
+     - r108 with the leaf moves before the trim; routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latest 4.175 ns, spread 0.410 ns
+   * - r110
+     - r109 with light chain heads taken out (28c6201); routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latest 4.040 ns, spread 0.338 ns; last func repair setup +0.219, hold +0.094 ns
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
