@@ -929,6 +929,22 @@ The r02 lines are the two-lane netlist.
      - -
      - -
      - latest 4.040 ns, spread 0.338 ns; last func repair setup +0.219, hold +0.094 ns
+   * - r111
+     - make signoff on a clean checkout of 28c6201 (r110's layout byte for byte); whole sign-off
+     - +0.304
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 37.7%; SIGNOFF FAIL only on the two pending slew rows that no longer failed (worst slew 0.428 ns); sign-off setup +0.288, hold +0.095 ns; core_clk 4.178 and 0.368 ns on the own check; make equiv proved in 75 s
+   * - r112
+     - make signoff on a clean checkout of d835168 (release 1.5); whole sign-off
+     - +0.304
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 37.7%; final DEF r111's byte for byte; SIGNOFF OPEN, 28 groups passed, open the die-area goal; sign-off setup +0.288, hold +0.095 ns, slew 0.428 ns at most; core_clk 4.178 ns (listed) and 0.368 ns on the own check; make equiv proved in 93 s; make views 9,486 checks passed
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -957,12 +973,14 @@ r92, the layout of the reset change), ``r93_inset_taps_and_clock_root.rst``
 (r93 and r94, the taps at the inset ends and the ``core_clk`` root mux) and
 ``r95_release.rst`` (with ``r95_signoff_excerpt.txt``, and the CI,
 bench and mutants runs after the release, with the top-level bench change
-of 084e5a2 and its revert) and ``r96_register_command.rst`` (r96 to r103,
+of 084e5a2 and its revert), ``r96_register_command.rst`` (r96 to r103,
 the layout of the register port's command copy, with
-``r103_signoff_excerpt.txt``).
+``r103_signoff_excerpt.txt``) and ``r104_tree_and_proof.rst`` (r104 to
+r112, the ``core_clk`` tree and the proof of the routed netlist, release
+1.5, with ``r112_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
-the routed layout of r103 (``flow/images.tcl``, as ``make run-images`` runs
-it), and ``signoff.csv`` holds the main figures of r103's whole sign-off.
+the routed layout of r112 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r112's whole sign-off.
 For r56 to r61b, WNS and hold are the flow's on its final extraction, and the
 sign-off groups named were run alone on the run's layout with an output
 folder of their own.

@@ -9,42 +9,34 @@ leave on a 64-bit valid/ready port. The block is one flat level, `ace`, in
 sky130 (`sky130_fd_sc_hd` and 14 of the kit's SRAM macros) at a 102.3 MHz
 core clock.
 
-![Routed layout of r103, commit adeeebc](runs/layout.png)
+![Routed layout of r112, commit d835168](runs/layout.png)
 
-**Status: not signed off.** The last release is 1.4 (commit 3842109,
-run r95). The current RTL adds the register port's copy of the command on
-`reg_clk`, and `make signoff` on a clean checkout of commit adeeebc (run
-r103) gave **SIGNOFF OPEN**: 27 of sign-off's groups passed, among them
-setup and hold in both modes, the clocks group, the tap rule, antennas, DRC, LVS, power, IR drop, equivalence, the
-bench, coverage and mutants. Two groups are open, each item listed in
-`signoff/pending`: the die-area goal (6.35 mm2 against 5.41) and one pin's
-slew in the electrical group, 0.522 ns against 0.5 at a repeater on the
-`core_clk` tree, after four repairs tried (run records r96 to r103); the
-group's other items, capacitance, fanout and port buffers among them,
-passed. The own
-checks miss the `core_clk` insertion (4.602 ns against 4.0) and skew
-(0.714 ns against 0.6) and the utilization's start value, all listed, and
-`make equiv` found no proof on the routed netlist (listed); sign-off's own
-equivalence and rtl groups passed. This layout is therefore not released.
-The outline is release 1.3's, 3,060 x 2,040 um (die 6.35 mm2). The outline
-that the specification's 55% utilization asks for, 2,820 x 1,880 um, would
-leave 17.5 um for the crossings of the south tier's gap beside the south
-pins, six times its tracks, so the die-area goal and the utilization stay
-open (run records r27 to r31, r63 to r75, r76 to r80 and r81). Sign-off's
-early run on the placement fails its tap item, because the taps at the
-inset ends go in on the routed layout; CI passes it as listed.
+**Status: not signed off.** `make signoff` on a clean checkout of commit
+d835168 (run r112) gave **SIGNOFF OPEN**: 28 of sign-off's groups passed,
+among them setup and hold in both modes, slew, capacitance and fanout, the
+clocks group, the tap rule, antennas, DRC, LVS, power, IR drop,
+equivalence, the bench, coverage and mutants. Only the die-area goal is
+open (6.35 mm2 against 5.41), listed in `signoff/pending`. The own checks
+pass but for the `core_clk` insertion (4.178 ns against 4.0) and the
+utilization's start value, both listed; `make equiv` proved the routed
+netlist equal to the RTL. This is release 1.5 (see Releases). The outline
+is release 1.3's, 3,060 x 2,040 um (die 6.35 mm2). The outline that the
+specification's 55% utilization asks for, 2,820 x 1,880 um, would leave
+17.5 um for the crossings of the south tier's gap beside the south pins,
+six times its tracks, so the die-area goal and the utilization stay open
+(run records r27 to r31, r63 to r75, r76 to r80 and r81). Sign-off's early
+run on the placement fails its tap item, because the taps at the inset ends
+go in on the routed layout; CI passes it as listed.
 
 ### Open
 
 | Item | Measured (run, commit) | Target | Attempts |
 |---|---|---|---|
-| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r103, adeeebc, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
-| Starting utilization | 37.7% of the core less macros (r103, adeeebc); 37.5% on r95 (3842109) | 55% | as above |
-| Slew, sign-off's electrical group, both modes | 0.522 ns at `core_clk_tree_276_repeat_4550/A` (r103, adeeebc; 0.556 ns at a delay cell on r96, 8712ee5) | at most 0.5 ns | after the balance: a split by the repair rounds' rule (0.554, r99), the split's new driver half way (0.528, r100), the far load met half way (0.522, r101 and r103), the split and far loads at 0.36 ns (stopped the shift repairs, r102) |
-| `core_clk` insertion and skew (own check) | 4.602 and 0.714 ns (r103, adeeebc; 4.598 and 0.670 ns on r96) | 4.0 and 0.6 ns | the placement of this RTL gives an H-tree of depth 2; halving it to parts of at most 800 um aimed the balance later still (r97); the repairs of r99 to r103 at the slew item |
-| `make equiv` (own check) | no proof on the routed netlist: no relation between the registers within 450 s (r96), 1,200 s (r101) or the 273 s of its share on r103 (adeeebc); the proof to the synthesized netlist passes | a proof | a budget of 1,200 s for the second proof (r101); sign-off's own equiv and rtl groups pass (r103) |
-| Mutants over all modules caught by the top-level bench alone, which binds at a release | 25 of 30 (83.3%), 19 of 20 in control (95%) (r103, adeeebc); 28 of 30 and 19 of 20 with the extra benches | 26 of 30 (85%) | the locked bench, now with the cases of 084e5a2, catches mutants 29 and 102; it misses 3, 5, 8, 10 and 22, of which the extra benches catch 5, 10 and 22 |
-| Tap rule on the placed design, sign-off's early run | 6 cells over 15 um from a tap at the inset ends (CI on adeeebc) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r99 to r103) |
+| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r112, d835168, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
+| Starting utilization | 37.7% of the core less macros (r112, d835168); 37.5% on r95 (3842109) | 55% | as above |
+| `core_clk` insertion (own check) | 4.178 ns at `u_spec0.rdata0[17]` (r112, d835168; 4.602 ns on r103, adeeebc) | at most 4.0 ns | the H-tree halved to parts of at most 800 um (r97); a margin on the leaves' macro test (r104); every bottom-up level on one side of each macro (r105); H-tree nodes off the macros and delay chains shortened by their excess (r107 to r110, kept); the tree is balanced within 0.368 ns, so only a faster tree as a whole would bring the latest register under 4.0 ns |
+| Mutants over all modules caught by the top-level bench alone, which binds at a release | 25 of 30 (83.3%), 19 of 20 in control (95%) (r112, d835168); 28 of 30 and 19 of 20 with the extra benches | 26 of 30 (85%) | the locked bench, now with the cases of 084e5a2, catches mutants 29 and 102; it misses 3, 5, 8, 10 and 22, of which the extra benches catch 5, 10 and 22 |
+| Tap rule on the placed design, sign-off's early run | 7 cells over 15 um from a tap at the inset ends (CI on d835168) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r99 to r101, r103, r111 and r112) |
 
 ## RTL freeze and outline
 
@@ -71,10 +63,10 @@ the host set up after dropping `reg_req` (run record r96 to r103). The outline i
 
 | Item | Width x height | Area |
 |---|---|---|
-| Die (r103, adeeebc) | 3,080.62 x 2,061.76 um | 6.35 mm2 (goal: at most 5.41 mm2) |
-| Core (3:2, r103) | 3,060.38 x 2,040.00 um | 6.24 mm2 |
-| Macros (r103) | 14 SRAMs: a north row of six, the ping-pong among them, and two tiers of four | 3.45 mm2 |
-| Cells after placement (r103, adeeebc) | | 37.7% of the core less the macros (37.5% on r95) |
+| Die (r112, d835168) | 3,080.62 x 2,061.76 um | 6.35 mm2 (goal: at most 5.41 mm2) |
+| Core (3:2, r112) | 3,060.38 x 2,040.00 um | 6.24 mm2 |
+| Macros (r112) | 14 SRAMs: a north row of six, the ping-pong among them, and two tiers of four | 3.45 mm2 |
+| Cells after placement (r112, d835168) | | 37.7% of the core less the macros (37.5% on r95) |
 
 At 55% of the core less the macros, the cells of the frozen design after
 routing (1.021 mm2, r23) set a core of about 2,820 x 1,880 um. There, one
@@ -88,59 +80,72 @@ where the south tier's gap beside the south pins carries 303 crossings in
 
 ## Targets and results
 
-Every figure below comes from r103, `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit adeeebc (excerpt in
-`runs/r103_signoff_excerpt.txt`, record in `runs/r96_register_command.rst`),
-unless the source column says otherwise. This layout is not a release;
-release 1.4's figures are in `runs/r95_release.rst`.
+Every figure below comes from r112, `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit d835168 (excerpt in
+`runs/r112_signoff_excerpt.txt`, record in `runs/r104_tree_and_proof.rst`),
+unless the source column says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r103 |
-| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.406 ns | sign-off, r103 |
-| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.074 ns | sign-off, r103 |
-| Slew | at most 0.5 ns | 0.522 ns at one pin of the `core_clk` tree (open, listed) | sign-off, r103 |
-| Capacitance, fanout, port buffers | within the limits | pass | sign-off, r103 |
-| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 144.4 ps at most | sign-off, r103 |
-| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.243 ns at most | sign-off, r103 |
-| core_clk insertion | 4.0 ns | 4.602 ns (open, listed) | own check, r103 |
-| core_clk skew | 0.6 ns | 0.714 ns (open, listed) | own check, r103 |
-| trk_clk skew | 0.6 ns | 0.025 ns | own check, r103 |
-| fe_clk insertion at the capture flops | 2.0 ns | 0.825 ns at most | own check, r103 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.012 ns (rise), 0.011 ns (fall) at ss, 0.004 ns at ff | capture table, r103 |
-| Capture table slack, ss and ff | positive | positive on every lane and edge | capture table, r103 |
-| Power and static IR drop | 3% a rail | 288.0 mW on the workload; IR drop 0.66% (11.8 mV) at most | sign-off, r103 |
-| DRC, LVS, antennas, taps | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r103 |
-| Router DRC, overflow | 0 | 0 violations; 0 tracks over at the end of the global route (2 tracks on 2 gcell edges the iteration before) | flow, r103 |
-| Starting utilization | 55% of the core less macros | 37.7% after placement (open, review DR18) | own check, r103 |
-| Die area (goal) | at most 5.41 mm2 | 6.35 mm2 (open, review DR18) | sign-off, r103 |
-| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r103 |
-| Scan shift, every chain | length exact | all eight chains (13,162 flops) | own check, r103 |
-| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r103 |
-| Equivalence, final netlist against RTL | proved | sign-off's equiv and rtl groups passed; `make equiv` proved the RTL equal to the synthesized netlist and found no proof from there to the routed one (open, listed) | sign-off and `make equiv`, r103 |
-| Cells | 82,000 planned | 62,274 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r103 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%); 25 of 30 and 19 of 20 by the top-level bench alone | sign-off, r103 |
+| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r112 |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.288 ns | sign-off, r112 |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.095 ns | sign-off, r112 |
+| Slew | at most 0.5 ns | 0.428 ns at most (an SRAM address pin) | sign-off, r112 |
+| Capacitance, fanout, port buffers | within the limits | pass | sign-off, r112 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 135.9 ps at most | sign-off, r112 |
+| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.322 ns at most | sign-off, r112 |
+| core_clk insertion | 4.0 ns | 4.178 ns (open, listed) | own check, r112 |
+| core_clk skew | 0.6 ns | 0.368 ns | own check, r112 |
+| trk_clk skew | 0.6 ns | 0.022 ns | own check, r112 |
+| fe_clk insertion at the capture flops | 2.0 ns | 0.784 ns at most | own check, r112 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.015 ns (rise and fall) at ss, 0.005 ns at ff | capture table, r112 |
+| Capture table slack, ss and ff | positive | positive on every lane and edge | capture table, r112 |
+| Power and static IR drop | 3% a rail | 284.3 mW on the workload; IR drop 0.66% (11.9 mV) at most | sign-off, r112 |
+| DRC, LVS, antennas, taps | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r112 |
+| Router DRC, overflow | 0 | 0 violations; 0 tracks over at the end of the global route | flow, r112 |
+| Starting utilization | 55% of the core less macros | 37.7% after placement (open, review DR18) | own check, r112 |
+| Die area (goal) | at most 5.41 mm2 | 6.35 mm2 (open, review DR18) | sign-off, r112 |
+| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r112 |
+| Scan shift, every chain | length exact | all eight chains (13,162 flops) | own check, r112 |
+| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r112 |
+| Equivalence, final netlist against RTL | proved | proved (`make equiv`, both steps, 1,208 compare points); sign-off's equiv and rtl groups passed | sign-off and `make equiv`, r112 |
+| Cells | 82,000 planned | 62,274 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r112 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%); 25 of 30 and 19 of 20 by the top-level bench alone | sign-off, r112 |
 
 The own utilization check prints two lines: the miss against the 55% start
-value (37.7%, -17.3 points on r103), which stays listed, and the 66% ceiling
-that routing allows, which it passes. Against release 1.4 (r95, commit
-3842109) the command copy's RTL and its repairs took setup slack from
-+0.066 to +0.406 ns and hold from +0.067 to +0.074 ns, but `core_clk`
-insertion from 3.949 to 4.602 ns and skew from 0.501 to 0.714 ns, and power
-from 277.4 to 288.0 mW (run record r96 to r103).
+value (37.7%, -17.3 points on r112), which stays listed, and the 66% ceiling
+that routing allows, which it passes. Against r103 (commit adeeebc), the
+first layout of the command copy's RTL, the flow changes of r104 to r110
+took the `core_clk` insertion from 4.602 to 4.178 ns and the skew from
+0.714 to 0.368 ns, cleared the slew item (0.522 to 0.428 ns), and gave
+`make equiv` its proof, with setup slack from +0.406 to +0.288 ns, hold
+from +0.074 to +0.095 ns and power from 288.0 to 284.3 mW. Against release
+1.4 (r95), whose RTL lacked the command copy, the insertion is 0.229 ns
+later (3.949 ns there).
 
 ## Releases
 
-No release has been made since 1.4. The layout of the current RTL, with the
-register port's command copy, is run r103 on commit adeeebc: SIGNOFF OPEN
-with the slew item and the die-area goal open, the own checks' `core_clk`
-insertion and skew missed, and no proof from `make equiv` on the routed
-netlist (all listed in `signoff/pending`), so it is not tagged. The capture
-table and the pin order in `doc/` were generated from r103; the pins keep
-release 1.4's order and places.
+A release is the layout of one `make signoff` run on a clean checkout, with
+the records, the capture table, the pin order and the pictures generated
+from it in the commit that follows; the commits are named below.
 
-Release 1.4 is tagged `v1.4`. Its `make signoff` is run r95, on a clean
-checkout of commit 3842109: SIGNOFF OPEN, with only the die-area goal open
+Release 1.5 is run r112, on a clean checkout of commit d835168: SIGNOFF
+OPEN, with only the die-area goal open, so sign-off was not run with
+`--release`; the own checks failed on the `core_clk` insertion (4.178 ns
+against 4.0) and the utilization's start value (37.7% against 55%), both
+listed, and `make equiv` proved the routed netlist in two steps. Against
+release 1.4 it carries the register port's copy of the command on
+`reg_clk` (the RTL change of run record r96 to r103), keeps that copy's
+clock gate whole, places the H-tree nodes off the macros and shortens the
+routed balance's delay chains by their excess (run record r104 to r112).
+r111, the same flow on commit 28c6201, built the same layout byte for byte
+and failed only on two pending rows that no longer failed. `make views` on
+r112 built every hand-off view and passed its 9,486 checks, and the
+capture table, the pin order and the pictures were generated from r112; the
+pins keep release 1.4's order and places.
+
+Release 1.4 is run r95, on a clean checkout of commit 3842109, with its
+records in commit e43a4c7: SIGNOFF OPEN, with only the die-area goal open
 (6.35 mm2 against 5.41), so sign-off was not run with `--release`; the own
 checks failed only on the utilization's start value (37.5% against 55%,
 listed), and `make equiv` proved the netlist at 1,205 compare points.
@@ -153,8 +158,7 @@ r95). `make views` on r95 built every hand-off view into `build/ace/views`
 (sizes in the run record), and the capture table and the pin order were
 then generated from r95; the pins keep release 1.3's order and places.
 
-Release 1.3 is tagged `v1.3`. Its `make signoff` is run r81, on a clean
-checkout of commit d3f8f76: SIGNOFF OPEN, with only the die-area goal open
+Release 1.3 is run r81, on a clean checkout of commit d3f8f76: SIGNOFF OPEN, with only the die-area goal open
 (6.35 mm2 against 5.41), so sign-off was not run with `--release`; the own
 checks failed only on the utilization's start value (37.2% against 55%,
 listed), and `make equiv` proved the netlist at 1,205 compare points.
@@ -169,21 +173,19 @@ meets 4.0 ns (3.889 ns). `make views` on r81 built every hand-off view into
 pin order in `doc/` were generated from r81; the pins keep release 1.2's
 order on every edge at the new die's positions.
 
-Release 1.2 is tagged `v1.2`. Its `make signoff` is run r62, on a clean
-checkout of commit da21e0e: SIGNOFF OPEN, with only the die-area goal open,
+Release 1.2 is run r62, on a clean checkout of commit da21e0e: SIGNOFF OPEN, with only the die-area goal open,
 so sign-off was not run with `--release`. The own equivalence check of that
 run gave no proof, because each copy of a clock gate powers up on its own;
 commit c5cd437 changes only the equivalence job (gates read as enables, the
 comparison after the resets), and with it `make equiv` proved r62's netlist
-at 1,205 compare points (run record r62). The tag is on the commit that
-carries these records, whose flow inputs are those of da21e0e. Against release 1.1 it rebuilds the `core_clk` tree, which
+at 1,205 compare points (run record r62). Against release 1.1 it rebuilds the `core_clk` tree, which
 takes the insertion from 5.348 to 4.438 ns and the skew from 0.790 to
 0.521 ns on sign-off's extraction, and has the repair stage aim under 0.48 ns
 of transition. `make views` on r62 built every hand-off view into
 `build/ace/views` (sizes in the run record), and the capture table and the
 pin order in `doc/` were generated from r62.
 
-Release 1.1 is commit 79e3987, tagged `v1.1`. Its `make signoff` is run r55:
+Release 1.1 is commit 79e3987, and its `make signoff` is run r55:
 SIGNOFF OPEN, with only the die-area goal open, so sign-off was not run
 with `--release`, which fails while any item is open. Against release 1.0
 it closes sign-off's clocks group (clock-pin slew at tt_025C_1v80 and
@@ -194,7 +196,7 @@ netlists, Liberty and SPEF at three corners, and stand-alone `func` and
 `shift` constraints, each listed with its size in the run record. The
 capture table and the pin order in `doc/` were generated from r55.
 
-Release 1.0 is commit 9b1bd8c, tagged `v1.0`. Its `make signoff`, run r47,
+Release 1.0 is commit 9b1bd8c, and its `make signoff`, run r47,
 gave SIGNOFF OPEN with the clocks group and the die-area goal open (record
 in `runs/r47_release.rst`).
 
@@ -241,7 +243,7 @@ exit status and every part that failed (all of it is also in `build/ci.log`).
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
 the whole sign-off, the own checks and the equivalence check, in one to
-two hours (78 minutes on r103, 65 on r95, 86 on r81, 104 on r62). With
+two hours (69 minutes on r112, 78 on r103, 65 on r95, 86 on r81, 104 on r62). With
 `SIGNOFF_ARGS=--record` sign-off writes the run's figures to
 `runs/signoff.csv`, which its record check compares with later runs. Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
@@ -263,10 +265,10 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, sign-off's SPEF at each corner,
 and stand-alone `func` and `shift` constraints with every exception's reason.
 The SRAMs have a typical view only, so the models away from tt are estimates.
 `make views-bad` plants a miss in each kind of view and expects exactly those
-to fail. The views of release 1.4 come from r95 (commit 3842109); the
-layout of the current RTL (r103) is not released. The chip team's notes are in
-`doc/integration.rst`, the front end's page in `doc/front_end.rst`, with the
-capture table and the pin order of every edge (both r103).
+to fail. The views of release 1.5 come from r112 (commit d835168). The
+chip team's notes are in `doc/integration.rst`, the front end's page in
+`doc/front_end.rst`, with the capture table and the pin order of every edge
+(both r112).
 
 ## Open items
 
