@@ -219,7 +219,8 @@ CI (``.ci/run`` with an empty HOME) on a clean clone of d835168 beside the
 locked files, while r112's DRC and LVS ran: exit 0 in 842 s. The early run
 on the placement was OPEN only on its listed tap item (7 cells over 15 um);
 ``make equiv`` proved the CI layout in 90 s; the bad cases of the checks
-failed as expected.
+failed as expected. CI on a clean clone of be905b5, which adds only r112's
+records and documents, passed the same way in 860 s.
 
 Against r103: ``core_clk`` insertion 4.602 to 4.178 ns and skew 0.714 to
 0.368 ns, worst slew 0.522 to 0.428 ns, setup +0.406 to +0.288 ns, hold
