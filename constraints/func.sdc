@@ -93,8 +93,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 # Sample FIFO read pointer, asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 
-# Register request, and the command that reg_clk flops hold from the edge at which the request flop rises. The
-# command is captured at the second core_clk edge or later after the request reaches the synchronizer, so one
+# Register request, and the command that reg_clk flops take no later than the edge at which the request flop rises.
+# The command is captured at the second core_clk edge or later after the request reaches the synchronizer, so one
 # core_clk period keeps it ahead of the request by more than a period.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] 9.775
 # Register request and held command, asynchronous clocks

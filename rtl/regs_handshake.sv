@@ -53,21 +53,26 @@ module regs_handshake (
     end
   end
 
-  // Copy of the command. The copy follows the pins only after reg_req has been low at three edges in
-  // a row, which the handshake gives between any two transfers, so it takes the command at the first
-  // edge that sees reg_req high, the edge at which the request flop rises, and then holds it until
-  // three edges after the host drops reg_req, whatever the host drives meanwhile. A core reset, in
-  // which the host holds reg_req and the command, leaves the copy as it is. A register-
-  // port reset clears the request flop at once, but the core side can still capture the copy at up
-  // to three core_clk edges after the reset reaches its synchronizer, within 40 ns of the fall at the
-  // pin. The host drops reg_req at the earliest as the reset falls, so the copy can change no sooner
-  // than 60 ns after the fall. The gate's enable depends on flops alone, so it is settled long before
-  // each edge, and neither these flops nor the history of reg_req has a reset.
+  // Copy of the command. The copy takes reg_we, reg_addr and reg_wdata at an edge that sees reg_req
+  // high after an edge that saw it low, the edge that takes a request, and otherwise only once
+  // reg_req has been low at three edges in a row. It therefore holds a request's command until the
+  // next request, or until three edges after the host drops reg_req, whatever the host drives
+  // meanwhile. The first term loads a request raised one or two edges after the last one's fall,
+  // as a host may after either reset has cleared reg_ack; req_history has no reset, so a reset never
+  // hides that low edge. The second term opens the gate from flops alone, for a host whose outputs
+  // change at the clock edge itself, as the top-level testbench's do, where reg_req rises only
+  // after the latch of the gate has closed. A request that the host holds through a reset keeps its
+  // copy. After a register-port reset falls the core side can still capture the copy at up to three
+  // core_clk edges after the reset reaches its synchronizer, within 40 ns of the fall at the pin.
+  // The host drops reg_req at the earliest as the reset falls and requests again only after the
+  // reset, at least 200 ns after the fall, so the copy can change no sooner than 60 ns after the
+  // fall, and that capture takes the interrupted request's command or none. The first term depends
+  // on the reg_req pin, timed against reg_clk like the command pins.
   always_ff @(posedge reg_clk) begin
     req_history <= {req_history[1:0], reg_req};
   end
 
-  assign load = ~|req_history;
+  assign load = (reg_req & ~req_history[0]) | ~|req_history;
 
   clock_gate u_gate_load (
     .clk     (reg_clk),
@@ -99,7 +104,7 @@ module regs_handshake (
     .gclk    (capture_clk)
   );
 
-  // The held command is still from the reg_clk edge at which the request flop rose, at least two
+  // The copy was taken no later than the reg_clk edge at which the request flop rose, at least two
   // core_clk edges before the synchronized request captures it.
   always_ff @(posedge capture_clk) begin
     cmd_we    <= held_we;
