@@ -233,8 +233,8 @@ the test or run that covers it.
    * - DR28
      - minor
      - reg_addr and reg_wdata are captured by core_clk flops, so the 9 ns port budget is not timed against reg_clk.
-     - Changed: reg_clk flops take reg_we, reg_addr and reg_wdata at the edge that takes reg_req, so the 9 ns budget is timed against reg_clk; the core side captures that copy, held until three reg_clk edges after reg_req falls, under a bound of one core_clk period with a written reason in the constraints.
-     - Early sign-off (constrained, exceptions); extra bench ace_reg_cmd_reset_tb (a register-port reset in the first cycles of a transfer).
+     - Changed: reg_clk flops take reg_we, reg_addr and reg_wdata at the edge that takes reg_req, so the 9 ns budget is timed against reg_clk; the core side captures that copy, held until the next request or three reg_clk edges after reg_req falls, under a bound of one core_clk period with a written reason in the constraints.
+     - Early sign-off (constrained, exceptions); extra bench ace_reg_cmd_reset_tb (a register-port reset in the first cycles of a transfer); extra bench ace_reg_rerequest_tb (a request one or two reg_clk edges after the last one's fall, around both resets).
    * - DR29
      - minor
      - Lane 1's banks face band A with their write ports, which the floorplan gave to lane 2 alone, and about 130 nets pass around row 2.

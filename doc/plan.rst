@@ -603,9 +603,12 @@ ever sees a pointer jump. The ``reg_clk`` side of the handshake keeps its
 asynchronous clear, while the acknowledge synchronizer and the flop that
 opens the gate of ``reg_rdata`` have no reset, so that gate never sees a
 reset between edges. The copy of the command has no reset either: its
-clock gate opens only while ``reg_req`` has been low at the last three
-``reg_clk`` edges, a history kept in three flops without reset, so a
-reset never changes the copy or its enable between edges. Every reset clears the core's acknowledge within a few
+clock gate opens at the edge that sees ``reg_req`` high after one that saw
+it low, which takes a request, and otherwise only once ``reg_req`` has been
+low at the last three ``reg_clk`` edges, a history kept in three flops
+without reset. No reset changes the copy or its enable, and a request
+raised one or two edges after a reset has cleared ``reg_ack`` still
+carries its own command. Every reset clears the core's acknowledge within a few
 ``core_clk`` cycles, long before the ``reg_clk`` side leaves its reset.
 
 .. list-table::

@@ -42,7 +42,7 @@ go in on the routed layout; CI passes it as listed.
 
 The RTL was frozen at commit a81f7d4. From there on, an RTL change needs a
 reason from a report, a review row or a failing test, named in its commit.
-Three changes have come since. For review DR32, the result port's clear
+Four changes have come since. For review DR32, the result port's clear
 comes from two `core_clk` flops without a clear of their own, so it asserts
 on a clock edge (run record r53, with the testbench rule that failed on the
 former clear). For review DR33, every reset reaches the `core_clk` logic
@@ -57,7 +57,11 @@ flops at the edge at which the request flop rises, behind a clock gate
 whose enable is `reg_req` low at the last three edges, and the core side
 performs the transfer from that copy, so a register-port reset in the
 first cycles of a transfer never lets the engine perform a transfer that
-the host set up after dropping `reg_req` (run record r96 to r103). The outline is fixed by
+the host set up after dropping `reg_req` (run record r96 to r103). For
+the extra bench `ace_reg_rerequest_tb`, which failed all 84 of its rounds,
+that clock gate also opens at the edge that sees `reg_req` high after one
+that saw it low, so a request raised one or two edges after a reset has
+cleared `reg_ack` carries its own command (commit 3b26b63). The outline is fixed by
 `flow/arrangements/pingpong_north_3060.tcl` (with its flow settings in
 `pingpong_north_3060.mk`), and the plan derives it:
 
