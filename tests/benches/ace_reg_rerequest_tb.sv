@@ -11,9 +11,7 @@
 // After each round the bench reads every address of the first three pages (0x000 to 0x02F), which
 // cover every readable register, and compares each word with the one that it expects.
 `timescale 1ns / 1ps
-module ace_reg_rerequest_tb #(
-  parameter int LANES = 3
-);
+module ace_reg_rerequest_tb;
 
   localparam logic [9:0]  ADDR_ID           = 10'h000;
   localparam logic [9:0]  ADDR_SAT_ENABLE   = 10'h003;
@@ -74,9 +72,15 @@ module ace_reg_rerequest_tb #(
     tag_time <= tag_time + 48'd1;
   end
 
+  // The engine at its default LANES; a run at another count defines ACE_LANES (sign-off's mutants
+  // check builds the bench against a form of the engine that has no LANES parameter).
+`ifdef ACE_LANES
   ace #(
-    .LANES (LANES)
+    .LANES (`ACE_LANES)
   ) dut (
+`else
+  ace dut (
+`endif
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .fe_clk     (fe_clk),
