@@ -442,8 +442,12 @@ namespace eval clock_tree {
     }
 
     # Branches of a part of the box, each of which one inverter drives; up to part_drivers of them
-    # in a part, side by side on its node's net, so that the depth follows most parts and not the densest
-    variable part_drivers 2
+    # in a part, side by side on its node's net, so that the depth follows most parts and not the densest.
+    # With two, the densest parts of the 3,060 x 2,040 um outline set the depth at four and the tree
+    # at nine stages below the trunk (r113); with three the depth is three and the tree eight stages,
+    # and on placement wires the latest register came 0.26 ns earlier (r115, with the mux2i root). Four
+    # or six gave depth two and the same eight stages, 0.09 ns later than three.
+    variable part_drivers 3
     proc part_groups {items} {
         variable branch_fanout
         variable branch_load
@@ -621,7 +625,9 @@ namespace eval clock_tree {
         # can be an inverter: into the trunk's 0.26 pF a clkbuf_16 took 0.50 ns with a 0.41 ns edge at
         # the slow corner, where a clkinv_16 takes about 0.30 ns with a 0.30 ns edge (r58c), and a top
         # node's clkbuf_16 costs about 0.06 ns more than its clkinv_16 into an arm of 0.17 pF
-        if {$height % 2 == 0 && $h_depth > 0} {
+        # An inverting mux counts as one more stage
+        set mux_inverts [inverts [[block] findInst $mux]]
+        if {($height + $mux_inverts) % 2 == 0 && $h_depth > 0} {
             foreach item [loads $root] {
                 set inverter [[lindex $item 3] getInst]
                 if {![regexp {__clkinv_[0-9]+$} [[$inverter getMaster] getName]]} {
@@ -645,7 +651,7 @@ namespace eval clock_tree {
         # its first single top and every register still sees the clock's own edge; a clkinv_16 also
         # drives the trunk's wire faster than a clkbuf_16 (0.33 against 0.55 ns at 0.26 pF, slow corner)
         variable branch_cell
-        set trunk [gather $root $tops [expr {$height % 2 ? $branch_cell : $driver_cell}]]
+        set trunk [gather $root $tops [expr {($height + $mux_inverts) % 2 ? $branch_cell : $driver_cell}]]
         lassign [centre [[block] findInst $mux]] x y
         [[lindex $trunk 3] getInst] setLocation [floorplan::dbu $x] [floorplan::dbu $y]
         set top [lindex $tops 0]
@@ -677,8 +683,45 @@ namespace eval clock_tree {
         }
     }
 
+    # A mux2i has Y where a mux2 has X
     proc output_net {inst pin} {
-        return [[[[block] findInst $inst] findITerm $pin] getNet]
+        set cell [[block] findInst $inst]
+        set iterm [$cell findITerm $pin]
+        if {$iterm eq "NULL" && $pin eq "X"} {
+            set iterm [$cell findITerm Y]
+        }
+        return [$iterm getNet]
+    }
+
+    # The core_clk mux becomes an inverting mux2i_4, since the tree's parity can take up its inversion.
+    # Into the trunk inverter beside it (about 0.025 pF) a mux2i_4 passes the clock's rising edge as a
+    # falling one in about 0.24 ns at the slow corner, where the mux2_8 of r113 took 0.40 ns for the
+    # rising one; the other edge takes about 0.48 ns. The cell keeps its name and connections.
+    proc inverting_mux {name} {
+        set inst [[block] findInst $name]
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__mux2i_4]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "clock_tree: no $name or no mux2i_4 in the library"
+        }
+        set nets {}
+        foreach pin {A0 A1 S} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        set out [[$inst findITerm X] getNet]
+        set location [$inst getLocation]
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create [block] $master $name]
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        dict for {pin net} $nets {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm Y] connect $out
+        puts "clock_tree: $name now [$master getName]"
+    }
+
+    proc inverts {inst} {
+        return [regexp {__(clkinv|inv|mux2i)_[0-9]+$} [[$inst getMaster] getName]]
     }
 
     # Delay cells for balancing and their delay at the slow corner into a light load, in ns. Into an

@@ -174,7 +174,7 @@ proc split_tree_nets {limit} {
         set feed [[$inst findITerm A] getNet]
         set fed_strong 0
         foreach iterm [$feed getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {__(clkinv_16|clkbuf_16|sdlclkp_4|mux2_4)$} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && [regexp {__(clkinv_16|clkbuf_16|sdlclkp_4|mux2_4|mux2i_4)$} [[[$iterm getInst] getMaster] getName]]} {
                 set fed_strong 1
             }
         }
@@ -859,7 +859,7 @@ proc tree_sinks {net} {
 proc scan_branch_delay {mux pattern lead} {
     set block [ord::get_db_block]
     set pin [[$block findInst $mux] findITerm A1]
-    set behind [tree_sinks [[[$block findInst $mux] findITerm X] getNet]]
+    set behind [tree_sinks [clock_tree::output_net $mux X]]
     set own_sum 0.0
     set own_count 0
     set other_sum 0.0
@@ -971,12 +971,16 @@ proc input_register_delay {slack_limit} {
 # func: the core_clk mux at the root of the tree at drive 8. On sign-off's extraction of r86 the mux2_4
 # there took 0.455 ns at ss_100C_1v60 and the latest register came at 4.027 ns, over the 4.0 ns limit;
 # a mux2_8 in its place put every core_clk register 0.093 ns earlier on the same parasitics. Every
-# register moves by the same time, so skew and the paths between them stay as they were.
+# register moves by the same time, so skew and the paths between them stay as they were. A mux2i_4
+# that the tree was built on (clock_tree::inverting_mux) stays, since no mux2i is stronger.
 proc root_mux_drive {} {
     set inst [[ord::get_db_block] findInst u_core_clk_mux.u_cell]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
     if {$inst eq "NULL" || $master eq "NULL"} {
         error "eco: no core_clk mux or no mux2_8 in the library"
+    }
+    if {[clock_tree::inverts $inst]} {
+        return 0
     }
     if {[$inst getMaster] eq $master} {
         return 0

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] capture.tcl]
 # core_clk from the mux at the north pin down the column, and reg_clk from the east pin. The trunk
 # buffer is common to every sink, so it adds insertion but no skew.
 set clock_tree::count 0
+clock_tree::inverting_mux u_core_clk_mux.u_cell
 set core [clock_tree::own_tree u_core_clk_mux.u_cell core_clk]
 set register [clock_tree::own_tree u_reg_clk_mux.u_cell reg_clk]
 
