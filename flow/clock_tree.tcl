@@ -25,6 +25,7 @@ namespace eval clock_tree {
     # beside them: into the leaf load at the slow corner a clkbuf_16 takes about 0.38 ns with a 0.18 ns
     # edge, the gate cell about 0.46 ns into its 0.030 pF. The capture tree keeps inverter leaves.
     variable own_leaf_cell sky130_fd_sc_hd__clkbuf_16
+    variable trunk_after_inverting_mux sky130_fd_sc_hd__clkinv_8
     variable scan_cell sky130_fd_sc_hd__clkbuf_8
     variable scan_spacing 700.0
     variable count 0
@@ -651,7 +652,12 @@ namespace eval clock_tree {
         # its first single top and every register still sees the clock's own edge; a clkinv_16 also
         # drives the trunk's wire faster than a clkbuf_16 (0.33 against 0.55 ns at 0.26 pF, slow corner)
         variable branch_cell
-        set trunk [gather $root $tops [expr {($height + $mux_inverts) % 2 ? $branch_cell : $driver_cell}]]
+        # Behind an inverting mux the trunk is a clkinv_8: into a clkinv_16's 0.038 pF the mux2i_4's
+        # rising edge took 0.559 ns at sign-off, over the 0.5 ns limit (r116); into the clkinv_8's
+        # 0.020 pF it takes about 0.37 ns, and the clkinv_8 drives the trunk's wire about 0.07 ns slower
+        variable trunk_after_inverting_mux
+        set trunk_cell [expr {$mux_inverts ? $trunk_after_inverting_mux : $branch_cell}]
+        set trunk [gather $root $tops [expr {($height + $mux_inverts) % 2 ? $trunk_cell : $driver_cell}]]
         lassign [centre [[block] findInst $mux]] x y
         [[lindex $trunk 3] getInst] setLocation [floorplan::dbu $x] [floorplan::dbu $y]
         set top [lindex $tops 0]
@@ -694,9 +700,9 @@ namespace eval clock_tree {
     }
 
     # The core_clk mux becomes an inverting mux2i_4, since the tree's parity can take up its inversion.
-    # Into the trunk inverter beside it (about 0.025 pF) a mux2i_4 passes the clock's rising edge as a
-    # falling one in about 0.24 ns at the slow corner, where the mux2_8 of r113 took 0.40 ns for the
-    # rising one; the other edge takes about 0.48 ns. The cell keeps its name and connections.
+    # Into the clkinv_8 of the trunk beside it a mux2i_4 passes the clock's rising edge as a falling
+    # one in about 0.2 ns at the slow corner, where the mux2_8 of r113 took 0.40 ns for the rising
+    # one; its rising edge is slower (own_tree). The cell keeps its name and connections.
     proc inverting_mux {name} {
         set inst [[block] findInst $name]
         set master [[ord::get_db] findMaster sky130_fd_sc_hd__mux2i_4]

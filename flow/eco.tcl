@@ -133,6 +133,16 @@ proc meet_half_way {inst net load worst} {
         $cell setLocation [floorplan::dbu $x] [floorplan::dbu $y]
         lappend ::moved [$cell getName]
         puts "eco: [$net getName] at [format %.3f $worst] ns, [$cell getName] moved [format %.0f $move] of [format %.0f $length] um"
+    } elseif {[regexp {__clkbuf_[24]$} [[$cell getMaster] getName]] && [string match core_clk_delay_* [$cell getName]]} {
+        # The head of a delay chain of the balance becomes the clkbuf_16 half way itself, so that its
+        # registers get no stage more: on r118 a repeater in front of such a clkbuf_2 put them 0.58 ns
+        # later, at 4.275 ns where the rest of the tree ended by 3.87
+        set x [expr {($x0 + $x1) / 2.0}]
+        set y [expr {($y0 + $y1) / 2.0}]
+        $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+        $cell setLocation [floorplan::dbu $x] [floorplan::dbu $y]
+        lappend ::moved [$cell getName]
+        puts "eco: [$net getName] at [format %.3f $worst] ns, [$cell getName] a clkbuf_16 half way"
     } else {
         set x [expr {($x0 + $x1) / 2.0}]
         set y [expr {($y0 + $y1) / 2.0}]
@@ -441,11 +451,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Clock leaves whose routed load left a slow edge at their registers get the stronger inverter.
     # Sign-off holds clock pins to 150 ps at the typical corner, about 0.2 ns at the slow one, and
     # leaves of three registers along an SRAM's output pins reached 202 ps (r18).
+    # The trunk behind an inverting root mux is no leaf and stays a clkinv_8 (clock_tree::own_tree): as a
+    # clkinv_16 it left the mux's rising edge at 0.564 ns at sign-off's extraction (r118).
     if {$mode eq "func" && $round == 1} {
         set stronger [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
         set upsized 0
+        set root [clock_tree::output_net u_core_clk_mux.u_cell X]
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] ni {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}} {
+                continue
+            }
+            if {[[$inst findITerm A] getNet] eq $root} {
                 continue
             }
             set net [[$inst findITerm Y] getNet]
