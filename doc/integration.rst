@@ -178,7 +178,7 @@ latch on the way back to a rising edge keeps the count exact. The tester
 drives ``scan_in`` and reads ``scan_out`` within the 16 ns budgets below.
 ``scripts/scan_shift.sh`` simulates the final netlist with the resets held
 high and passes 0s, 1s and alternating bits through each chain in exactly
-its length (passed on r21, r23, r47, r54, r55, r62, r81, r95 and r112).
+its length (passed on r21, r23, r47, r54, r55, r62, r81, r95, r112 and r120).
 
 Of the test modes, sign-off times ``shift`` only. A capture cycle (``test_mode``
 high, ``scan_en`` low) has no timing mode, and the SRAMs are deselected in
@@ -194,8 +194,8 @@ the die and a macro grid that joins met5 to the met4 rings of each SRAM.
 ``VDD`` and ``VSS`` are pins on met5 where the straps meet the west and
 east die edges, so the chip feeds the block from both sides. The grid and
 the pin positions follow the floorplan script, and the LEF abstract gives
-them for each build. Sign-off measured 284.3 mW and at most 0.66% static IR
-drop (11.9 mV) from these pins (r112; 286.6 mW and 0.72% on r62's larger die),
+them for each build. Sign-off measured 287.9 mW and at most 0.65% static IR
+drop (11.8 mV) from these pins (r120; 286.6 mW and 0.72% on r62's larger die),
 with the workload's logic power plus
 8 mW on every SRAM.
 
@@ -292,7 +292,7 @@ upper band, 80 um west and east of the core's middle, so that ``trk_in`` and
 proves the count on the final netlist. It traces each ``trk_out`` bit back
 to its own ``trk_in`` bit through exactly two rising-edge flops clocked
 from ``trk_clk``, with only buffers and inverter pairs between them, and it
-passed on r21, r23, r47, r54, r55, r62, r81, r95 and r112 (288 flops). In ``test_mode`` the stages run on ``scan_clk``
+passed on r21, r23, r47, r54, r55, r62, r81, r95, r112 and r120 (288 flops). In ``test_mode`` the stages run on ``scan_clk``
 as scan chain 7, so ``trk_out`` carries chain data until two ``trk_clk``
 edges after the return to ``func``. After power-up it is unknown for two
 ``trk_clk`` cycles.
@@ -366,41 +366,37 @@ which is generated from the layout. The south edge, with ``fe_clk``,
 What is not signed off
 ----------------------
 
-Release 1.5 is not signed off. Its ``make signoff`` on a clean checkout of
-commit d835168, run r112, gave SIGNOFF OPEN with 28 checks passed and only
-the die-area goal open, and the own clock check misses the ``core_clk``
-insertion. The open items stand in ``signoff/pending``.
+Release 1.6 is not signed off. Its ``make signoff`` on a clean checkout of
+commit 1ab7546, run r120, gave SIGNOFF OPEN with 28 checks passed and only
+the die-area goal open. The open items stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Measured (r112)
+     - Measured (r120)
      - Target
-   * - ``core_clk`` insertion
-     - 4.178 ns at the latest register
-     - at most 4.0 ns
    * - Utilization
-     - 37.7% of the core less the macros after placement
+     - 37.6% of the core less the macros after placement
      - 55%
    * - Die area
      - 6.35 mm2 (3,080.62 x 2,061.76 um)
      - at most 5.41 mm2
 
-On sign-off's extraction the ``core_clk`` tree has 4.178 ns insertion at
-the latest register, 0.178 ns over its 4.0 ns target, and 0.368 ns skew
-against 0.6. Each clock gate is copied beside its registers, an H-tree
+On sign-off's extraction the ``core_clk`` tree has 3.876 ns insertion at
+the latest register against its 4.0 ns target, and 0.402 ns skew against
+0.6 (r120). Each clock gate is copied beside its registers, an H-tree
 reaches the branches from a trunk at the north pin, and delay cells balance
-the early branches (run records r56 to r62, r81, r95 and r104 to r112). The
-top level should allow for the insertion and skew above when it times paths
-into and out of the block.
+the early branches (run records r56 to r62, r81, r95, r104 to r112 and
+r113 to r120). The top level should allow for the insertion and skew above
+when it times paths into and out of the block.
 Sign-off's clocks group passes since the repair stage's last step moves a
 slow leaf's driver toward its registers, puts a ``clkbuf_8`` behind a gate
 copy whose registers lie far apart, and puts delay cells on the scan
 branches of the ``core_clk``, register port's, ``trk_clk``'s and
 ``fe_clk``'s clock muxes (run records
-r50 to r53c and r76 to r80); the slowest clock pin at tt is 135.9 ps, 14 ps
-inside the limit. The outline is the least that the channel plan allows:
+r50 to r53c and r76 to r80); the slowest clock pin at tt is 142.3 ps, 7.7 ps
+inside the limit (r120). The outline is the least that the channel plan allows:
 the south tier's gap beside the south pins carries 303 crossings, and at
 the 2,820 x 1,880 um core that 55% asks for the channels of the ten
 dual-port SRAMs could not carry their wires (plan, "Channel plan"; design

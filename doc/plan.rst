@@ -519,42 +519,44 @@ clock gate.
 Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
-Figures are those of r112 (commit d835168) at ss_100C_1v60 on sign-off's
+Figures are those of r120 (commit 1ab7546) at ss_100C_1v60 on sign-off's
 extraction, from the project's clock check and the tree report (``make
 clock-tree-report``); the run record r56 to r62 gives the budget and the
 attempts on release 1.2's die, where the insertion was 4.438 ns and the
-skew 0.521 ns (r62), the run record r93 and r94 the root mux, and the run
-record r104 to r112 the node places and the routed balance.
+skew 0.521 ns (r62), the run record r93 and r94 the root mux, the run
+record r104 to r112 the node places and the routed balance, and the run
+record r113 to r120 the inverting root mux and the H-tree's depth.
 
-* ``core_clk``: a ``mux2_8`` at the north pin, a ``clkinv_16`` trunk down
-  to the middle of the die, an H-tree of depth 2 over the box of the
-  branches, whose nodes stand off the macros in columns from which their
-  wires pass between them, then ``clkinv_16`` branches built from the
-  leaves up, then the leaves (nine stages below the trunk, 440 cells). Each
-  clock gate whose registers spread over more than one leaf is copied
-  beside them (65 gates, 2,369 copies), so the gate is the leaf and drives
-  up to 12 registers; where a copy's registers lie far apart, a
-  ``clkbuf_8`` among them takes them. The gate of the register port's
-  command copy is on ``reg_clk`` and stays whole. Ungated registers have
-  ``clkbuf_16`` leaves. Delay cells in front of early branches balance the
-  tree. The 24 SRAM clock pins in use are leaf loads of the same tree and
-  sit at the balance's one target. Insertion 4.178 ns against 4.0 (a miss,
-  listed), skew 0.368 ns against 0.6. The latest sink of each group of
-  registers takes 0.40 ns in the mux, 2.4 to 2.7 ns in the inverters, up to
-  0.29 ns in buffers, 0.28 to 0.39 ns in the gate and 0.33 to 0.69 ns in delay
-  cells. The mux is a ``mux2_4`` until the repairs after routing, which
-  swap it: on r86's layout the ``mux2_4`` left every register about
-  0.09 ns later.
+* ``core_clk``: an inverting ``mux2i_4`` at the north pin, a ``clkinv_8``
+  trunk down to the middle of the die, an H-tree of depth 3 over the box of
+  the branches, with up to three inverters a part, whose nodes stand off
+  the macros in columns from which their wires pass between them, then
+  ``clkinv_16`` branches built from the leaves up, then the leaves (eight
+  stages below the trunk, 420 cells). Each clock gate whose registers
+  spread over more than one leaf is copied beside them (64 gates, 2,313
+  copies on r120), so the gate is the leaf and drives up to 12 registers;
+  where a copy's registers lie far apart, a ``clkbuf_8`` among them takes
+  them. The gate of the register port's command copy is on ``reg_clk`` and
+  stays whole. Ungated registers have ``clkbuf_16`` leaves. Delay cells in
+  front of early branches balance the tree. The 24 SRAM clock pins in use
+  are leaf loads of the same tree and sit at the balance's one target.
+  Insertion 3.876 ns against 4.0, skew 0.402 ns against 0.6. The latest
+  sink of each group of registers takes 0.21 ns in the mux, 2.1 to 2.8 ns
+  in the inverters, up to 0.31 ns in buffers, 0.28 to 0.52 ns in the gate
+  and 0.29 to 0.72 ns in delay cells. The mux is the RTL's ``mux2_4``
+  until the tree is built; as a ``mux2_8``, which release 1.5 put there
+  after routing, it took 0.40 ns (r113), and its inversion costs no stage,
+  since the tree's parity takes it up.
 * ``trk_clk``: from the west pin through repeaters to the mux, which stands
   among the feedthrough's two stages in the middle of the upper band, then
-  the tree builder; skew 0.022 ns.
+  the tree builder; skew 0.039 ns.
 * ``fe_clk``: a ``clkbuf_8`` and a ``clkinv_8`` beside the mux drive the
-  capture flops (insertion 0.784 ns at most against 2.0), and a local tree
+  capture flops (insertion 0.753 ns at most against 2.0), and a local tree
   the other 156 sinks.
 * ``reg_clk``: from the east pin through repeaters to the mux among the
   register port's flops, and a small tree of our own.
 * ``scan_clk``: from its north pin to each mux's scan input; in ``shift``
-  sign-off's port skew is 0.322 ns against 1.2.
+  sign-off's port skew is 0.586 ns against 1.2.
 
 The block is one flat level with no hardened partition inside it, so
 every path is timed once, from the routed layout of the whole block and
@@ -867,6 +869,6 @@ stripes and straps follow from their pitch over whatever core the
 arrangement gives, so the grid is derived again with the outline; only the
 IR check's feed points in the sign-off configuration are written by
 ``make supply-points`` from the final layout (east edge at x = 3,079.82 um
-since release 1.3). On r112 (release 1.5) the block drew 284.3 mW on the
-workload and the IR drop was 0.659% (11.9 mV) on VDD and 0.614% on VSS,
+since release 1.3). On r120 (release 1.6) the block drew 287.9 mW on the
+workload and the IR drop was 0.655% (11.8 mV) on VDD and 0.608% on VSS,
 against 286.6 mW and 0.723% on release 1.2's larger die (r62).

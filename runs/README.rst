@@ -945,6 +945,70 @@ The r02 lines are the two-lane netlist.
      - 0
      - 0
      - 37.7%; final DEF r111's byte for byte; SIGNOFF OPEN, 28 groups passed, open the die-area goal; sign-off setup +0.288, hold +0.095 ns, slew 0.428 ns at most; core_clk 4.178 ns (listed) and 0.368 ns on the own check; make equiv proved in 93 s; make views 9,486 checks passed
+   * - r113
+     - the flow of release 1.5 on the mended RTL (3b26b63); GDS, sign-off's parasitics, clocks, slack and electrical groups
+     - +0.426 (sign-off)
+     - -
+     - +0.101 (sign-off)
+     - -
+     - -
+     - core_clk 4.288 ns, skew 0.656 ns on the own check; slew 0.536 ns under one split tree net and 151.5 ps at two clock pins at tt; flow's reports not read; the layout the later trials start from
+   * - r114
+     - r113 with an inverting mux2i_4 at the core_clk root; GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - core_clk 4.852 ns, skew 1.027 ns on the own check (ten stages with buffers at the top nodes, two late half-way repeaters); not kept as it stood
+   * - r115
+     - tree trials at the tree stage on r113's placement (up to three inverters a part, 4 and 6, a 0.25 pF branch load, a clkinv_8 trunk, no mux2i)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latest register of the first balancing pass 3.247 ns with three inverters a part, against 3.554 for release 1.5's tree; three kept
+   * - r116
+     - three inverters a part with the mux2i_4 (6908cc5); GDS, sign-off's placement, parasitics, slack, clocks and electrical groups
+     - +0.596 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - -
+     - -
+     - core_clk 3.730 ns, skew 0.437 ns on the own check; electrical failed, 0.559 ns at the mux output; make equiv proved in 66 s
+   * - r117
+     - r116 with the slow corner of the repairs after routing from OpenROAD's extraction of a DEF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped in the repairs after routing: the balance aimed at 3.871 ns behind untrimmed delay chains; not kept
+   * - r118
+     - a clkinv_8 trunk behind the inverting mux; GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - core_clk 4.275 ns, skew 0.905 ns on the own check: the trunk made a clkinv_16 again by the leaf rule, and a repeater in front of a delay chain's head; not kept
+   * - r119
+     - the trunk skipped by the leaf rule and a chain head as the late half-way buffer (282d188), from r118's global route; GDS, sign-off's placement, electrical, parasitics, slack and clocks groups
+     - +0.459 (sign-off)
+     - 0
+     - +0.112 (sign-off)
+     - -
+     - -
+     - all five groups passed; core_clk 3.876 ns, skew 0.402 ns on the own check; make equiv proved
+   * - r120
+     - make signoff on a clean checkout of 1ab7546 (release 1.6); whole sign-off
+     - +0.459 (sign-off)
+     - 0
+     - +0.112 (sign-off)
+     - 0
+     - 0
+     - 37.6%; SIGNOFF OPEN, 28 groups passed, open the die-area goal; slew 0.426 ns at most, clock pins 142.3 ps at tt; core_clk 3.876 ns and 0.402 ns on the own check; make equiv proved in 65 s; make views 9,486 checks passed
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,
@@ -975,12 +1039,17 @@ r92, the layout of the reset change), ``r93_inset_taps_and_clock_root.rst``
 bench and mutants runs after the release, with the top-level bench change
 of 084e5a2 and its revert), ``r96_register_command.rst`` (r96 to r103,
 the layout of the register port's command copy, with
-``r103_signoff_excerpt.txt``) and ``r104_tree_and_proof.rst`` (r104 to
+``r103_signoff_excerpt.txt``), ``r104_tree_and_proof.rst`` (r104 to
 r112, the ``core_clk`` tree and the proof of the routed netlist, release
-1.5, with ``r112_signoff_excerpt.txt``).
+1.5, with ``r112_signoff_excerpt.txt``) and ``r113_core_clk_tree.rst``
+(r113 to r120, the mended register port and the faster ``core_clk`` tree,
+release 1.6, with ``r120_signoff_excerpt.txt``).
 The pictures ``layout.png``, ``density.png`` and ``congestion.png`` show
-the routed layout of r112 (``flow/images.tcl``, as ``make run-images`` runs
-it), and ``signoff.csv`` holds the main figures of r112's whole sign-off.
+the routed layout of r120 (``flow/images.tcl``, as ``make run-images`` runs
+it), and ``signoff.csv`` holds the main figures of r120's whole sign-off.
+For r113 to r119 the WNS and hold columns give sign-off's slack group where
+it was run on the trial's layout, and a dash where the flow's reports were
+not read; r113 to r119 ran the flow from r113's placement.
 For r56 to r61b, WNS and hold are the flow's on its final extraction, and the
 sign-off groups named were run alone on the run's layout with an output
 folder of their own.

@@ -9,17 +9,18 @@ leave on a 64-bit valid/ready port. The block is one flat level, `ace`, in
 sky130 (`sky130_fd_sc_hd` and 14 of the kit's SRAM macros) at a 102.3 MHz
 core clock.
 
-![Routed layout of r112, commit d835168](runs/layout.png)
+![Routed layout of r120, commit 1ab7546](runs/layout.png)
 
 **Status: not signed off.** `make signoff` on a clean checkout of commit
-d835168 (run r112) gave **SIGNOFF OPEN**: 28 of sign-off's groups passed,
+1ab7546 (run r120) gave **SIGNOFF OPEN**: 28 of sign-off's groups passed,
 among them setup and hold in both modes, slew, capacitance and fanout, the
 clocks group, the tap rule, antennas, DRC, LVS, power, IR drop,
 equivalence, the bench, coverage and mutants. Only the die-area goal is
 open (6.35 mm2 against 5.41), listed in `signoff/pending`. The own checks
-pass but for the `core_clk` insertion (4.178 ns against 4.0) and the
-utilization's start value, both listed; `make equiv` proved the routed
-netlist equal to the RTL. This is release 1.5 (see Releases). The outline
+pass but for the utilization's start value, which is listed; the
+`core_clk` insertion meets its 4.0 ns target again (3.876 ns), and `make
+equiv` proved the routed netlist equal to the RTL. This is release 1.6
+(see Releases). The outline
 is release 1.3's, 3,060 x 2,040 um (die 6.35 mm2). The outline that the
 specification's 55% utilization asks for, 2,820 x 1,880 um, would leave
 17.5 um for the crossings of the south tier's gap beside the south pins,
@@ -32,10 +33,9 @@ go in on the routed layout; CI passes it as listed.
 
 | Item | Measured (run, commit) | Target | Attempts |
 |---|---|---|---|
-| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r112, d835168, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
-| Starting utilization | 37.7% of the core less macros (r112, d835168); 37.5% on r95 (3842109) | 55% | as above |
-| `core_clk` insertion (own check) | 4.178 ns at `u_spec0.rdata0[17]` (r112, d835168; 4.602 ns on r103, adeeebc) | at most 4.0 ns | the H-tree halved to parts of at most 800 um (r97); a margin on the leaves' macro test (r104); every bottom-up level on one side of each macro (r105); H-tree nodes off the macros and delay chains shortened by their excess (r107 to r110, kept); the tree is balanced within 0.368 ns, so only a faster tree as a whole would bring the latest register under 4.0 ns |
-| Mutants over all modules caught by the top-level bench alone, which binds at a release | 25 of 30 (83.3%), 19 of 20 in control (95%) (r112, d835168); 28 of 30 and 19 of 20 with the extra benches | 26 of 30 (85%) | the locked bench, now with the cases of 084e5a2, catches mutants 29 and 102; it misses 3, 5, 8, 10 and 22, of which the extra benches catch 5, 10 and 22 |
+| Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r120, 1ab7546, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
+| Starting utilization | 37.6% of the core less macros (r120, 1ab7546); 37.7% on r112 (d835168) | 55% | as above |
+| Mutant survivors 3, 8 and 109 (control) | change no port by reading of the RTL; not proved (r120, 1ab7546) | a weakness, no target: the bar is met | none beyond reading; the top-level bench alone catches 26 of 30 (86.7%, the bar at a release is 85%) and 19 of 20, with the extra benches 28 of 30 |
 | Tap rule on the placed design, sign-off's early run | 7 cells over 15 um from a tap at the inset ends (CI on d835168) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r99 to r101, r103, r111 and r112) |
 
 ## RTL freeze and outline
@@ -67,10 +67,10 @@ cleared `reg_ack` carries its own command (commit 3b26b63). The outline is fixed
 
 | Item | Width x height | Area |
 |---|---|---|
-| Die (r112, d835168) | 3,080.62 x 2,061.76 um | 6.35 mm2 (goal: at most 5.41 mm2) |
-| Core (3:2, r112) | 3,060.38 x 2,040.00 um | 6.24 mm2 |
-| Macros (r112) | 14 SRAMs: a north row of six, the ping-pong among them, and two tiers of four | 3.45 mm2 |
-| Cells after placement (r112, d835168) | | 37.7% of the core less the macros (37.5% on r95) |
+| Die (r120, 1ab7546) | 3,080.62 x 2,061.76 um | 6.35 mm2 (goal: at most 5.41 mm2) |
+| Core (3:2, r120) | 3,060.38 x 2,040.00 um | 6.24 mm2 |
+| Macros (r120) | 14 SRAMs: a north row of six, the ping-pong among them, and two tiers of four | 3.45 mm2 |
+| Cells after placement (r120, 1ab7546) | | 37.6% of the core less the macros (37.7% on r112) |
 
 At 55% of the core less the macros, the cells of the frozen design after
 routing (1.021 mm2, r23) set a core of about 2,820 x 1,880 um. There, one
@@ -84,54 +84,76 @@ where the south tier's gap beside the south pins carries 303 crossings in
 
 ## Targets and results
 
-Every figure below comes from r112, `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit d835168 (excerpt in
-`runs/r112_signoff_excerpt.txt`, record in `runs/r104_tree_and_proof.rst`),
+Every figure below comes from r120, `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit 1ab7546 (excerpt in
+`runs/r120_signoff_excerpt.txt`, record in `runs/r113_core_clk_tree.rst`),
 unless the source column says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r112 |
-| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.288 ns | sign-off, r112 |
-| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.095 ns | sign-off, r112 |
-| Slew | at most 0.5 ns | 0.428 ns at most (an SRAM address pin) | sign-off, r112 |
-| Capacitance, fanout, port buffers | within the limits | pass | sign-off, r112 |
-| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 135.9 ps at most | sign-off, r112 |
-| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.322 ns at most | sign-off, r112 |
-| core_clk insertion | 4.0 ns | 4.178 ns (open, listed) | own check, r112 |
-| core_clk skew | 0.6 ns | 0.368 ns | own check, r112 |
-| trk_clk skew | 0.6 ns | 0.022 ns | own check, r112 |
-| fe_clk insertion at the capture flops | 2.0 ns | 0.784 ns at most | own check, r112 |
-| Lane offset against fe_clk | within 0.4 ns | spread 0.015 ns (rise and fall) at ss, 0.005 ns at ff | capture table, r112 |
-| Capture table slack, ss and ff | positive | positive on every lane and edge | capture table, r112 |
-| Power and static IR drop | 3% a rail | 284.3 mW on the workload; IR drop 0.66% (11.9 mV) at most | sign-off, r112 |
-| DRC, LVS, antennas, taps | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r112 |
-| Router DRC, overflow | 0 | 0 violations; 0 tracks over at the end of the global route | flow, r112 |
-| Starting utilization | 55% of the core less macros | 37.7% after placement (open, review DR18) | own check, r112 |
-| Die area (goal) | at most 5.41 mm2 | 6.35 mm2 (open, review DR18) | sign-off, r112 |
-| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r112 |
-| Scan shift, every chain | length exact | all eight chains (13,162 flops) | own check, r112 |
-| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r112 |
-| Equivalence, final netlist against RTL | proved | proved (`make equiv`, both steps, 1,208 compare points); sign-off's equiv and rtl groups passed | sign-off and `make equiv`, r112 |
-| Cells | 82,000 planned | 62,274 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r112 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%); 25 of 30 and 19 of 20 by the top-level bench alone | sign-off, r112 |
+| Hypothesis length | at most 12,000 cycles | 11,034 cycles (worst, first after a swap included) | sign-off's bench, r120 |
+| Setup, every clock, both modes, ss_100C_1v60 | slack >= 0 | +0.459 ns | sign-off, r120 |
+| Hold, both modes, ff_n40C_1v95 | slack >= 0 | +0.112 ns | sign-off, r120 |
+| Slew | at most 0.5 ns | 0.426 ns at most (an SRAM address pin) | sign-off, r120 |
+| Capacitance, fanout, port buffers | within the limits | pass | sign-off, r120 |
+| Clock-pin edge at tt_025C_1v80 | at most 150 ps | 142.3 ps at most | sign-off, r120 |
+| `scan_clk` port skew in `shift` | at most 1.2 ns | 0.586 ns at most | sign-off, r120 |
+| core_clk insertion | 4.0 ns | 3.876 ns | own check, r120 |
+| core_clk skew | 0.6 ns | 0.402 ns | own check, r120 |
+| trk_clk skew | 0.6 ns | 0.039 ns | own check, r120 |
+| fe_clk insertion at the capture flops | 2.0 ns | 0.753 ns at most | own check, r120 |
+| Lane offset against fe_clk | within 0.4 ns | spread 0.008 ns rising and 0.009 ns falling at ss, 0.003 ns at ff | capture table, r120 |
+| Capture table slack, ss and ff | positive | positive on every lane and edge | capture table, r120 |
+| Power and static IR drop | 3% a rail | 287.9 mW on the workload; IR drop 0.65% (11.8 mV) at most | sign-off, r120 |
+| DRC, LVS, antennas, taps | clean | pass (SRAMs black boxes, as the kit gives them) | sign-off, r120 |
+| Router DRC, overflow | 0 | 0 violations; 0 tracks over at the end of the global route | flow, r120 |
+| Starting utilization | 55% of the core less macros | 37.6% after placement (open, review DR18) | own check, r120 |
+| Die area (goal) | at most 5.41 mm2 | 6.35 mm2 (open, review DR18) | sign-off, r120 |
+| Feedthrough stages | exactly two | two on every bit of the final netlist | own check, r120 |
+| Scan shift, every chain | length exact | all eight chains (13,162 flops) | own check, r120 |
+| Four-state run | no unknown control output after reset | none, RTL and final netlist | own check, r120 |
+| Equivalence, final netlist against RTL | proved | proved (`make equiv`, both steps, 1,208 compare points); sign-off's equiv and rtl groups passed | sign-off and `make equiv`, r120 |
+| Cells | 82,000 planned | 62,228 synthesized at `LANES` = 3, 24% under (planned size corrected) | sign-off, r120 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%); 26 of 30 (86.7%) and 19 of 20 by the top-level bench alone | sign-off, r120 |
 
 The own utilization check prints two lines: the miss against the 55% start
-value (37.7%, -17.3 points on r112), which stays listed, and the 66% ceiling
-that routing allows, which it passes. Against r103 (commit adeeebc), the
-first layout of the command copy's RTL, the flow changes of r104 to r110
-took the `core_clk` insertion from 4.602 to 4.178 ns and the skew from
-0.714 to 0.368 ns, cleared the slew item (0.522 to 0.428 ns), and gave
-`make equiv` its proof, with setup slack from +0.406 to +0.288 ns, hold
-from +0.074 to +0.095 ns and power from 288.0 to 284.3 mW. Against release
-1.4 (r95), whose RTL lacked the command copy, the insertion is 0.229 ns
-later (3.949 ns there).
+value (37.6%, -17.4 points on r120), which stays listed, and the 66% ceiling
+that routing allows, which it passes. Against release 1.5 (r112, commit
+d835168), r120 carries the mended register port (commit 3b26b63) and a
+faster `core_clk` tree: an inverting `mux2i_4` at the root, a `clkinv_8`
+trunk, and an H-tree of depth three with up to three inverters a part,
+eight stages below the trunk where release 1.5 had nine (run record r113
+to r120). The insertion went from 4.178 to 3.876 ns and the skew from
+0.368 to 0.402 ns; setup slack from +0.288 to +0.459 ns, hold from +0.095
+to +0.112 ns, the worst slew from 0.428 to 0.426 ns, the slowest clock pin
+at tt from 135.9 to 142.3 ps, the `scan_clk` port skew from 0.322 to
+0.586 ns and power from 284.3 to 287.9 mW. The mended RTL with release
+1.5's flow gave 4.288 ns and 0.656 ns skew (r113).
 
 ## Releases
 
 A release is the layout of one `make signoff` run on a clean checkout, with
 the records, the capture table, the pin order and the pictures generated
 from it in the commit that follows; the commits are named below.
+
+Release 1.6 is run r120, on a clean checkout of commit 1ab7546: SIGNOFF
+OPEN, with only the die-area goal open, so sign-off was not run with
+`--release`; the own checks failed only on the utilization's start value
+(37.6% against 55%, listed), the `core_clk` insertion meets 4.0 ns again
+(3.876 ns, skew 0.402 ns), and `make equiv` proved the routed netlist in
+two steps. Against release 1.5 it carries the mended register port: the
+command copy's clock gate also opens at the edge that takes a request, so a
+request raised one or two `reg_clk` edges after the last one's fall, around
+either reset, carries its own command (commit 3b26b63, with the extra bench
+`ace_reg_rerequest_tb` of commit 993ef3f, which failed all 84 of its rounds
+before). Its `core_clk` tree has an inverting root mux, a `clkinv_8` trunk
+and an H-tree with up to three inverters a part (eight stages below the
+trunk), and the repairs after routing keep the trunk and make a delay
+chain's head the late half-way buffer itself (run record r113 to r120).
+r119, a trial of the same flow, gave the same clock figures. No ECO script
+or metal patch exists that this layout no longer needs: every repair is a
+stage of the flow. `make views` on r120 built every hand-off view and passed its 9,486 checks, the pins keep release 1.5's order and places, and the
+capture table, the pin order and the pictures were generated from r120.
 
 Release 1.5 is run r112, on a clean checkout of commit d835168: SIGNOFF
 OPEN, with only the die-area goal open, so sign-off was not run with
@@ -247,7 +269,7 @@ exit status and every part that failed (all of it is also in `build/ci.log`).
 
 `make signoff` builds everything from a clean checkout to GDS, then runs
 the whole sign-off, the own checks and the equivalence check, in one to
-two hours (69 minutes on r112, 78 on r103, 65 on r95, 86 on r81, 104 on r62). With
+two hours (57 minutes on r120, 69 on r112, 78 on r103, 65 on r95, 86 on r81, 104 on r62). With
 `SIGNOFF_ARGS=--record` sign-off writes the run's figures to
 `runs/signoff.csv`, which its record check compares with later runs. Other targets: `make synth`, `make
 place`, `make images`, `make early`, `make check-floorplan`, `make
@@ -269,10 +291,10 @@ ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, sign-off's SPEF at each corner,
 and stand-alone `func` and `shift` constraints with every exception's reason.
 The SRAMs have a typical view only, so the models away from tt are estimates.
 `make views-bad` plants a miss in each kind of view and expects exactly those
-to fail. The views of release 1.5 come from r112 (commit d835168). The
+to fail. The views of release 1.6 come from r120 (commit 1ab7546). The
 chip team's notes are in `doc/integration.rst`, the front end's page in
 `doc/front_end.rst`, with the capture table and the pin order of every edge
-(both r112).
+(both r120).
 
 ## Open items
 
