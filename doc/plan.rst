@@ -571,9 +571,10 @@ Crossings
 * Register handshake: ``reg_req`` into ``core_clk`` and the acknowledge
   back into ``reg_clk``, each through two flops. The command (write
   enable, address, write data) is copied into ``reg_clk`` flops at the
-  edge at which the request flop rises and held there until three
-  ``reg_clk`` edges after ``reg_req`` falls; it and the read data are
-  sampled after the synchronized edge.
+  edge that takes the request, no later than the edge at which the request
+  flop rises, and held there until the next request or three ``reg_clk``
+  edges after ``reg_req`` falls; it and the read data are sampled after
+  the synchronized edge.
 * Resets: each taken through two flops on the clock of the logic that it
   clears (see Resets below).
 
