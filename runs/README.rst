@@ -1008,7 +1008,7 @@ The r02 lines are the two-lane netlist.
      - +0.112 (sign-off)
      - 0
      - 0
-     - 37.6%; SIGNOFF OPEN, 28 groups passed, open the die-area goal; slew 0.426 ns at most, clock pins 142.3 ps at tt; core_clk 3.876 ns and 0.402 ns on the own check; make equiv proved in 65 s; make views 9,486 checks passed
+     - 37.6%; SIGNOFF OPEN, 28 groups passed, open the die-area goal; slew 0.426 ns at most, clock pins 142.3 ps at tt; core_clk 3.876 ns and 0.402 ns on the own check; make equiv proved in 65 s; make views 9,486 checks passed; CI on 04f2085 exit 0 in 793 s (early run OPEN only on the listed tap item, 5 cells)
 
 Records: ``r01_first_synthesis.rst``, ``r02_two_lane_placements.rst``,
 ``r03_bands_150.rst``, ``r04_bands_195.rst``, ``r05_bands_120.rst``,

@@ -115,6 +115,15 @@ Runs
 
 Excerpt: ``r120_signoff_excerpt.txt``.
 
+CI (``.ci/run`` with an empty HOME) on a clean clone of 04f2085 (the
+records of r120) beside the locked files: exit 0 in 793 s on 15 cores.
+Model tests 57, unit tests 11 and reset edges 4 passed; the early run was
+OPEN only on the listed tap item (5 cells at the inset ends); the routed
+check, the feedthrough check, ``make equiv`` (1,208 compare points) and
+sign-off's macros and grid groups passed, and every bad-input case failed
+as expected; the function group passed lock, design, coverage, bench and
+mutants.
+
 What limits the tree now
 ------------------------
 
