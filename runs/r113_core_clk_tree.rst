@@ -122,7 +122,8 @@ OPEN only on the listed tap item (5 cells at the inset ends); the routed
 check, the feedthrough check, ``make equiv`` (1,208 compare points) and
 sign-off's macros and grid groups passed, and every bad-input case failed
 as expected; the function group passed lock, design, coverage, bench and
-mutants.
+mutants. The same on a clean clone of a87e468 (these records, the plan's
+Crossings line and the pending rows' text): exit 0 in 678 s.
 
 What limits the tree now
 ------------------------
