@@ -35,7 +35,7 @@ go in on the routed layout; CI passes it as listed.
 |---|---|---|---|
 | Die area (goal) | 6.35 mm2 (3,080.62 x 2,061.76 um; r120, 1ab7546, and r81, d3f8f76) | at most 5.41 mm2 | three arrangements at the goal outline (r27 to r29); the channel plan's least outline, set by the south tier's gap beside the south pins (r63 to r81) |
 | Starting utilization | 37.6% of the core less macros (r120, 1ab7546); 37.7% on r112 (d835168) | 55% | as above |
-| Mutant survivors 3, 8 and 109 (control) | change no port by reading of the RTL; not proved (r120, 1ab7546) | a weakness, no target: the bar is met | none beyond reading; the top-level bench alone catches 26 of 30 (86.7%, the bar at a release is 85%) and 19 of 20, with the extra benches 28 of 30 |
+| Mutant survivors 3 and 8, and 109 in control logic | change no port by reading of the RTL; not proved (r120, 1ab7546) | a weakness, no target: the bar is met | none beyond reading; the top-level bench alone catches 26 of 30 (86.7%, the bar at a release is 85%) and 19 of 20, with the extra benches 28 of 30 |
 | Tap rule on the placed design, sign-off's early run | 5 cells over 15 um from a tap at the inset ends (CI on 04f2085, the placement of r113 to r120) | every cell within 15 um | taps with the floorplan, before and after detailed placement moved the layout (r90, r91, r93); the routed layout gets them and passes (r99 to r101, r103, r111, r112, r116, r119 and r120) |
 
 ## RTL freeze and outline
